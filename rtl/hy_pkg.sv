@@ -65,6 +65,12 @@ package hy_pkg;
     logic [31:0] instr;
   } fe_slot_t;
 
+  // Fetch group: slot i at bits [44i+43:44i], the fetch tag on top
+  typedef struct packed {
+    logic [13:0]   fetch_tag;
+    fe_slot_t [7:0] slots;
+  } fe_group_t;
+
   // Micro-op as sent to dispatch
   typedef struct packed {
     logic [13:0] imm;

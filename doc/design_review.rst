@@ -1,0 +1,152 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started.
+Each finding below was shown with a concrete failing case, and the plan was
+then fixed. Rows R1 to R9 come from the first review. Rows S1 to S5 come from
+a second review of the fixed plan, and their fixes are part of the
+specification as well. Where the covering test does not exist yet, the last
+column says planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - ``ldr x3, [x1], #8`` writes two integer registers, ``subs x2, x2, #1``
+       writes x2 and NZCV, ``ldp x29, x30, [sp], #16`` three registers and
+       ``whilelo p0.s, x4, x3`` P0 and NZCV. A micro-op, log entry and commit
+       report carry one destination, so a result is lost and a later B.NE
+       reads stale flags.
+     - high
+     - Such instructions are cracked into one micro-op per destination, flags
+       first. The instruction queue predecodes the count and reads only what
+       fits, and compaction expands it. Fusion takes single-micro-op pairs
+       only.
+     - crack
+   * - R2
+     - x0 maps tag T with count 1 or 2. Three moves of x0 in one group, or a
+       move in RN while another in RD reads the stale count, take the count
+       to 4, which two bits hold as 0, and T is reused while four registers
+       map it. A count test in RN would also put a 384:1 count read into the
+       rename loop.
+     - high
+     - Elimination is decided in RD from registered maps and counts. The
+       source must not be written by an older lane or by the group in RN, its
+       count must be at most 1, and one tag is eliminated at most once per
+       group. Counts then stay at or below 3.
+     - moves, assertion that no count wraps
+   * - R3
+     - A credit is away for five cycles (RD, RN, OUT, dispatch, the credit
+       register), so 32 credits allow only 6.4 micro-ops per cycle.
+     - high
+     - The dispatch buffer and the credit count after reset are 64, derived
+       from the round trip.
+     - workload (``uops_per_cycle``). A run with longer residency in dispatch
+       is planned
+   * - R4
+     - A group renamed in the cycle before a redirect (positions 200 to 207)
+       has its log write cancelled. The head falls below 200, and the walk
+       frees the tags of the previous lap's row 25, which are still mapped,
+       while the group's own tags leak. About 22 such redirects empty the
+       integer free list.
+     - high
+     - A group that has left RN always completes its log write. Tags leave a
+       bank only when their group enters RN, and the walk starts after the
+       last log write of a squashed group.
+     - redirect, exhaust, assertion of tag conservation
+   * - R5
+     - A redirect to checkpoint 9 (pointer 351, head 400) starts a walk, and a
+       redirect to checkpoint 3 (pointer 151) arrives four cycles later.
+       Restarting the walk skips rows that the first had not reached, and two
+       walks decrement squashed eliminated moves twice.
+     - high
+     - There is one walk with a position and a stop register, backward from
+       the head before the first redirect. An older redirect during recovery
+       restores again and only lowers the stop.
+     - redirect, assertion of restore within 4 cycles
+   * - R6
+     - The core waits on a cache miss with 300 uncommitted micro-ops and 20
+       live checkpoints when the memory test starts. Commit reports are
+       dropped, the march leaves zeros in every checkpoint, and the next
+       mispredict maps every register to tag 0.
+     - high
+     - A test start is accepted only with the log empty, no live checkpoint
+       and no group or walk in flight. Otherwise it is refused, and the
+       status register says so.
+     - bist
+   * - R7
+     - Bank rotation advanced by the group size is 0 mod 8 for full groups,
+       so lane j always draws from bank j. A loop of eight instructions with
+       one flag writer drains one flag bank while 95 other flag tags are free,
+       and rename runs at 6.4 micro-ops per cycle with a commit latency of 20
+       cycles.
+     - medium
+     - Banks are assigned by rank within each class, and each class's
+       rotation advances by the group's number of destinations of that class.
+     - planned
+   * - R8
+     - The rename-loop budget used SLVT figures. With the kit's RVT figures at
+       SS, the read-then-write loop came to about 917 ps of 851, and a count
+       lookup would have added about 545 ps.
+     - high
+     - Elimination tags come from RD, so the loop is only the map write from
+       known tags. The read path into the output register is about 670 ps in
+       RVT. RN uses RVT and LVT, and SLVT only where still needed.
+     - planned (placed timing at SS, ``slvt_share``)
+   * - R9
+     - Eight commit frees per cycle over 896 tags, up to three decrements per
+       count, the walk decode, increments and flops come to about 34,000
+       cells against a budget of 10,000. The block totals 104,000 to 110,000
+       cells before the sizing rule.
+     - medium
+     - The unit is budgeted at 28,000 cells and the block at 110,000 at
+       W = 8. Commit frees and the walk share the tag decoders, and W is set
+       at first synthesis by the sizing rule.
+     - planned (cell count by unit at first synthesis)
+   * - S1
+     - With 8 predicate and flag banks of 16 tags, the 17 architectural
+       predicate and flag registers can hold all 16 tags of one bank (PTRUE
+       p0 and seven compares, then the same for p1 and onwards to p15). Rank
+       assignment then waits on that bank forever.
+     - high
+     - 4 banks of 32 tags, each with two pre-selected tags. A bank then
+       always keeps tags that no architectural register holds.
+     - planned
+   * - S2
+     - In ``ldp x0, x1, [x0]`` and ``adcs x0, x0, x1`` a cracked micro-op
+       reads a result of an earlier micro-op of its own instruction.
+     - high
+     - Rename ignores older micro-ops of the same instruction when it
+       resolves sources. Commit reports an instruction's old tags only after
+       all of its micro-ops have executed.
+     - crack
+   * - S3
+     - Move elimination also covered moves that clear upper bits
+       (``mov w0, w1``, ``mov v0.8b, v1.8b``, and ``mov v0.16b, v1.16b`` with
+       SVE vectors longer than 128 bits), which would keep stale upper bits.
+     - high
+     - Only whole-register moves are flagged, the X-form MOV and the SVE
+       MOV of Z registers.
+     - moves
+   * - S4
+     - With the log or the checkpoints full, a log redirect by position
+       could not tell releasing nothing from releasing everything.
+     - high
+     - The log position names a live micro-op, and ``ckpt_idx[0]`` says
+       whether it survives. Checkpoints to release are chosen by their stored
+       log pointers.
+     - redirect, exhaust
+   * - S5
+     - A micro-op count of 1 to 3 can't hold LD4 with post-index, which needs
+       five micro-ops.
+     - high
+     - Counts are 1 to 5, and the multi-register vector loads and stores are
+       in the crack table.
+     - crack
