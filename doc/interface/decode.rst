@@ -29,8 +29,9 @@ Notation         Meaning
 ================ ===========================================================
 
 A destination ``X(31)`` means no destination: the micro-op gets destination
-class none and allocates no tag. A source ``X(31)`` is a register source of
-class none, which reads as zero.
+class none with ``dst_tag`` zero and allocates no tag. A source ``X(31)`` is a
+register source of class none, which reads as zero, and is sent as
+``{CLS_NONE, 4'b0, 5'd31}`` with its ``src_reg`` bit set.
 
 The function code ``func[10:0]`` is ``{family[4:0], flags, sub[4:0]}``. The
 ``flags`` bit is set in every micro-op whose destination is ``NZCV``. The
@@ -266,7 +267,8 @@ whatever its instruction bits.
 Immediates list their fields from the most significant end, so ``{sh, imm12}``
 has ``imm12`` in ``I[11:0]`` and ``sh`` in ``I[12]``. The field names are the
 Arm Architecture Reference Manual's for the encoding (``sf = instr[31]``,
-``op = instr[30]``, ``S = instr[29]``, ``opc = instr[30:29]`` in the integer
+``op = instr[30]`` except in ``F_ADR`` and ``F_B`` (``instr[31]``) and in
+``F_CB`` and ``F_TB`` (``instr[24]``), ``S = instr[29]``, ``opc = instr[30:29]`` in the integer
 forms, ``sh = instr[22]``, ``size = instr[31:30]`` in loads and stores and
 ``instr[23:22]`` in SVE, ``V = instr[26]``, ``L = instr[22]``,
 ``Q = instr[30]``, ``ptype = instr[23:22]``, ``opcode = instr[15:12]`` in
