@@ -17,7 +17,6 @@ package hy_pkg;
   localparam int INT_ARCH = 32;
   localparam int VEC_ARCH = 32;
   localparam int PRED_ARCH = 17;
-  localparam logic [4:0] ARCH_SP = 5'd31;
   localparam logic [4:0] ARCH_NZCV = 5'd16;
 
   // Physical registers
@@ -45,7 +44,6 @@ package hy_pkg;
   localparam int CKPT_MACROS = 26;
   localparam int MACRO_COUNT = CKPT_MACROS + W;
   localparam int MACRO_WIDTH = 28;
-  localparam int MACRO_DEPTH = 64;
 
   // Ports
   localparam int FE_SLOT_BITS = 44;
@@ -115,7 +113,6 @@ package hy_pkg;
   } rdr_target_t;
 
   localparam logic RDR_CHECKPOINT = 1'b0;
-  localparam logic RDR_LOG = 1'b1;
 
   // Function families (func[10:6])
   localparam logic [4:0] F_OTHER     = 5'd0;
@@ -159,6 +156,6 @@ package hy_pkg;
   localparam logic [11:0] RP_BIST_FAIL0  = 12'h004;
   localparam logic [11:0] RP_BIST_FAIL1  = 12'h005;
   localparam logic [11:0] RP_SCRATCH     = 12'h006;
-  localparam logic [31:0] RP_ID_VALUE    = 32'h4859_0108;
+  localparam logic [31:0] RP_ID_VALUE    = 32'h4859_0100 + 32'(W);
 
 endpackage
