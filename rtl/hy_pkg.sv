@@ -113,6 +113,7 @@ package hy_pkg;
   } rdr_target_t;
 
   localparam logic RDR_CHECKPOINT = 1'b0;
+  localparam logic RDR_LOG = 1'b1;
 
   // Function families (func[10:6])
   localparam logic [4:0] F_OTHER     = 5'd0;

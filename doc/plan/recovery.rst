@@ -1,0 +1,309 @@
+Recovery
+========
+
+Recovery keeps the rename log and the 64 checkpoints, and undoes rename when
+the core redirects. It captures the redirect at the east edge, squashes the
+front end and rename, restores the map tables from a checkpoint, and walks the
+squashed log entries so that the datapath can return their tags. It is
+``hy_recovery_core``, which contains three units.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Module
+     - Contents
+   * - ``hy_rename_log``
+     - log head and tail, free count, the log writes of the group in OUT and
+       the inputs of the W log macros
+   * - ``hy_checkpoint``
+     - checkpoint allocation and release, the pointer array, the snapshot
+       writes and the restore read of the 26 checkpoint macros, the restore
+       register
+   * - ``hy_recovery``
+     - east register, squash and hold, the new head after a redirect, the walk
+       and its output register
+
+Rename log
+----------
+
+The log holds one entry per renamed micro-op, 64 x W entries in all. Position
+p lives in log macro p mod W at row p div W, so the k entries of a group go to
+k different macros in one cycle. An entry has this layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 66
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [4:0]
+     - ``arch``
+     - architectural destination, 0 without one
+   * - [6:5]
+     - ``cls``
+     - destination class, ``CLS_NONE`` without one
+   * - [15:7]
+     - ``old_tag``
+     - tag the destination mapped before the micro-op
+   * - [24:16]
+     - ``new_tag``
+     - tag the micro-op took, or the source tag of an eliminated move
+   * - [25]
+     - ``elim``
+     - eliminated move
+   * - [27:26]
+     - spare
+     - written as 0
+
+``log_head`` is the position of lane 0 of the next group, and ``log_free``
+the number of free entries (0 to 64 x W). Both are registers and already count
+a group that advanced into RN in the previous cycle. The head advances by
+``rn_count`` at the edge at which ``rn_enter`` is high, and the tail by
+``cmt_count``.
+
+Positions repeat every 64 x W entries, and a full log has its head equal to
+its tail. Every age comparison therefore uses sequence numbers instead, which
+count entries modulo 8 x 64 x W (12 bits at W = 8). The head and tail are
+kept as both, and every checkpoint pointer is stored as a sequence number.
+
+A group that advances into RN at the edge that ends cycle t is in RN in cycle
+t + 1 and writes its entries from OUT in cycle t + 2. Recovery keeps the row
+and lane of the group's first entry in one register per stage, so it drives
+the macro addresses and enables from its own registers, and rotates
+``log_wr_entry`` onto the macros by the registered lane. ``log_wr_pos`` is
+only compared with these positions by an assertion. A group that has left RD
+always completes its log write, squashed or not, because its tags have left
+the free lists and the walk must find them.
+
+A log macro has one port. A write always has it, and the walk reads only in
+cycles without a write, which it knows one cycle ahead from the RN stage
+register.
+
+Checkpoints
+-----------
+
+The 64 checkpoints form a ring that is allocated in order. ``ckpt_next`` is
+the ring head and ``ckpt_avail`` is a register that is high while fewer than
+64 are live. A group that advances into RN with ``ckpt_take`` high takes
+``ckpt_next``. Two cycles later OUT presents the snapshot, and recovery writes
+it to row ``ckpt_wr_idx`` of all 26 checkpoint macros in that cycle. The
+row's 728 bits are laid out as below, with bit b in macro b / 28 at bit
+b mod 28.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Contents
+   * - [694:0]
+     - map tables in the layout of ``map_q``
+   * - [703:695]
+     - log position just after the branch (``ckpt_wr_ptr``)
+   * - [727:704]
+     - zero. Only the memory test reads these bits
+
+In the same cycle the pointer array, 64 flop entries, takes the sequence
+number of ``ckpt_wr_ptr``. Until then the checkpoint is pending. At most two
+are pending, the youngest ones, and a pending checkpoint is never released
+by the tail.
+
+Each entry has a sticky flag that is set once the log tail reaches its
+pointer and cleared when the entry is written. The oldest live checkpoint is
+released when its flag is set, one per cycle. Checkpoints can commit faster
+than that for a few cycles, and the flag keeps the release exact while they
+wait.
+
+Redirects
+---------
+
+``rdr_valid`` and ``rdr_target`` are captured in the east register. For a
+checkpoint redirect the checkpoint macro address register is loaded from the
+port at the same edge, so the macros see the index in cycle 1 through nothing
+but the memory-test multiplexer. With cycle 0 the cycle in which
+``rdr_valid`` is high, a checkpoint redirect runs as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Work
+   * - 0
+     - The east register and the checkpoint address register capture the
+       redirect. A group may still advance into RN at the end of this cycle,
+       and it is squashed
+   * - 1
+     - ``fe_squash`` and ``rn_squash`` are high. The 26 checkpoint macros read
+       the named row. The pointer of the named checkpoint is read from the
+       pointer array. A snapshot write due in this cycle is cancelled
+   * - 2
+     - The read data is captured in the restore register with no logic in
+       between. The new head, the squashed count and the checkpoint ring are
+       updated at the end of the cycle. ``rn_hold`` is high. The last
+       squashed group writes its log entries
+   * - 3
+     - ``restore_valid`` is high, and the datapath writes ``restore_map`` into
+       the map tables. The walk reads its first row
+   * - 4
+     - The map tables hold the restored state, and the checkpoint bound of 4
+       cycles is met
+   * - 5
+     - The first walked entries are presented on ``walk_*``, one row per
+       cycle from here
+   * - end
+     - ``rn_hold`` is low from the second cycle after the last walked entry
+       is accepted, because it is registered
+
+A log redirect names a live micro-op (``log_pos``) and says whether it
+survives (``ckpt_idx[0]``). It runs like a checkpoint redirect without the
+macro read and the restore. Every walked entry carries ``walk_undo``, and the
+datapath maps each architectural register back to the old tag of its oldest
+undone entry. Rename waits until the walk ends.
+
+The new head and the number of squashed entries are both measured back from
+the head, so a full log never reads as empty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Kind
+     - New head
+     - Squashed entries
+   * - checkpoint
+     - the checkpoint's pointer
+     - head minus pointer, in sequence numbers
+   * - log, survivor
+     - ``log_pos`` + 1
+     - (head - 1 - ``log_pos``) mod 64 x W
+   * - log, undone
+     - ``log_pos``
+     - (head - 1 - ``log_pos``) mod 64 x W, plus 1
+
+A checkpoint redirect releases every checkpoint younger than the named one by
+setting the ring head to ``ckpt_idx`` + 1. A log redirect releases the pending
+checkpoints in cycle 2. From cycle 3 it then reads the pointer of the youngest
+live checkpoint once per cycle and releases it while the pointer lies after
+the new head, one per cycle. Rename is held until this trim ends, because a
+pointer can't be read for a checkpoint that is taken meanwhile.
+
+The walk
+--------
+
+The walk keeps a position register (row and lane) and the count of entries
+still to walk. Its stop is the new head, which is the position minus the
+count. A count is kept instead of a stop position because with 64 x W
+squashed entries the stop would equal the position.
+
+Each cycle the walk reads the row just below its position in all W log
+macros. The read data is captured in the walk register, and the entries
+between the stop and the position are presented in the next cycle. An entry
+without destination is not presented. Lane i of the walk is log macro i, so a
+higher lane holds a younger entry. The read of the next row is started before
+the datapath accepts the current one. When the datapath holds ``walk_ready``
+low the walk register keeps its entries, and the row that was read meanwhile
+is read again, which costs two cycles per refusal.
+
+``walk_undo`` is set for the entries below the pointer of the last restored
+checkpoint, or for every entry when no checkpoint was restored. The walk keeps
+this as a second count, of the entries at the bottom of the remaining range
+that need undo. In the cycle in which a checkpoint redirect is applied, the
+walk register's entries lose their undo, since the restore that follows
+replaces every map entry. A restore and an undo are therefore never presented
+in one cycle, and no undo is presented after a later restore.
+
+Second redirect during recovery
+-------------------------------
+
+A second redirect may come from cycle 1 of the first. It can only name the
+first one's point or an older one, because everything younger was undone, and
+the cycle table applies again from it. It squashes the front end again,
+restores again if it names a checkpoint, and adds its newly squashed entries
+to the walk count. The position register is left alone, so the walk goes on
+downward and every squashed entry is walked exactly once, also when the second
+stop lies inside a row that the walk has partly read.
+
+A checkpoint redirect sets the undo count to 0, because every remaining entry
+lies above its pointer. A log redirect adds its squashed entries to the undo
+count. The trim restarts from the youngest checkpoint with the new head, and a
+checkpoint redirect ends it.
+
+Special cases
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - a redirect and a commit in one cycle
+     - Both apply. The commit frees only survivors, so the tail never passes
+       the new head, and the free count adds the commit and the squashed
+       entries
+   * - a group advancing into RN in cycle 0
+     - It is squashed. It writes its log entries in cycle 2, its checkpoint
+       write is cancelled and its checkpoint is released in cycle 2
+   * - a redirect while the log is full
+     - A survivor redirect to the youngest entry squashes nothing, and an
+       undone redirect to the oldest squashes all 64 x W entries. The walk then
+       goes once around the whole log
+   * - a redirect while all 64 checkpoints are live
+     - The index names one of them, and exactly the younger ones are released.
+       Naming the youngest releases none
+   * - a redirect that squashes nothing
+     - The front end is squashed, and a checkpoint redirect still restores.
+       ``rn_hold`` is low again from cycle 5, or once the trim of a log
+       redirect has ended
+   * - ``walk_ready`` low
+     - The walk holds its entries. Rename stays held
+
+Reset
+-----
+
+``rst`` is synchronous and active high. It clears the east, apply and hold
+registers, the log head and tail to position 0, the free count to 64 x W, the
+walk position and counts, the walk register's valid bits, the checkpoint ring
+(empty, ``ckpt_avail`` high), the trim state and the enables of every macro.
+The pointer array, the restore register, the walk entries and the macro
+addresses are data and are not reset. Nothing reads them before they are
+written: the walk reads only squashed rows, which were written after reset,
+and a restore reads only a live checkpoint. The macro contents are never
+reset.
+
+Power and idle
+--------------
+
+Every register group has its own clock gate (``hy_clock_gate``), whose enable
+is its update condition: the east register on a redirect, the head and tail on
+rename, commit or redirect, the RN and OUT stage registers on a group, the
+walk on a walk, the restore register on a restore read and each pointer entry
+on its own write. With no group, commit or redirect moving, no gated clock
+runs and every macro has its enable low.
+
+``recovery_idle`` is high when no redirect, restore, trim or walk is in
+progress, the log is empty and no checkpoint is live. The memory test start
+needs it.
+
+Verification
+------------
+
+The directed testbench in tests/restore runs the recovery block with a
+behavioural stand-in of the datapath and a reference model. It renames random
+groups, commits, and presents checkpoint and log redirects, second redirects
+at every offset, redirects on a full log and with all 64 checkpoints live. It
+checks every walked entry against the model in order, the undo flags, the map
+tables and the head after each recovery, tag conservation, and that the block
+is idle after draining. It prints ``FIGURE restore_cycles N``, the largest
+number of cycles from ``rdr_valid`` to the first cycle in which the map tables
+hold the restored state, and fails above 4. Run it with
+``tests/restore/run.sh``.
+
+Assertions in the RTL check the restore bound (``restore_valid`` three cycles
+after a checkpoint redirect), that the log and checkpoint writes of OUT match
+the positions and indices that recovery expects, that a named checkpoint is
+live, that the restored pointer bits match the pointer array, and that
+rename never advances while rename is held or a walk is running.
