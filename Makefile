@@ -1,0 +1,123 @@
+# Hylia-DRN build
+
+include tools/tools.mk
+include flow/settings.mk
+
+DESIGN = hylia_drn
+BUILD ?= build/$(DESIGN)
+RESULTS = $(BUILD)/results
+REPORTS = $(BUILD)/reports
+LOGS = $(BUILD)/logs
+STAMPS = $(BUILD)/stamps
+THREADS ?= 4
+OPENROAD ?= openroad -exit -no_init
+SIGNOFF ?= signoff
+NETLIST ?= $(BUILD)/synth/$(DESIGN).v
+RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null || \
+  echo rtl/hy_pkg.sv $(filter-out rtl/hy_pkg.sv,$(sort $(wildcard rtl/*_pkg.sv))) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+SDC_FILES = $(sort $(wildcard constraints/*.sdc))
+STAGES = floorplan macros pins pdn scan place
+
+export FLOW_HOME THREADS RESULTS REPORTS NETLIST
+export $(SYNTH_SETTINGS) $(FLOORPLAN_SETTINGS) $(MACRO_SETTINGS) $(PIN_SETTINGS) $(PDN_SETTINGS) $(SCAN_SETTINGS) $(PLACE_SETTINGS)
+
+.PHONY: all synth cells floorplan place timing picture early check-floorplan clean FORCE
+all: place timing picture check-floorplan
+
+# Hash the files and settings that a stage reads, and rewrite its stamp only when the hash changes, so that a
+# stage is redone on a change of content and never on a date alone
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); printf '%s\n' $(foreach v,$(2),'$(v)=$($(v))'); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@F) changed"; fi
+endef
+
+# Run one layout stage with its log
+define stage
+	@mkdir -p $(LOGS)
+	@echo "flow: $(1)"
+	@$(PNR) flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 || { tail -30 $(LOGS)/$(1).log; echo "flow: $(1) failed, see $(LOGS)/$(1).log"; exit 1; }
+endef
+
+# Synthesis
+synth: $(NETLIST)
+$(STAMPS)/synth: FORCE
+	$(call stamp,$(RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FILES),$(SYNTH_SETTINGS) RTL_FILES)
+$(BUILD)/synth/$(DESIGN).v: $(STAMPS)/synth
+	@mkdir -p $(@D) $(LOGS)
+	@echo "synth: $(words $(RTL_FILES)) files"
+	@DESIGN_TOP=$(DESIGN) SYNTH_DIR=$(@D) SYNTH_SDC=constraints/hylia_drn_flow.sdc SYNTH_RTL="$(RTL_FILES)" \
+	  $(SYNTH) $(SYNTH_SCRIPT) > $(LOGS)/synth.log 2>&1 || { tail -30 $(LOGS)/synth.log; exit 1; }
+	@grep "synth:" $(LOGS)/synth.log
+
+# Cell count by unit, from a build that groups the cells into their modules
+cells: $(BUILD)/synth_units/cells.rpt
+$(BUILD)/synth_units/cells.rpt: $(STAMPS)/synth
+	@mkdir -p $(@D) $(LOGS)
+	@DESIGN_TOP=$(DESIGN) SYNTH_DIR=$(@D) SYNTH_SDC=constraints/hylia_drn_flow.sdc SYNTH_RTL="$(RTL_FILES)" SYNTH_UNITS=1 \
+	  $(SYNTH) $(SYNTH_SCRIPT) > $(LOGS)/synth_units.log 2>&1 || { tail -30 $(LOGS)/synth_units.log; exit 1; }
+	@cat $@
+
+# Floorplan, macros, pins and power grid
+floorplan: $(RESULTS)/4_pdn.odb
+$(STAMPS)/floorplan: $(NETLIST) FORCE
+	$(call stamp,$(NETLIST) flow/kit.tcl flow/floorplan.tcl $(SDC_FILES),$(FLOORPLAN_SETTINGS))
+$(RESULTS)/1_floorplan.odb: $(STAMPS)/floorplan
+	$(call stage,floorplan)
+$(STAMPS)/macros: $(RESULTS)/1_floorplan.odb FORCE
+	$(call stamp,$(RESULTS)/1_floorplan.odb flow/macros.tcl,$(MACRO_SETTINGS))
+$(RESULTS)/2_macros.odb: $(STAMPS)/macros
+	$(call stage,macros)
+$(STAMPS)/pins: $(RESULTS)/2_macros.odb FORCE
+	$(call stamp,$(RESULTS)/2_macros.odb flow/pins.tcl,$(PIN_SETTINGS) $(PDN_SETTINGS))
+$(RESULTS)/3_pins.odb: $(STAMPS)/pins
+	$(call stage,pins)
+$(STAMPS)/pdn: $(RESULTS)/3_pins.odb FORCE
+	$(call stamp,$(RESULTS)/3_pins.odb flow/pdn.tcl,$(PDN_SETTINGS) MACRO_MASTER)
+$(RESULTS)/4_pdn.odb: $(STAMPS)/pdn
+	$(call stage,pdn)
+
+# Scan flops, placement and chains
+place: $(RESULTS)/6_place.def
+$(STAMPS)/scan: $(RESULTS)/4_pdn.odb FORCE
+	$(call stamp,$(RESULTS)/4_pdn.odb flow/scan.tcl,)
+$(RESULTS)/5_scan.odb: $(STAMPS)/scan
+	$(call stage,scan)
+$(STAMPS)/place: $(RESULTS)/5_scan.odb FORCE
+	$(call stamp,$(RESULTS)/5_scan.odb flow/place.tcl $(SDC_FILES),$(SCAN_SETTINGS) $(PLACE_SETTINGS))
+$(RESULTS)/6_place.odb $(RESULTS)/6_place.def &: $(STAMPS)/place
+	$(call stage,place)
+
+# Placed timing at SS in func and bist
+timing: $(REPORTS)/timing_func.rpt $(REPORTS)/timing_bist.rpt
+$(STAMPS)/timing_%: $(RESULTS)/6_place.odb FORCE
+	$(call stamp,$(RESULTS)/6_place.odb flow/kit.tcl flow/timing.tcl $(SDC_FILES),PLACE_SETTINGS)
+$(REPORTS)/timing_%.rpt: $(STAMPS)/timing_%
+	@mkdir -p $(LOGS)
+	@MODE=$* $(PNR) flow/timing.tcl > $(LOGS)/timing_$*.log 2>&1 || { tail -30 $(LOGS)/timing_$*.log; exit 1; }
+	@grep "timing:" $(LOGS)/timing_$*.log
+
+# Layout picture
+picture: $(REPORTS)/$(DESIGN)_place.png
+$(STAMPS)/picture: $(RESULTS)/6_place.def FORCE
+	$(call stamp,$(RESULTS)/6_place.def flow/picture.tcl,)
+$(REPORTS)/$(DESIGN)_place.png: $(STAMPS)/picture
+	@mkdir -p $(LOGS)
+	@PICTURE_DEF=$(RESULTS)/6_place.def PICTURE=$@ PICTURE_RESOLUTION=0.12 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) flow/picture.tcl > $(LOGS)/picture.log 2>&1 || { tail -20 $(LOGS)/picture.log; exit 1; }
+	@echo "picture: $@"
+
+# Floorplan and scan targets on the placed design
+check-floorplan: $(RESULTS)/6_place.def
+	python3 scripts/check_floorplan.py --settings flow/settings.mk --floorplan $(REPORTS)/floorplan.txt \
+	  --floorplan-def $(RESULTS)/1_floorplan.def --chains $(REPORTS)/scan_chains.txt $(RESULTS)/6_place.def
+
+# Constraints and taps on the placed design
+early: $(RESULTS)/6_place.def
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --early $(RESULTS)/6_place.def
+
+clean:
+	rm -rf $(BUILD)
+
+.PRECIOUS: $(STAMPS)/timing_%
+FORCE:

@@ -1,0 +1,17 @@
+# Hylia-DRN shift mode
+
+set hy_mode shift
+
+# Clocks and environment
+source constraints/clocks.sdc
+source constraints/environment.sdc
+source constraints/test_modes.sdc
+
+# Port budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set core_arrival [at_mean_arrival clk]
+set port_arrival [at_mean_arrival rp_clk]
+source constraints/north.sdc
+source constraints/south.sdc
+source constraints/east.sdc
+source constraints/west.sdc
