@@ -2,7 +2,7 @@
 package hy_pkg;
 
   // Sizing
-  localparam int RENAME_WIDTH = 8;
+  localparam int RENAME_WIDTH = 5;
   localparam int W = RENAME_WIDTH;
   localparam int LANE_BITS = $clog2(W);
   localparam int FETCH_SLOTS = 8;
