@@ -1,0 +1,281 @@
+Verification
+============
+
+The top-level testbench (``tb/hylia_drn_tb.sv``) drives ``hylia_drn`` only at
+its ports and checks every output against this specification. It plays the
+parts of the core around the block: instruction fetch at the north port,
+dispatch with its credits and the reorder buffer with its commit reports at
+the south port, the branch unit at the east port, and a host on the register
+port. The expected micro-ops come from the reference model's vectors in
+``tests/cases``, and the rename results are checked against a shadow map that
+the bench keeps itself, so no tag or checkpoint index is predicted.
+
+The scoreboard lives in ``tb/hy_tb_pkg.sv``. ``tb/fakeram7_64x28.sv`` models
+the macros and takes a stuck bit from ``tb/hy_bench_pkg.sv`` for the memory
+test.
+
+Running the bench
+-----------------
+
+The bench is built once with the simulator and run once per run, from the
+project's root, so that it finds ``tests/cases``. The RTL files come first,
+packages before the modules that import them:
+
+.. code-block:: sh
+
+   verilator --binary --timing -Wno-fatal --top-module hylia_drn_tb \
+     rtl/hy_pkg.sv rtl/*_pkg.sv rtl/*.sv \
+     tb/hy_bench_pkg.sv tb/fakeram7_64x28.sv tb/ICGx1_ASAP7_75t_R.sv \
+     tb/hy_tb_pkg.sv tb/hylia_drn_tb.sv
+   obj_dir/Vhylia_drn_tb +test=redirect +period_ns=0.851
+
+.. list-table:: Plusargs
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Plusarg
+     - Use
+   * - ``+test=NAME``
+     - selects the run (table below)
+   * - ``+seed=N``
+     - seeds the bench's own random numbers (default 1)
+   * - ``+period_ns=P``
+     - period of ``clk``. ``rp_clk`` is fixed at 5 ns
+   * - ``+timeout_cycles=N``
+     - watchdog in core cycles (default 60,000)
+   * - ``+epochs=N``
+     - length of the random run (default 24 epochs)
+   * - ``+trace``
+     - prints every dispatched micro-op and every redirect
+   * - ``+no_release_noise``
+     - in the reset run, keeps the inputs quiet at the last reset edge
+
+Each run prints its progress with the core cycle, one ``ERROR`` line per
+failed check (at most 20, then it stops), ``FIGURE name value`` lines, and
+ends with ``BENCH PASS`` or ``BENCH FAIL``.
+
+What the bench checks
+---------------------
+
+The bench samples the outputs and drives the inputs at the falling edge of
+each clock, so every value is seen exactly as the rising edge sees it. The
+checks below apply in every cycle of every run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Output
+     - Rule
+   * - ``disp_valid``
+     - low while the core domain is in reset. Valid lanes contiguous from
+       lane 0. No micro-op beyond the credits (at most 64 presented and not
+       returned). From cycle 2 after a redirect, only micro-ops of groups
+       taken from the edge that ends cycle 2
+   * - ``disp_uop``, decode
+     - each valid lane names its instruction by fetch tag and slot, in
+       program order with squashed instructions left out. ``func``, classes,
+       architectural sources and destination, ``imm`` and the free source
+       fields equal the vectors, or the fused form where the pair is listed.
+       A listed pair in a group of eight single-micro-op instructions must
+       fuse while fusion is enabled and the stream is aligned to fetch groups
+       (W = 8)
+   * - ``disp_uop``, rename
+     - sources carry ``{cls, tag}`` of the shadow map before the instruction,
+       a zero register is all zeros, ``old_tag`` is the shadow mapping before
+       the micro-op, a new tag is free (not mapped, not held by a live
+       micro-op or eliminated move), the n-th destination of a class in a
+       group comes from bank ``(r + n) mod banks``, with ``r`` carried from
+       group to group, and ``log_pos`` counts on from the last survivor
+   * - move elimination
+     - only flagged moves, only while enabled, with the source's tag, only
+       when the source is not written by an older lane or by the group
+       before, its count is at most 1 and no older lane eliminated a move of
+       the same tag. In the moves run a flagged move that meets every
+       condition, long after any release of its tag, must be eliminated.
+       No count goes above 3
+   * - checkpoints
+     - only the first conditional branch of a group takes one, never an index
+       that is live, and it must take one when fewer than 64 have been live
+       for 8 cycles
+   * - ``fe_ready``
+     - low in reset and while the memory test runs, high in the first cycle
+       after the core reset ends
+   * - ``rp_ack``, ``rp_rdata``
+     - ``rp_ack`` exactly in the cycle after each request that the domain
+       samples out of reset, and never otherwise. ``rp_rdata`` zero except
+       with the acknowledge of a read
+   * - ``bist_done``, ``bist_fail``
+     - low in reset, before any test and from the start of a test until its
+       result. Equal to ``BIST_STATUS.done`` and ``fail`` after it
+
+While a domain is in reset, and at the last reset edge, the bench drives
+random values on ``disp_credit``, ``cmt_free``, ``rdr_valid`` and
+``rdr_target``, and on ``fe_valid`` and ``fe_group`` once ``fe_ready`` must be
+low. The same noise goes on the commit and redirect ports while a memory test
+runs. The design must ignore all of it, which later traffic shows.
+
+Dispatch returns each credit after a delay that the run chooses (one cycle at
+least), and commit reports the micro-ops in program order, up to eight per
+cycle, an instruction only after all its micro-ops have been presented for
+the commit latency. A redirect names a micro-op or checkpoint presented before
+its cycle and not yet committed. The bench rolls its shadow map back one cycle
+later, after the last squashed micro-op can appear at the port.
+
+At the end of a drained run every tag must be counted as often as the shadow
+map names it. The leak probes check the design's side of that: with commits
+withheld, rename may stop only when the log is full, the credits are spent or
+a free-list bank that the bench's own count finds empty.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 11 33 34 22
+
+   * - Run
+     - Drives
+     - Checks in particular
+     - Covers
+   * - ``workload``
+     - the workload vectors at one group per cycle, credits back after one
+       cycle, commit one cycle after dispatch, then 2,100 idle cycles with the
+       clock running
+     - W micro-ops in every cycle of a 2,000-cycle window, nothing dispatched
+       while idle
+     - R3, idle-power activity
+   * - ``fusion``
+     - the fusion vectors with fusion on, off, and switched on in
+       mid-traffic
+     - every listed pair in an aligned group fuses, none while disabled,
+       near misses never fuse
+     - fusion rules
+   * - ``crack``
+     - the crack vectors at full rate, then with fetch bubbles, credit jitter
+       and slow, narrow commit
+     - cracked micro-ops read the sources from before their instruction, old
+       tags chain within an instruction, no instruction straddles groups
+     - R1, second review cases 2 and 5
+   * - ``moves``
+     - the moves vectors with elimination on, off, and on with slow commit
+     - the elimination rules above, counts at most 3
+     - R2, second review case 3
+   * - ``redirect``
+     - checkpoint, log-survivor and log-undone redirects at offsets 0 to 4
+       after a group reaches the port, second older redirects at offsets 1
+       to 12 (checkpoint then checkpoint, checkpoint then log, log then
+       log), 24 random redirects, then a leak probe
+     - shadow map restored, log positions, stream restart, no leaked tag
+     - R4, R5, second review case 4
+   * - ``exhaust``
+     - each section of the exhaust vectors: integer, vector and
+       predicate tags with commits withheld, the log full with redirects
+       that undo nothing and everything, 64 checkpoints with one branch per
+       group and a redirect while all are live, credits withheld, one flag
+       writer per group and the predicate bank loop at a commit latency of 24
+     - every stop explained by a full structure, exactly 512 log entries and
+       64 checkpoints, at least 57 credits in use, W micro-ops per cycle with
+       one flag writer per group, no deadlock in the bank loop
+     - R3, R7, second review cases 1 and 4
+   * - ``bist``
+     - register accesses (back to back, read-only and unused bits, addresses
+       that differ from mapped ones only in high bits), then the memory test
+       passing, failing with a stuck bit in checkpoint macro 7 and in the
+       last log macro, requested with micro-ops in flight, then drained and
+       run, traffic with redirects after it, a start while a test runs and a
+       start during a core reset
+     - register values, status and fail registers name exactly the stuck
+       macro, pins follow the status, ``fe_ready`` low and commit and
+       redirect noise ignored while the test runs, the march takes 640 to
+       1,000 core cycles
+     - R6
+   * - ``reset``
+     - each reset alone in mid-traffic at its minimum length, both together,
+       noise on every input through the first reset, a core reset at every
+       fourth cycle of a ``CONTROL`` transfer, a register-port reset in each
+       cycle of one, resets in each cycle of a memory-test start and as its
+       result crosses back
+     - register values and the core's ``CONTROL`` after each reset, a
+       request dropped at the edge after the register-port reset and one
+       taken at the next, status after interrupted tests, traffic and a
+       full test afterwards
+     - reset requirements
+   * - ``random``
+     - the random vectors with random fetch gaps, credit delays and
+       withholding, commit latency and width, and random redirects and
+       second redirects. Two seeds
+     - all of the above
+     - all
+
+The reset run starts from the design's initial state. Run it with
+``+verilator+rand+reset+2`` (and ``+verilator+seed+N``) to start from a random
+state.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - Figure
+     - Run
+     - Meaning
+   * - ``uops_per_cycle``
+     - workload
+     - micro-ops dispatched per cycle over the sustained window, must equal W
+   * - ``rename_width``
+     - workload
+     - W
+   * - ``workload_start_ns``, ``workload_end_ns``
+     - workload
+     - the sustained window, for power
+   * - ``idle_start_ns``, ``idle_end_ns``
+     - workload
+     - the idle window, for power
+   * - ``march_cycles``
+     - bist, reset
+     - rising ``clk`` edges after the ``rp_clk`` edge that raises ``rp_ack``
+       for the starting write, up to the first that sees ``bist_done``
+       high
+   * - ``fused_pairs``
+     - fusion
+     - fused micro-ops with fusion enabled
+   * - ``crack_uops_per_cycle``
+     - crack
+     - throughput of the cracked stream, bound by no goal
+   * - ``moves_eliminated``
+     - moves
+     - eliminated moves in the first pass
+   * - ``exhaust_*_in_flight``, ``redirect_probe_in_flight``
+     - exhaust, redirect
+     - micro-ops in flight when rename stopped with commits withheld
+   * - ``most_live_checkpoints``, ``credit_stall_in_use``
+     - exhaust
+     - 64 and at least 57
+   * - ``flag_writer_uops_per_cycle``, ``flag_loop_uops_per_cycle``
+     - exhaust
+     - throughput at a commit latency of 24 with one flag writer per group,
+       which must equal W, and in the predicate bank loop, which no goal
+       binds
+
+What the bench does not check
+-----------------------------
+
+Note the following limits when you read a pass.
+
+- ``disp_uop`` fields that the interface gives no meaning (lanes with
+  ``disp_valid`` low, ``dst_tag`` and ``old_tag`` without destination,
+  ``ckpt_idx`` with ``ckpt_valid`` clear) and ``scan_out`` are not checked.
+- Which free tag or checkpoint index is chosen is not predicted, only that it
+  is free. The bank order after a redirect is learned again from the first
+  group.
+- The instruction queue's occupancy is not modelled, so ``fe_ready`` is only
+  checked where the specification fixes it. A queue that drops ``fe_ready``
+  too early shows up only as lost throughput.
+- The exhaust run relies on the section boundaries of the exhaust vectors
+  (groups 0, 64, 128, 152, 232, 312, 336, 464 and 592 in all) and fails if the
+  file's length changes.
+- The memory test is checked with one stuck bit at a time, in macros 7 and
+  33.
