@@ -1,0 +1,22 @@
+# Simulation, model and CI targets
+
+.PHONY: bench model-test lint ci
+
+# Top-level bench on the RTL
+bench:
+	python3 scripts/run_bench.py --build $(BUILD)/bench --threads $(THREADS)
+
+# Reference model tests
+model-test:
+	python3 -m pytest -q model/tests
+
+# Lint of the RTL
+lint:
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module $(DESIGN) $(RTL_FILES) tb/ICGx1_ASAP7_75t_R.sv tb/fakeram7_64x28.sv tb/hy_bench_pkg.sv
+
+# Function checks of the sign-off command
+signoff-function:
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff_function
+
+# What CI runs on every landing
+ci: model-test bench signoff-function place timing check-floorplan early
