@@ -4,6 +4,7 @@ module hy_fetch_in
 (
   input  logic                     clk,
   input  logic                     rst,
+  input  logic                     rst_next,
   input  logic                     scan_en,
   input  logic                     squash,
   input  logic                     bist_active,
@@ -21,12 +22,13 @@ module hy_fetch_in
 
   assign accept = fe_valid && fe_ready;
 
-  // Ready for the next cycle
+  // Ready for the next cycle. Take the coming reset from the synchronizer's first stage, so that
+  // fe_ready is already low in the first cycle of a reset.
   always_ff @(posedge clk) begin
     if (rst)
       fe_ready <= 1'b0;
     else
-      fe_ready <= !bist_active && queue_room;
+      fe_ready <= !rst_next && !bist_active && queue_room;
   end
 
   // Group valid

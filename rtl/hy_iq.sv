@@ -18,14 +18,12 @@ module hy_iq
   output logic                     empty
 );
 
-  // Pointers with a lap bit, whose difference is the occupancy
-  logic [IQ_COUNT_BITS-1:0] write_ptr;
-  logic [IQ_COUNT_BITS-1:0] read_ptr;
+  // Pointers, and the occupancy as a register of its own
+  logic [IQ_PTR_BITS-1:0]   write_ptr;
+  logic [IQ_DEPTH-1:0]      read_select;
   logic [IQ_PTR_BITS-1:0]   data_ptr;
   logic [IQ_COUNT_BITS-1:0] occupancy;
   logic                     group_bit;
-
-  assign occupancy = write_ptr - read_ptr;
 
   // Slots of the group in IN
   fe_slot_t               slot [FETCH_SLOTS];
@@ -59,12 +57,21 @@ module hy_iq
     assign slot_entry[s].count = slot_count[s];
   end
 
-  // Rank each valid slot among the valid slots before it
+  // Rank each valid slot among the valid slots before it, in log depth
+  localparam int SLOT_LEVELS = $clog2(FETCH_SLOTS);
+
+  logic [SLOT_BITS:0] slot_sum [SLOT_LEVELS+1][FETCH_SLOTS];
+
   always_comb begin
+    for (int s = 0; s < FETCH_SLOTS; s++)
+      slot_sum[0][s] = {{SLOT_BITS{1'b0}}, slot_valid[s]};
+    for (int d = 0; d < SLOT_LEVELS; d++)
+      for (int s = 0; s < FETCH_SLOTS; s++)
+        slot_sum[d+1][s] = (s >= (1 << d)) ? slot_sum[d][s] + slot_sum[d][s - (1 << d)] : slot_sum[d][s];
     slot_rank[0] = '0;
     for (int s = 1; s < FETCH_SLOTS; s++)
-      slot_rank[s] = slot_rank[s-1] + {{SLOT_BITS{1'b0}}, slot_valid[s-1]};
-    write_count = slot_rank[FETCH_SLOTS-1] + {{SLOT_BITS{1'b0}}, slot_valid[FETCH_SLOTS-1]};
+      slot_rank[s] = slot_sum[SLOT_LEVELS][s-1];
+    write_count = slot_sum[SLOT_LEVELS][FETCH_SLOTS-1];
   end
 
   // Write the group in IN while the queue has room for any group
@@ -123,19 +130,47 @@ module hy_iq
 
   assign read_enable = advance && !bist_active;
 
-  // Give the data multiplexers a pointer copy of their own, to keep their load off the take loop
-  logic [2:0] bank_count [IQ_BANKS];
-  logic [2:0] lane_count [W];
-
   for (genvar b = 0; b < IQ_BANKS; b++) begin : g_read_bank
     assign bank_out[b] = entry[b][row_after(data_ptr, b)];
-    assign bank_count[b] = entry[b][row_after(read_ptr[IQ_PTR_BITS-1:0], b)].count;
   end
 
   for (genvar l = 0; l < W; l++) begin : g_read_lane
     assign read_lane[l] = bank_out[data_ptr[SLOT_BITS-1:0] + SLOT_BITS'(l)];
-    assign lane_count[l] = bank_count[read_ptr[SLOT_BITS-1:0] + SLOT_BITS'(l)];
   end
+
+  // Counts of the positions from the read pointer, through a one-hot pointer
+  logic [2:0] entry_count [IQ_DEPTH];
+  logic [2:0] queued_count [2*W];
+
+  for (genvar p = 0; p < IQ_DEPTH; p++) begin : g_position
+    assign entry_count[p] = entry[p % IQ_BANKS][(p / IQ_BANKS) % IQ_ROWS].count;
+  end
+
+  always_comb begin
+    for (int e = 0; e < 2 * W; e++) begin
+      queued_count[e] = '0;
+      for (int p = 0; p < IQ_DEPTH; p++)
+        queued_count[e] = queued_count[e] | ({3{read_select[p]}} & entry_count[(p + e) % IQ_DEPTH]);
+    end
+  end
+
+  // The take loop reads its counts from a window of W registers instead of the queue. A lane that
+  // the group in IN filled last cycle holds zero there and takes its count from that group's slots.
+  logic [2:0]             window_q [W];
+  logic [FETCH_SLOTS-1:0] window_slot_q [W];
+  logic [2:0]             slot_count_q [FETCH_SLOTS];
+  logic [2:0]             lane_count [W];
+
+  always_comb begin
+    for (int l = 0; l < W; l++) begin
+      lane_count[l] = window_q[l];
+      for (int s = 0; s < FETCH_SLOTS; s++)
+        lane_count[l] = lane_count[l] | ({3{window_slot_q[l][s]}} & slot_count_q[s]);
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst) (occupancy > 0) |-> (lane_count[0] == queued_count[0]));
+  assert property (@(posedge clk) disable iff (rst) (occupancy >= IQ_COUNT_BITS'(W)) |-> (lane_count[W-1] == queued_count[W-1]));
 
   // Sum the counts of the lanes up to each lane, in log depth
   localparam int LEVELS = $clog2(W);
@@ -197,51 +232,51 @@ module hy_iq
   end
 
   // Add every read size ahead, so that the take mask only selects. The late stall only opens the gate.
-  logic [IQ_COUNT_BITS-1:0] read_ptr_taken;
-  logic [IQ_PTR_BITS-1:0]   data_ptr_taken;
-  logic                     pointer_load;
-  logic                     pointer_clk;
+  logic [IQ_DEPTH-1:0]    read_select_taken;
+  logic [IQ_PTR_BITS-1:0] data_ptr_taken;
+  logic                   read_now;
+  logic                   pointer_clk;
 
   always_comb begin
-    read_ptr_taken = '0;
+    read_select_taken = '0;
     data_ptr_taken = '0;
     for (int l = 0; l < W; l++) begin
       if (last_take[l]) begin
-        read_ptr_taken = read_ptr_taken | (read_ptr + IQ_COUNT_BITS'(l + 1));
+        read_select_taken = read_select_taken | (read_select << (l + 1)) | (read_select >> (IQ_DEPTH - l - 1));
         data_ptr_taken = data_ptr_taken | (data_ptr + IQ_PTR_BITS'(l + 1));
       end
     end
   end
 
-  assign pointer_load = rst || squash || (read_enable && take[0]);
+  assign read_now = read_enable && take[0];
 
   hy_clock_gate u_pointer_gate (
     .clk(clk),
-    .enable(pointer_load),
+    .enable(rst || squash || read_now),
     .test_enable(scan_en),
     .gated_clk(pointer_clk)
   );
 
   always_ff @(posedge pointer_clk) begin
     if (rst || squash) begin
-      read_ptr <= '0;
+      read_select <= IQ_DEPTH'(1);
       data_ptr <= '0;
     end else begin
-      read_ptr <= read_ptr_taken;
+      read_select <= read_select_taken;
       data_ptr <= data_ptr_taken;
     end
   end
 
   // Write pointer
-  logic [IQ_COUNT_BITS-1:0] added;
+  logic [SLOT_BITS:0] added;
 
-  assign added = group_written ? IQ_COUNT_BITS'(write_count) : '0;
+  assign added = group_written ? write_count : '0;
 
   always_ff @(posedge clk) begin
     if (rst || squash)
       write_ptr <= '0;
     else
-      write_ptr <= write_ptr + added;
+      write_ptr <= write_ptr + IQ_PTR_BITS'(added);
   end
 
   // Toggle the group bit with each group that writes an entry
@@ -252,22 +287,100 @@ module hy_iq
       group_bit <= !group_bit;
   end
 
-  // Room for a whole group in the next cycle, compared for every read size ahead
+  // Occupancy after the write and each read size, formed ahead of the take mask
   logic [IQ_COUNT_BITS-1:0] occupancy_added;
-  logic [W-1:0]             room_after;
+  logic [IQ_COUNT_BITS-1:0] occupancy_after [W];
+  logic [IQ_COUNT_BITS-1:0] occupancy_taken;
+  logic [IQ_COUNT_BITS-1:0] occupancy_next;
   logic                     room_taken;
 
-  assign occupancy_added = occupancy + added;
+  assign occupancy_added = occupancy + IQ_COUNT_BITS'(added);
 
   always_comb begin
+    occupancy_taken = '0;
     room_taken = 1'b0;
     for (int l = 0; l < W; l++) begin
-      room_after[l] = (occupancy_added <= IQ_COUNT_BITS'(IQ_READY_LIMIT + l + 1));
-      room_taken = room_taken | (last_take[l] && room_after[l]);
+      occupancy_after[l] = occupancy - IQ_COUNT_BITS'(l + 1) + IQ_COUNT_BITS'(added);
+      if (last_take[l]) begin
+        occupancy_taken = occupancy_taken | occupancy_after[l];
+        room_taken = room_taken | (occupancy_after[l] <= IQ_COUNT_BITS'(IQ_READY_LIMIT));
+      end
     end
   end
 
-  assign queue_room = squash || ((read_enable && take[0]) ? room_taken : (occupancy_added <= IQ_COUNT_BITS'(IQ_READY_LIMIT)));
+  assign occupancy_next = read_now ? occupancy_taken : occupancy_added;
+
+  always_ff @(posedge clk) begin
+    if (rst || squash)
+      occupancy <= '0;
+    else
+      occupancy <= occupancy_next;
+  end
+
+  // Next window: the queued positions that remain, moved down by the read size
+  logic [2:0] remaining [2*W];
+  logic [2:0] window_taken [W];
+  logic [2:0] window_next [W];
+
+  always_comb begin
+    for (int e = 0; e < 2 * W; e++)
+      remaining[e] = (occupancy > IQ_COUNT_BITS'(e)) ? ((e < W) ? lane_count[e] : queued_count[e]) : 3'd0;
+    for (int l = 0; l < W; l++) begin
+      window_taken[l] = '0;
+      for (int k = 1; k <= W; k++)
+        window_taken[l] = window_taken[l] | ({3{last_take[k-1]}} & remaining[l + k]);
+      window_next[l] = read_now ? window_taken[l] : remaining[l];
+    end
+  end
+
+  // Lanes of the next window that the group in IN fills, for each read size
+  logic [IQ_COUNT_BITS-1:0] slot_position [FETCH_SLOTS];
+  logic [FETCH_SLOTS-1:0]   slot_taken [W];
+  logic [FETCH_SLOTS-1:0]   slot_kept [W];
+  logic [FETCH_SLOTS-1:0]   window_slot_next [W];
+
+  always_comb begin
+    for (int s = 0; s < FETCH_SLOTS; s++)
+      slot_position[s] = occupancy + IQ_COUNT_BITS'(slot_rank[s]);
+    for (int l = 0; l < W; l++) begin
+      slot_taken[l] = '0;
+      for (int s = 0; s < FETCH_SLOTS; s++) begin
+        slot_kept[l][s] = group_written && slot_valid[s] && (slot_position[s] == IQ_COUNT_BITS'(l));
+        for (int k = 1; k <= W; k++)
+          slot_taken[l][s] = slot_taken[l][s] | (last_take[k-1] && group_written && slot_valid[s] && (slot_position[s] == IQ_COUNT_BITS'(l + k)));
+      end
+      window_slot_next[l] = read_now ? slot_taken[l] : slot_kept[l];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < W; l++) begin
+      window_q[l] <= window_next[l];
+      window_slot_q[l] <= window_slot_next[l];
+    end
+  end
+
+  // Slot counts of the group being written
+  logic slot_count_clk;
+
+  hy_clock_gate u_slot_count_gate (
+    .clk(clk),
+    .enable(group_written),
+    .test_enable(scan_en),
+    .gated_clk(slot_count_clk)
+  );
+
+  always_ff @(posedge slot_count_clk) begin
+    slot_count_q <= slot_count;
+  end
+
+  // The pointers and the occupancy describe one queue
+  assert property (@(posedge clk) disable iff (rst) (data_ptr + IQ_PTR_BITS'(occupancy)) == write_ptr);
+  assert property (@(posedge clk) disable iff (rst) read_select == (IQ_DEPTH'(1) << data_ptr));
+  assert property (@(posedge clk) disable iff (rst) occupancy <= IQ_COUNT_BITS'(IQ_DEPTH));
+
+  // Room for a whole group in the next cycle
+  assign queue_room = squash || (read_now ? room_taken : (occupancy_added <= IQ_COUNT_BITS'(IQ_READY_LIMIT)));
   assign empty = (occupancy == '0);
 
 endmodule

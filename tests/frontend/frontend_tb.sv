@@ -24,6 +24,7 @@ module frontend_tb;
 
   logic                     clk;
   logic                     rst;
+  logic                     rst_next;
   logic                     scan_en;
   logic                     fe_valid;
   logic [FE_GROUP_BITS-1:0] fe_group;
@@ -39,6 +40,7 @@ module frontend_tb;
   hy_frontend dut (
     .clk(clk),
     .rst(rst),
+    .rst_next(rst_next),
     .scan_en(scan_en),
     .fe_valid(fe_valid),
     .fe_group(fe_group),
@@ -376,7 +378,7 @@ module frontend_tb;
         squash_at = 30;
       end
       "reset": begin
-        stall_percent = 20;
+        gap_percent = 60;
         random_cases(200);
         reset_at = 30;
       end
@@ -412,6 +414,7 @@ module frontend_tb;
 
   initial begin
     rst = 1'b1;
+    rst_next = 1'b1;
     scan_en = 1'b0;
     fe_valid = 1'b0;
     fe_group = '0;
@@ -425,7 +428,9 @@ module frontend_tb;
     full_groups = 0;
     bist_cycles = 0;
     rst_before = 1'b1;
-    repeat (3) @(negedge clk);
+    repeat (2) @(negedge clk);
+    rst_next = (reset_at == 1);
+    @(negedge clk);
     cfg_fusion_en = fusion;
 
     forever begin
@@ -455,6 +460,11 @@ module frontend_tb;
 
       // Inputs for this cycle
       rst = (cycle == reset_at);
+      rst_next = (cycle + 1 == reset_at);
+      if (rst && fe_ready) begin
+        $display("frontend_tb: ERROR fe_ready high in a cycle of reset");
+        errors++;
+      end
       fe_squash = (cycle == squash_at);
       if ((bist_at >= 0) && (cycle >= bist_at) && (cycle < bist_at + 20))
         bist_cycles++;

@@ -3,7 +3,7 @@
 set -u
 cd "$(dirname "$0")/../.."
 widths=${WIDTHS:-8 7 6 5}
-out=build/f/tb
+out=${FRONTEND_BUILD:-build/f/tb}
 status=0
 for width in $widths; do
   dir=$out/w$width
