@@ -251,6 +251,7 @@ package hy_tb_pkg;
   longint resync_cycle = 0;
   int resync_slack = 0;
   bit aligned = 1'b1;
+  int block_pos = 0;
 
   // Decisions that depend on configuration: 0 off, 1 on, 2 changing
   int fusion_state = 1;
@@ -379,8 +380,8 @@ package hy_tb_pkg;
     end
   endfunction
 
-  // Decide where a restarted stream may begin: a group taken after the restart, where groups
-  // taken within the slack may have been squashed and later ones may not
+  // A restarted stream begins at a group taken after the restart; groups taken within the slack
+  // may have been dropped, later ones may not
   function automatic bit resume_allowed(int send);
     if (send_cycle[send] <= resync_cycle) begin
       return 1'b0;
@@ -496,6 +497,7 @@ package hy_tb_pkg;
       expect_k = 0;
       resync = 1'b0;
       aligned = 1'b1;
+      block_pos = 0;
     end
     skip_invalid();
     if (send != expect_send || slot != expect_slot) begin
@@ -527,10 +529,12 @@ package hy_tb_pkg;
         expect_k = inst_count[line] - 1;
       end
       e = expected_uop(inst_first[line] + expect_k);
+      // Reads cut an aligned stream of single-micro-op instructions into blocks of W, so a listed
+      // pair fuses unless it straddles two blocks
       if (expect_k == 0 && fused_entry[line] >= 0 && fusion_guaranteed && fusion_state == 1 && aligned
-          && W == 8 && group_full_single[send_group[send]] && send_mask[send] == 8'hFF
+          && block_pos != W - 1 && group_full_single[send_group[send]] && send_mask[send] == 8'hFF
           && slot_valid(send, slot + 1)) begin
-        fail($sformatf("%s: fusible pair in one group sent unfused", where));
+        fail($sformatf("%s: fusible pair in one group read sent unfused", where));
       end
     end
 
@@ -692,7 +696,9 @@ package hy_tb_pkg;
     if (u.fused) begin
       expect_k = 0;
       expect_slot += 2;
+      block_pos = (block_pos + 2) % W;
     end else if (e.last || expect_k + 1 >= inst_count[line]) begin
+      block_pos = (block_pos + 1) % W;
       if (e.last != (expect_k + 1 == inst_count[line])) begin
         fail($sformatf("%s: last flag of micro-op %0d disagrees with the vectors", where, expect_k));
       end

@@ -386,6 +386,9 @@ module hylia_drn_tb;
       fe_pending = 1'b1;
       fe_mask = fetch_mask;
     end
+    if (fetch_on && !fe_pending && next_file_group < fetch_end) begin
+      aligned = 1'b0;
+    end
     fe_valid = fe_pending;
     fe_group = random_group();
     if (fe_pending) begin
@@ -641,6 +644,7 @@ module hylia_drn_tb;
                      what, timeout, in_flight(), credits_in_use, resync));
     end
     aligned = 1'b1;
+    block_pos = 0;
   endtask
 
   // Wait until the front end has delivered all groups sent so far
@@ -1142,7 +1146,18 @@ module hylia_drn_tb;
       end
     end
     redirect_now(ARM_CKPT, target, "all checkpoints live");
-    feed(EX_CKPT, EX_CREDIT, 1000, "exhaust checkpoints again");
+
+    // Fill them again and release the younger half by a log redirect, which finds them by their
+    // pointers; the branches after it must take checkpoints again
+    exhaust_probe_all(EX_CKPT, EX_CREDIT, most_checkpoints);
+    target = -1;
+    for (int seq = rob_head; seq < rob_tail; seq++) begin
+      if (rob[seq % ROB_SIZE].last && target < 0 && seq - rob_head > in_flight() / 2) begin
+        target = seq;
+      end
+    end
+    redirect_now(ARM_LOG_KEEP, target, "all checkpoints live, log redirect");
+    exhaust_probe_all(EX_CKPT, EX_CREDIT, most_checkpoints);
     fetch_mask = 8'hFF;
     fetch_every = 1;
     drain(1000, "exhaust checkpoints");
@@ -1193,8 +1208,8 @@ module hylia_drn_tb;
         most = ckpt_used;
       end
     end
-    if (!stream_done()) begin
-      fail($sformatf("exhaust: rename stopped with %0d micro-ops in flight", in_flight()));
+    if (!stream_done() && stall_reason() == "") begin
+      fail($sformatf("exhaust: rename stopped with %0d micro-ops in flight and nothing full", in_flight()));
     end
   endtask
 
@@ -1423,7 +1438,7 @@ module hylia_drn_tb;
     rp_expect(RP_CONTROL, 32'hFFFF_FFFF, 32'h3, "CONTROL after writes to unmapped addresses");
   endtask
 
-  // Memory test: pass, fail per macro, refusal with micro-ops in flight, then traffic again
+  // Memory test: pass, failing macros, refusal with micro-ops in flight, then traffic again
   task automatic run_bist();
     logic [31:0] status;
     load_case("workload");

@@ -44,7 +44,7 @@ packages before the modules that import them:
    * - ``+timeout_cycles=N``
      - watchdog in core cycles (default 60,000)
    * - ``+epochs=N``
-     - length of the random run (default 24 epochs)
+     - length of the random run (default 40 epochs)
    * - ``+trace``
      - prints every dispatched micro-op and every redirect
    * - ``+no_release_noise``
@@ -77,9 +77,10 @@ checks below apply in every cycle of every run.
        program order with squashed instructions left out. ``func``, classes,
        architectural sources and destination, ``imm`` and the free source
        fields equal the vectors, or the fused form where the pair is listed.
-       A listed pair in a group of eight single-micro-op instructions must
-       fuse while fusion is enabled and the stream is aligned to fetch groups
-       (W = 8)
+       While fusion is enabled and fetch has offered a full group of
+       single-micro-op instructions in every cycle since the front end was
+       last empty, the queue reads the stream in blocks of W, and a listed
+       pair that does not straddle two blocks must fuse
    * - ``disp_uop``, rename
      - sources carry ``{cls, tag}`` of the shadow map before the instruction,
        a zero register is all zeros, ``old_tag`` is the shadow mapping before
@@ -98,6 +99,12 @@ checks below apply in every cycle of every run.
      - only the first conditional branch of a group takes one, never an index
        that is live, and it must take one when fewer than 64 have been live
        for 8 cycles
+   * - rename progress
+     - no micro-op for 16 cycles while an instruction taken 12 cycles ago
+       waits is an error, unless a whole group lacks log entries or credits,
+       a free-list bank is empty (holds fewer than two tags for predicate and
+       flag banks), or a redirect, reset or memory test came within 200, 40
+       or 0 cycles
    * - ``fe_ready``
      - low in reset and while the memory test runs, high in the first cycle
        after the core reset ends
@@ -123,9 +130,11 @@ its cycle and not yet committed. The bench rolls its shadow map back one cycle
 later, after the last squashed micro-op can appear at the port.
 
 At the end of a drained run every tag must be counted as often as the shadow
-map names it. The leak probes check the design's side of that: with commits
+map names it. The leak probes check the design's side of that. With commits
 withheld, rename may stop only when the log is full, the credits are spent or
-a free-list bank that the bench's own count finds empty.
+a free-list bank is empty by the bench's own count. The probe then commits one
+instruction every six cycles, so that the banks drain unevenly while the
+progress rule above is watched.
 
 Runs
 ----
@@ -148,7 +157,7 @@ Runs
    * - ``fusion``
      - the fusion vectors with fusion on, off, and switched on in
        mid-traffic
-     - every listed pair in an aligned group fuses, none while disabled,
+     - every listed pair inside one block of W fuses, none while disabled,
        near misses never fuse
      - fusion rules
    * - ``crack``
@@ -164,7 +173,7 @@ Runs
    * - ``redirect``
      - checkpoint, log-survivor and log-undone redirects at offsets 0 to 4
        after a group reaches the port, second older redirects at offsets 1
-       to 12 (checkpoint then checkpoint, checkpoint then log, log then
+       to 16 (checkpoint then checkpoint, checkpoint then log, log then
        log), 24 random redirects, then a leak probe
      - shadow map restored, log positions, stream restart, no leaked tag
      - R4, R5, second review case 4
@@ -172,30 +181,32 @@ Runs
      - each section of the exhaust vectors: integer, vector and
        predicate tags with commits withheld, the log full with redirects
        that undo nothing and everything, 64 checkpoints with one branch per
-       group and a redirect while all are live, credits withheld, one flag
+       group, a checkpoint redirect and a log redirect while all are live,
+       credits withheld, one flag
        writer per group and the predicate bank loop at a commit latency of 24
-     - every stop explained by a full structure, exactly 512 log entries and
-       64 checkpoints, at least 57 credits in use, W micro-ops per cycle with
-       one flag writer per group, no deadlock in the bank loop
+     - every stop explained by a full structure, exactly 64 x W log entries
+       and 64 checkpoints, more than 64 - W credits in use, W micro-ops per
+       cycle with one flag writer per group, no deadlock in the bank loop
      - R3, R7, second review cases 1 and 4
    * - ``bist``
      - register accesses (back to back, read-only and unused bits, addresses
        that differ from mapped ones only in high bits), then the memory test
-       passing, failing with a stuck bit in checkpoint macro 7 and in the
-       last log macro, requested with micro-ops in flight, then drained and
-       run, traffic with redirects after it, a start while a test runs and a
-       start during a core reset
-     - register values, status and fail registers name exactly the stuck
-       macro, pins follow the status, ``fe_ready`` low and commit and
+       passing, failing with a stuck bit in every even macro and in every odd
+       macro, requested with micro-ops in flight, then drained and run,
+       traffic with redirects after it, a start while a test runs and a start
+       during a core reset
+     - register values, status and fail registers name exactly the failing
+       macros, pins follow the status, ``fe_ready`` low and commit and
        redirect noise ignored while the test runs, the march takes 640 to
        1,000 core cycles
      - R6
    * - ``reset``
      - each reset alone in mid-traffic at its minimum length, both together,
-       noise on every input through the first reset, a core reset at every
-       fourth cycle of a ``CONTROL`` transfer, a register-port reset in each
-       cycle of one, resets in each cycle of a memory-test start and as its
-       result crosses back
+       noise on every input through the first reset, a core reset in each of
+       the 37 core cycles after a ``CONTROL`` write, a register-port reset in
+       each of the 7 ``rp_clk`` cycles after one, resets in each cycle of a
+       memory-test start and as its result crosses back, then a test with a
+       stuck bit in checkpoint macro 19
      - register values and the core's ``CONTROL`` after each reset, a
        request dropped at the edge after the register-port reset and one
        taken at the next, status after interrupted tests, traffic and a
@@ -253,7 +264,7 @@ Figures
      - micro-ops in flight when rename stopped with commits withheld
    * - ``most_live_checkpoints``, ``credit_stall_in_use``
      - exhaust
-     - 64 and at least 57
+     - 64, and more than 64 - W
    * - ``flag_writer_uops_per_cycle``, ``flag_loop_uops_per_cycle``
      - exhaust
      - throughput at a commit latency of 24 with one flag writer per group,
@@ -277,5 +288,10 @@ Note the following limits when you read a pass.
 - The exhaust run relies on the section boundaries of the exhaust vectors
   (groups 0, 64, 128, 152, 232, 312, 336, 464 and 592 in all) and fails if the
   file's length changes.
-- The memory test is checked with one stuck bit at a time, in macros 7 and
-  33.
+- A failing macro is made by moving one stuck bit around a set of macros,
+  one macro per core cycle, because the macro model holds one stuck bit at a
+  time. Each test uses one bit position and one stuck value.
+- A tag lost from a free-list bank is found only when that bank is the
+  emptiest one. Rename draws every bank of a class in turn, so the bench can't
+  drain a bank that holds more free tags than another, and which tag a bank
+  gives out is not specified.
