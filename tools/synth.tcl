@@ -64,6 +64,7 @@ synthesize
 report_results > $out/results.rpt
 puts "synth: worst slack [format %.1f [worst_slack -max]] ps by ideal clocks and wires by fan-out"
 report_checks -path_count 20 > $out/paths.rpt
+report_estimate -path_count 40 > $out/estimate.rpt
 report_cell_usage -flat > $out/cell_usage.rpt
 report_cell_usage > $out/cell_usage_by_module.rpt
 write_netlist -flat -paths $out/$top.v
