@@ -2,6 +2,7 @@
 
 include tools/tools.mk
 include flow/settings.mk
+include sim.mk
 
 DESIGN = hylia_drn
 BUILD ?= build/$(DESIGN)
