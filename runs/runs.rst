@@ -1,0 +1,12 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack is at SS in
+func mode. Hold is at FF once the clock trees exist and at SS with ideal
+clocks before. Area is the standard-cell area at the stage reached.
+
+.. csv-table::
+   :header: Date, Commit, Stage, WNS (ps), TNS (ns), Hold (ps), Overflow, DRC, Area (um2), Record
+
+   2026-12-23, b136fb2, synthesis, , , , , , , W=5 cell count (2026-12-23-width)
+   2026-12-23, e65e220, placement, -227.9, -266.5, -9.4, , , 14878, 2026-12-23-placed-trial
