@@ -13,9 +13,11 @@ tags of retired micro-ops, and a redirect from the core restores the rename
 state from one of 64 checkpoints or from the rename log.
 
 The block is one flat level, ``hylia_drn``, on ASAP7. It runs at 1.175 GHz
-(851 ps) at the SS corner (0.63 V, 100 C). It is planned at about 80,000
-placed cells and contains 26 + W fakeram7_64x28 macros, 34 at W = 8. The
-ports, field maps and protocols are specified in the interface document.
+(851 ps) at the SS corner (0.63 V, 100 C). The requirements estimate about
+80,000 placed cells. With W = 5, the width that the sizing rule below selects,
+the planned size is about 100,000 synthesized cells and 31 fakeram7_64x28
+macros (26 + W). The ports, field maps and protocols are specified in the
+interface document.
 
 Sizing
 ======
@@ -36,6 +38,12 @@ value whose count is nearest 80,000 cells. If the count is still far from
 never padded or cut to reach a figure. A sign-off run on this machine fits
 about 110,000 synthesized cells in one level, so W may go below 5 if trial
 synthesis at W = 5 gives more than that.
+
+The first synthesis gave 127,291 cells at W = 8, 105,167 at W = 6 and 96,448
+at W = 5, so W = 5 was taken. Its count lies about 20% above the estimate of
+80,000 and is stated as the planned size. Timing work on the RTL since then has
+moved it to about 101,000 cells (100,966 at the placed trial). The counts and
+their split by unit are recorded with the runs.
 
 The budget below includes the review's recount of the free lists, reference
 counts and move-elimination ports. It puts W = 8 near 110,000 cells, so you
