@@ -301,10 +301,12 @@ The block chooses which free tag and which checkpoint index each micro-op
 gets. To check a micro-op stream, you apply the following rules in program
 order rather than expect particular numbers.
 
-- After a core reset architectural register i of each class maps to tag i,
-  and every other tag is free. There are 32 integer, 32 vector and 17
-  predicate and flag registers (P0 to P15 and NZCV as entry 16), and 384, 384
-  and 128 tags.
+- After a core reset architectural register i of a class with B free-list
+  banks of T tags maps to tag ``(i mod B) * T + i div B`` (B = 8 and T = 48
+  for integer and vector registers, B = 4 and T = 32 for predicate and flag
+  registers), and every other tag is free. There are 32 integer, 32 vector
+  and 17 predicate and flag registers (P0 to P15 and NZCV as entry 16), and
+  384, 384 and 128 tags.
 - A register source holds the tag that its architectural register mapped to
   just before the micro-op's instruction. Older micro-ops of the same
   instruction do not count, so every micro-op of an instruction reads the

@@ -169,14 +169,14 @@ module hy_dispatch_out
     end
   end
 
+  // Form both counts ahead of the late advance decision, which then only selects
   always_comb begin
-    credit_d = 8'(credit_q) + 8'(credit_in_q);
-    if (rd_advance) begin
-      credit_d = credit_d - 8'(rd_count);
-    end
+    logic [7:0] kept;
+    kept = 8'(credit_q) + 8'(credit_in_q);
     if (rn_squash && rn_valid) begin
-      credit_d = credit_d + 8'(rn_count);
+      kept = kept + 8'(rn_count);
     end
+    credit_d = rd_advance ? kept - 8'(rd_count) : kept;
   end
 
   always_ff @(posedge clk) begin

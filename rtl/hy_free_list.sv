@@ -3,12 +3,13 @@ module hy_free_list #(
   parameter int TAGS = 48,
   parameter int TAG_W = 9,
   parameter int BASE = 0,
-  parameter int FIRST_FREE = 32,
+  parameter int HELD = 4,
   parameter int PICKS = 1
 ) (
   input  logic                        clk,
   input  logic                        rst,
   input  logic                        scan_en,
+  input  logic                        wake,
   input  logic [PICKS-1:0]            take,
   input  logic [TAGS-1:0]             release_tags,
   output logic [PICKS-1:0][TAG_W-1:0] pick_tag,
@@ -21,23 +22,20 @@ module hy_free_list #(
   logic                        gclk;
   logic                        enable;
   logic [TAGS-1:0]             free_q;
-  logic [TAGS-1:0]             free_d;
   logic [TAGS-1:0]             reset_free;
   logic [PICKS-1:0][TAG_W-1:0] cand_tag;
   logic [PICKS-1:0][TAGS-1:0]  cand_bit;
   logic [PICKS-1:0]            cand_valid;
-  logic [PICKS-1:0][TAG_W-1:0] keep_tag;
-  logic [PICKS-1:0]            keep_valid;
-  logic [PICKS-1:0][TAG_W-1:0] next_tag;
-  logic [PICKS-1:0]            next_valid;
-  logic [TAGS-1:0]             used;
+  logic [PICKS:0][PICKS-1:0][TAG_W-1:0] next_tag;
+  logic [PICKS:0][PICKS-1:0]   next_valid;
+  logic [PICKS:0][TAGS-1:0]    next_free;
   logic [COUNT_W-1:0]          taken;
-  logic [COUNT_W-1:0]          kept;
+  logic                        refill;
 
-  // Mark the tags that architectural registers hold after reset
+  // Mark the tags that architectural registers hold after reset, the lowest HELD of the bank
   always_comb begin
     for (int k = 0; k < TAGS; k++) begin
-      reset_free[k] = BASE + k >= FIRST_FREE;
+      reset_free[k] = k >= HELD;
     end
   end
 
@@ -80,48 +78,56 @@ module hy_free_list #(
     end
   end
 
-  // Shift out the taken picks
+  // Form the next state for every number of taken picks, so that the late take only selects
+  always_comb begin
+    for (int n = 0; n <= PICKS; n++) begin
+      logic [PICKS-1:0][TAG_W-1:0] keep_tag;
+      logic [PICKS-1:0]            keep_valid;
+      logic [TAGS-1:0]             used;
+      int                          kept;
+
+      // Shift out the taken picks
+      for (int p = 0; p < PICKS; p++) begin
+        keep_tag[p] = '0;
+        keep_valid[p] = 1'b0;
+        if (p + n < PICKS) begin
+          keep_tag[p] = pick_tag[p + n];
+          keep_valid[p] = pick_valid[p + n];
+        end
+      end
+
+      // Refill the empty picks from the candidates
+      kept = 0;
+      for (int p = 0; p < PICKS; p++) begin
+        kept = kept + int'(keep_valid[p]);
+      end
+      used = '0;
+      for (int p = 0; p < PICKS; p++) begin
+        next_tag[n][p] = keep_tag[p];
+        next_valid[n][p] = keep_valid[p];
+        for (int c = 0; c < PICKS; c++) begin
+          if (!keep_valid[p] && p == c + kept) begin
+            next_tag[n][p] = cand_tag[c];
+            next_valid[n][p] = cand_valid[c];
+            used = used | (cand_valid[c] ? cand_bit[c] : '0);
+          end
+        end
+      end
+      next_free[n] = (free_q & ~used) | release_tags;
+    end
+  end
+
+  // Count the taken picks
   always_comb begin
     taken = '0;
     for (int p = 0; p < PICKS; p++) begin
       taken = taken + COUNT_W'(take[p]);
     end
-    for (int p = 0; p < PICKS; p++) begin
-      keep_tag[p] = '0;
-      keep_valid[p] = 1'b0;
-      for (int q = 0; q < PICKS; q++) begin
-        if (q == p + int'(taken)) begin
-          keep_tag[p] = pick_tag[q];
-          keep_valid[p] = pick_valid[q];
-        end
-      end
-    end
   end
 
-  // Refill the empty picks from the candidates
-  always_comb begin
-    kept = '0;
-    for (int p = 0; p < PICKS; p++) begin
-      kept = kept + COUNT_W'(keep_valid[p]);
-    end
-    used = '0;
-    for (int p = 0; p < PICKS; p++) begin
-      next_tag[p] = keep_tag[p];
-      next_valid[p] = keep_valid[p];
-      for (int c = 0; c < PICKS; c++) begin
-        if (!keep_valid[p] && p == c + int'(kept)) begin
-          next_tag[p] = cand_tag[c];
-          next_valid[p] = cand_valid[c];
-          used = used | (cand_valid[c] ? cand_bit[c] : '0);
-        end
-      end
-    end
-  end
-
-  assign free_d = (free_q & ~used) | release_tags;
-
-  // Clock only on a take, a release or a pending refill
-  assign enable = rst || |take || |release_tags || (!(&pick_valid) && |free_q);
+  // Clock on an early superset of a take or a release, or on a pending refill
+  assign refill = !(&pick_valid) && |free_q;
+  assign enable = rst || wake || refill;
 
   hy_clock_gate u_gate (
     .clk(clk),
@@ -135,18 +141,19 @@ module hy_free_list #(
       free_q <= reset_free;
       pick_valid <= '0;
     end else begin
-      free_q <= free_d;
-      pick_valid <= next_valid;
+      free_q <= next_free[taken];
+      pick_valid <= next_valid[taken];
     end
   end
 
   always_ff @(posedge gclk) begin
-    pick_tag <= next_tag;
+    pick_tag <= next_tag[taken];
   end
 
-  // Check that no tag is handed out or freed twice
+  // Check that no tag is handed out or freed twice, and that the wake covers every take and release
   always_ff @(posedge clk) begin
     if (!rst) begin
+      assert (wake || (take == '0 && release_tags == '0));
       assert ((release_tags & free_q) == '0);
       for (int p = 0; p < PICKS; p++) begin
         assert (!take[p] || pick_valid[p]);

@@ -56,6 +56,9 @@ module hy_map_table
     localparam int WIDTH = e < INT_ARCH + VEC_ARCH ? TAG_BITS : PRED_TAG_BITS;
     localparam int LSB = e < INT_ARCH + VEC_ARCH ? TAG_BITS * e : TAG_BITS * (INT_ARCH + VEC_ARCH) + PRED_TAG_BITS * (e - INT_ARCH - VEC_ARCH);
     localparam int ARCH = e < INT_ARCH ? e : (e < INT_ARCH + VEC_ARCH ? e - INT_ARCH : e - INT_ARCH - VEC_ARCH);
+    localparam int BANKS = e < INT_ARCH ? INT_BANKS : (e < INT_ARCH + VEC_ARCH ? VEC_BANKS : PRED_BANKS);
+    localparam int BANK_TAGS = e < INT_ARCH ? INT_BANK_TAGS : (e < INT_ARCH + VEC_ARCH ? VEC_BANK_TAGS : PRED_BANK_TAGS);
+    localparam int RESET_TAG = (ARCH % BANKS) * BANK_TAGS + ARCH / BANKS;
 
     logic               hit;
     logic [WIDTH-1:0]   tag;
@@ -70,7 +73,8 @@ module hy_map_table
     end
 
     assign map_d[LSB +: WIDTH] = restore_valid ? restore_map[LSB +: WIDTH] : (hit ? tag : map_q[LSB +: WIDTH]);
-    assign reset_map[LSB +: WIDTH] = WIDTH'(ARCH);
+    // Spread the reset mappings over the banks, so that every bank starts with nearly as many free tags
+    assign reset_map[LSB +: WIDTH] = WIDTH'(RESET_TAG);
   end
 
   assign enable = rst || restore_valid || |wr_en;

@@ -59,20 +59,26 @@ module hy_ref_count #(
     );
   end
 
-  // Count the decrements of every tag, bit-sliced over all tags at once
+  // Count the decrements of every tag modulo 4 in a tree of 2-bit adders, bit-sliced over all tags, and
+  // note any carry out of the tree, which is a fourth decrement
   always_comb begin
-    logic [TAGS-1:0] carry0;
-    logic [TAGS-1:0] carry1;
-    dec0 = '0;
-    dec1 = '0;
-    dec2 = '0;
-    for (int s = 0; s < RELEASES; s++) begin
-      carry0 = dec0 & release_hit[s];
-      dec0 = dec0 ^ release_hit[s];
-      carry1 = dec1 & carry0;
-      dec1 = dec1 ^ carry0;
-      dec2 = dec2 | carry1;
+    logic [RELEASES-1:0][TAGS-1:0] low;
+    logic [RELEASES-1:0][TAGS-1:0] high;
+    logic [RELEASES-1:0][TAGS-1:0] over;
+    low = release_hit;
+    high = '0;
+    over = '0;
+    for (int span = 1; span < RELEASES; span = span * 2) begin
+      for (int s = 0; s + span < RELEASES; s = s + 2 * span) begin
+        over[s] = over[s] | over[s + span] | (high[s] & high[s + span])
+                  | ((high[s] ^ high[s + span]) & low[s] & low[s + span]);
+        high[s] = high[s] ^ high[s + span] ^ (low[s] & low[s + span]);
+        low[s] = low[s] ^ low[s + span];
+      end
     end
+    dec0 = low[0];
+    dec1 = high[0];
+    dec2 = over[0];
     inc = '0;
     inc_twice = '0;
     for (int i = 0; i < INCREMENTS; i++) begin

@@ -99,6 +99,10 @@ module hy_rename_core
   logic [W-1:0][4:0]                            undo_arch;
   logic [W-1:0][TAG_BITS-1:0]                   undo_tag;
   logic                                         out_busy;
+  logic                                         rename_busy;
+  logic                                         wake_int;
+  logic                                         wake_vec;
+  logic                                         wake_pred;
 
   // Rename prepare
   hy_rename_prep #(
@@ -204,6 +208,10 @@ module hy_rename_core
     .map_q(map_q)
   );
 
+  // Refuse a walk undo beside any group that may enter RN, judged from registers alone, so that the
+  // release decode does not wait for the advance decision
+  assign rename_busy = rn_valid || (rd_valid && !rn_hold && !restore_valid && !rn_squash);
+
   // Commit and walk release
   hy_rename_release u_release (
     .clk(clk),
@@ -216,7 +224,7 @@ module hy_rename_core
     .walk_new_tag(walk_new_tag),
     .walk_old_tag(walk_old_tag),
     .walk_undo(walk_undo),
-    .rename_busy(rn_valid || rd_advance),
+    .rename_busy(rename_busy),
     .walk_ready(walk_ready),
     .cmt_count(cmt_count),
     .release_int(release_int),
@@ -291,18 +299,24 @@ module hy_rename_core
 
   assign freed_pred_banks = freed_pred;
 
-  // Free-list banks
+  // Wake the banks of a class on a group in RD or a release of the class, a superset of every take and free
+  assign wake_int = rd_valid || |release_int;
+  assign wake_vec = rd_valid || |release_vec;
+  assign wake_pred = rd_valid || |release_pred;
+
+  // Free-list banks, each holding at reset the tags of the architectural registers that the bank interleave gives it
   for (genvar b = 0; b < INT_BANKS; b++) begin : g_int_bank
     hy_free_list #(
       .TAGS(INT_BANK_TAGS),
       .TAG_W(TAG_BITS),
       .BASE(b * INT_BANK_TAGS),
-      .FIRST_FREE(INT_ARCH),
+      .HELD((INT_ARCH + INT_BANKS - 1 - b) / INT_BANKS),
       .PICKS(1)
     ) u_bank (
       .clk(clk),
       .rst(rst),
       .scan_en(scan_en),
+      .wake(wake_int),
       .take(take_int[b]),
       .release_tags(freed_int[b*INT_BANK_TAGS +: INT_BANK_TAGS]),
       .pick_tag(pick_int_tag[b]),
@@ -315,12 +329,13 @@ module hy_rename_core
       .TAGS(VEC_BANK_TAGS),
       .TAG_W(TAG_BITS),
       .BASE(b * VEC_BANK_TAGS),
-      .FIRST_FREE(VEC_ARCH),
+      .HELD((VEC_ARCH + VEC_BANKS - 1 - b) / VEC_BANKS),
       .PICKS(1)
     ) u_bank (
       .clk(clk),
       .rst(rst),
       .scan_en(scan_en),
+      .wake(wake_vec),
       .take(take_vec[b]),
       .release_tags(freed_vec[b*VEC_BANK_TAGS +: VEC_BANK_TAGS]),
       .pick_tag(pick_vec_tag[b]),
@@ -333,12 +348,13 @@ module hy_rename_core
       .TAGS(PRED_BANK_TAGS),
       .TAG_W(PRED_TAG_BITS),
       .BASE(b * PRED_BANK_TAGS),
-      .FIRST_FREE(PRED_ARCH),
+      .HELD((PRED_ARCH + PRED_BANKS - 1 - b) / PRED_BANKS),
       .PICKS(2)
     ) u_bank (
       .clk(clk),
       .rst(rst),
       .scan_en(scan_en),
+      .wake(wake_pred),
       .take(take_pred[b]),
       .release_tags(freed_pred_banks[b]),
       .pick_tag(pick_pred_tag[b]),

@@ -49,14 +49,14 @@ module hy_rename_prep
   output logic [W-1:0][LOG_PTR_BITS-1:0]                  rd_log_pos
 );
 
-  localparam int INT_BANK_BITS = $clog2(INT_BANKS);
-  localparam int VEC_BANK_BITS = $clog2(VEC_BANKS);
-  localparam int PRED_BANK_BITS = $clog2(PRED_BANKS);
+  localparam int CLASSES = 3;
+  localparam int MAX_BANKS = 8;
 
   logic                          gclk;
   logic                          load;
   logic                          rd_valid_q;
   arch_uop_t [W-1:0]             uop_q;
+  logic [W-1:0][INT_ARCH-1:0]    move_arch_q;
   logic [W-1:0]                  lane_valid;
   logic [W-1:0]                  has_dst;
   logic [W-1:0][1:0]             dst_cls;
@@ -71,22 +71,30 @@ module hy_rename_prep
   logic [W-1:0][TAG_BITS-1:0]    move_tag;
   logic [W-1:0]                  move_single;
   logic [W-1:0]                  move_dup;
-  logic [W-1:0][INT_BANK_BITS-1:0]  int_bank;
-  logic [W-1:0][VEC_BANK_BITS-1:0]  vec_bank;
-  logic [W-1:0][PRED_BANK_BITS-1:0] pred_bank;
-  logic [W-1:0]                  pred_second;
-  logic [INT_BANK_BITS-1:0]      int_rank_q;
-  logic [VEC_BANK_BITS-1:0]      vec_rank_q;
-  logic [PRED_BANK_BITS-1:0]     pred_rank_q;
-  logic [COUNT_BITS-1:0]         int_count;
-  logic [COUNT_BITS-1:0]         vec_count;
-  logic [COUNT_BITS-1:0]         pred_count;
-  logic [INT_BANKS-1:0]          need_int;
-  logic [VEC_BANKS-1:0]          need_vec;
-  logic [PRED_BANKS-1:0][1:0]    need_pred;
+  logic [INT_BANKS-1:0]                        int_rank_q;
+  logic [VEC_BANKS-1:0]                        vec_rank_q;
+  logic [PRED_BANKS-1:0]                       pred_rank_q;
+  logic [CLASSES-1:0][MAX_BANKS-1:0]           rank_q;
+  logic [CLASSES-1:0][MAX_BANKS-1:0]           rank_d;
+  logic [CLASSES-1:0][W-1:0]                   class_lane;
+  logic [CLASSES-1:0][W-1:0][W-1:0]            lane_rank;
+  logic [CLASSES-1:0][W+1:0]                   class_ge;
+  logic [CLASSES-1:0][W-1:0][MAX_BANKS-1:0]    lane_bank;
+  logic [W-1:0]                                lane_second;
+  logic [CLASSES-1:0][MAX_BANKS-1:0][1:0]      need;
+  logic [INT_BANKS-1:0]          elim_int;
+  logic [VEC_BANKS-1:0]          elim_vec;
+  logic [W:0]                    lanes_ge;
   logic                          banks_ok;
+  logic                          log_short;
+  logic                          credits_short;
   logic                          stall;
   logic [W-1:0]                  branch;
+
+  // Return the bank count of a class index (0 integer, 1 vector, 2 predicate)
+  function automatic int class_banks(int k);
+    return k == 0 ? INT_BANKS : (k == 1 ? VEC_BANKS : PRED_BANKS);
+  endfunction
 
   // Hold the group from compaction
   assign load = cp_valid && rd_ready;
@@ -98,8 +106,12 @@ module hy_rename_prep
     .gated_clk(gclk)
   );
 
+  // Keep the move source register one-hot, which shortens the map read of the move tag
   always_ff @(posedge gclk) begin
     uop_q <= cp_uops;
+    for (int i = 0; i < W; i++) begin
+      move_arch_q[i] <= INT_ARCH'(1) << cp_uops[i].uop.src0[4:0];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -194,15 +206,19 @@ module hy_rename_prep
   end
 
   // Read the map and count of every move source
-  for (genvar i = 0; i < W; i++) begin : g_move_read
-    hy_rename_map_read u_read (
-      .map(map_q),
-      .cls(src_cls[i][0]),
-      .arch(src_arch[i][0]),
-      .tag(move_tag[i])
-    );
-
-    assign move_single[i] = src_cls[i][0] == CLS_INT ? !shared_int[move_tag[i]] : !shared_vec[move_tag[i]];
+  always_comb begin
+    for (int i = 0; i < W; i++) begin
+      logic [TAG_BITS-1:0] int_tag;
+      logic [TAG_BITS-1:0] vec_tag;
+      int_tag = '0;
+      vec_tag = '0;
+      for (int a = 0; a < INT_ARCH; a++) begin
+        int_tag = int_tag | (move_arch_q[i][a] ? map_q[TAG_BITS*a +: TAG_BITS] : '0);
+        vec_tag = vec_tag | (move_arch_q[i][a] ? map_q[TAG_BITS*(INT_ARCH+a) +: TAG_BITS] : '0);
+      end
+      move_tag[i] = src_cls[i][0] == CLS_VEC ? vec_tag : int_tag;
+      move_single[i] = src_cls[i][0] == CLS_VEC ? !shared_vec[move_tag[i]] : !shared_int[move_tag[i]];
+    end
   end
 
   // Check every move condition that does not need the count
@@ -234,65 +250,103 @@ module hy_rename_prep
     end
   end
 
-  // Rank the destinations of each class onto banks
+  // Rank the destinations of each class, one-hot
   always_comb begin
-    logic [COUNT_BITS-1:0] int_rank;
-    logic [COUNT_BITS-1:0] vec_rank;
-    logic [COUNT_BITS-1:0] pred_rank;
-    int_rank = '0;
-    vec_rank = '0;
-    pred_rank = '0;
-    for (int i = 0; i < W; i++) begin
-      int_bank[i] = INT_BANK_BITS'((int'(int_rank_q) + int'(int_rank)) % INT_BANKS);
-      vec_bank[i] = VEC_BANK_BITS'((int'(vec_rank_q) + int'(vec_rank)) % VEC_BANKS);
-      pred_bank[i] = PRED_BANK_BITS'((int'(pred_rank_q) + int'(pred_rank)) % PRED_BANKS);
-      pred_second[i] = int'(pred_rank) >= PRED_BANKS;
-      if (has_dst[i] && dst_cls[i] == CLS_INT) begin
-        int_rank = int_rank + 1'b1;
-      end
-      if (has_dst[i] && dst_cls[i] == CLS_VEC) begin
-        vec_rank = vec_rank + 1'b1;
-      end
-      if (has_dst[i] && dst_cls[i] == CLS_PRED) begin
-        pred_rank = pred_rank + 1'b1;
+    for (int k = 0; k < CLASSES; k++) begin
+      logic [W-1:0] rank;
+      rank = W'(1);
+      for (int i = 0; i < W; i++) begin
+        class_lane[k][i] = has_dst[i] && dst_cls[i] == 2'(k + 1);
+        lane_rank[k][i] = rank;
+        if (class_lane[k][i]) begin
+          rank = rank << 1;
+        end
       end
     end
-    int_count = int_rank;
-    vec_count = vec_rank;
-    pred_count = pred_rank;
   end
 
-  // Mark the banks the group needs, and those it takes from
+  // Mark the class counts as a thermometer, from the lane that holds each rank
   always_comb begin
-    need_int = '0;
-    need_vec = '0;
-    need_pred = '0;
-    take_int = '0;
-    take_vec = '0;
-    take_pred = '0;
+    for (int k = 0; k < CLASSES; k++) begin
+      class_ge[k] = '0;
+      class_ge[k][0] = 1'b1;
+      for (int n = 0; n < W; n++) begin
+        for (int i = 0; i < W; i++) begin
+          class_ge[k][n + 1] = class_ge[k][n + 1] || (class_lane[k][i] && lane_rank[k][i][n]);
+        end
+      end
+    end
+  end
+
+  // Map the n-th destination of a class to bank (r + n) mod banks, and to the second pick past one lap
+  always_comb begin
+    need = '0;
+    lane_bank = '0;
+    lane_second = '0;
+    for (int k = 0; k < CLASSES; k++) begin
+      for (int n = 0; n < W; n++) begin
+        for (int b = 0; b < class_banks(k); b++) begin
+          logic start;
+          start = rank_q[k][(b - n % class_banks(k) + class_banks(k)) % class_banks(k)];
+          need[k][b][n / class_banks(k)] = need[k][b][n / class_banks(k)] || (class_ge[k][n + 1] && start);
+          for (int i = 0; i < W; i++) begin
+            lane_bank[k][i][b] = lane_bank[k][i][b] || (lane_rank[k][i][n] && start);
+          end
+        end
+      end
+    end
     for (int i = 0; i < W; i++) begin
-      if (has_dst[i] && dst_cls[i] == CLS_INT) begin
-        need_int[int_bank[i]] = 1'b1;
-        take_int[int_bank[i]] = rd_advance && !rd_elim[i];
+      for (int n = PRED_BANKS; n < W; n++) begin
+        lane_second[i] = lane_second[i] || lane_rank[2][i][n];
       end
-      if (has_dst[i] && dst_cls[i] == CLS_VEC) begin
-        need_vec[vec_bank[i]] = 1'b1;
-        take_vec[vec_bank[i]] = rd_advance && !rd_elim[i];
+    end
+  end
+
+  // Take from every bank the group needs, except where its destination is an eliminated move
+  always_comb begin
+    elim_int = '0;
+    elim_vec = '0;
+    for (int i = 0; i < W; i++) begin
+      for (int b = 0; b < INT_BANKS; b++) begin
+        elim_int[b] = elim_int[b] || (class_lane[0][i] && lane_bank[0][i][b] && rd_elim[i]);
       end
-      if (has_dst[i] && dst_cls[i] == CLS_PRED) begin
-        need_pred[pred_bank[i]][pred_second[i]] = 1'b1;
-        take_pred[pred_bank[i]][pred_second[i]] = rd_advance;
+      for (int b = 0; b < VEC_BANKS; b++) begin
+        elim_vec[b] = elim_vec[b] || (class_lane[1][i] && lane_bank[1][i][b] && rd_elim[i]);
       end
+    end
+    for (int b = 0; b < INT_BANKS; b++) begin
+      take_int[b] = rd_advance && need[0][b][0] && !elim_int[b];
+    end
+    for (int b = 0; b < VEC_BANKS; b++) begin
+      take_vec[b] = rd_advance && need[1][b][0] && !elim_vec[b];
+    end
+    for (int b = 0; b < PRED_BANKS; b++) begin
+      take_pred[b] = rd_advance ? need[2][b] : 2'b00;
     end
   end
 
   // Pick the new tag of every lane
   always_comb begin
     for (int i = 0; i < W; i++) begin
+      logic [TAG_BITS-1:0] int_tag;
+      logic [TAG_BITS-1:0] vec_tag;
+      logic [PRED_TAG_BITS-1:0] pred_tag;
+      int_tag = '0;
+      vec_tag = '0;
+      pred_tag = '0;
+      for (int b = 0; b < INT_BANKS; b++) begin
+        int_tag = int_tag | (lane_bank[0][i][b] ? pick_int_tag[b] : '0);
+      end
+      for (int b = 0; b < VEC_BANKS; b++) begin
+        vec_tag = vec_tag | (lane_bank[1][i][b] ? pick_vec_tag[b] : '0);
+      end
+      for (int b = 0; b < PRED_BANKS; b++) begin
+        pred_tag = pred_tag | (lane_bank[2][i][b] ? pick_pred_tag[b][lane_second[i]] : '0);
+      end
       case (dst_cls[i])
-        CLS_INT:  rd_new_tag[i] = pick_int_tag[int_bank[i]];
-        CLS_VEC:  rd_new_tag[i] = pick_vec_tag[vec_bank[i]];
-        CLS_PRED: rd_new_tag[i] = TAG_BITS'(pick_pred_tag[pred_bank[i]][pred_second[i]]);
+        CLS_INT:  rd_new_tag[i] = int_tag;
+        CLS_VEC:  rd_new_tag[i] = vec_tag;
+        CLS_PRED: rd_new_tag[i] = TAG_BITS'(pred_tag);
         default:  rd_new_tag[i] = '0;
       endcase
       if (rd_elim[i]) begin
@@ -301,38 +355,83 @@ module hy_rename_prep
     end
   end
 
-  // Decide the stall from registered state
+  // Count the lanes, in binary for RN and as a thermometer for the stall
   always_comb begin
+    logic [W:0] position;
     rd_count = '0;
+    position = (W + 1)'(1);
+    lanes_ge = '0;
+    lanes_ge[0] = 1'b1;
     for (int i = 0; i < W; i++) begin
       rd_count = rd_count + COUNT_BITS'(lane_valid[i]);
+      if (lane_valid[i]) begin
+        position = position << 1;
+      end
+    end
+    for (int m = 1; m <= W; m++) begin
+      for (int n = m; n <= W; n++) begin
+        lanes_ge[m] = lanes_ge[m] || position[n];
+      end
     end
   end
 
-  assign banks_ok = (need_int & ~pick_int_valid) == '0
-                    && (need_vec & ~pick_vec_valid) == '0
-                    && (need_pred & ~pick_pred_valid) == '0;
+  // Decide the stall from registered state
+  always_comb begin
+    banks_ok = 1'b1;
+    for (int b = 0; b < INT_BANKS; b++) begin
+      banks_ok = banks_ok && (!need[0][b][0] || pick_int_valid[b]);
+    end
+    for (int b = 0; b < VEC_BANKS; b++) begin
+      banks_ok = banks_ok && (!need[1][b][0] || pick_vec_valid[b]);
+    end
+    for (int b = 0; b < PRED_BANKS; b++) begin
+      for (int p = 0; p < 2; p++) begin
+        banks_ok = banks_ok && (!need[2][b][p] || pick_pred_valid[b][p]);
+      end
+    end
+    log_short = 1'b0;
+    credits_short = 1'b0;
+    for (int m = 1; m <= W; m++) begin
+      log_short = log_short || (lanes_ge[m] && log_free < (LOG_PTR_BITS + 1)'(m));
+      credits_short = credits_short || (lanes_ge[m] && credits < 7'(m));
+    end
+  end
 
-  assign stall = rn_hold || restore_valid || !banks_ok
-                 || log_free < (LOG_PTR_BITS + 1)'(rd_count)
-                 || credits < 7'(rd_count);
+  assign stall = rn_hold || restore_valid || !banks_ok || log_short || credits_short;
 
   assign rd_valid = rd_valid_q;
   assign rd_advance = rd_valid_q && !stall && !rn_squash;
   assign rd_ready = !rn_hold && !rn_squash && (!rd_valid_q || rd_advance);
 
-  // Advance the bank ranks
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      int_rank_q <= '0;
-      vec_rank_q <= '0;
-      pred_rank_q <= '0;
-    end else if (rd_advance) begin
-      int_rank_q <= INT_BANK_BITS'((int'(int_rank_q) + int'(int_count)) % INT_BANKS);
-      vec_rank_q <= VEC_BANK_BITS'((int'(vec_rank_q) + int'(vec_count)) % VEC_BANKS);
-      pred_rank_q <= PRED_BANK_BITS'((int'(pred_rank_q) + int'(pred_count)) % PRED_BANKS);
+  // Advance the bank ranks by the class counts
+  always_comb begin
+    for (int k = 0; k < CLASSES; k++) begin
+      rank_d[k] = '0;
+      for (int m = 0; m <= W; m++) begin
+        if (class_ge[k][m] && !class_ge[k][m + 1]) begin
+          for (int b = 0; b < class_banks(k); b++) begin
+            rank_d[k][(b + m) % class_banks(k)] = rank_q[k][b];
+          end
+        end
+      end
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      int_rank_q <= INT_BANKS'(1);
+      vec_rank_q <= VEC_BANKS'(1);
+      pred_rank_q <= PRED_BANKS'(1);
+    end else if (rd_advance) begin
+      int_rank_q <= rank_d[0][INT_BANKS-1:0];
+      vec_rank_q <= rank_d[1][VEC_BANKS-1:0];
+      pred_rank_q <= rank_d[2][PRED_BANKS-1:0];
+    end
+  end
+
+  assign rank_q[0] = MAX_BANKS'(int_rank_q);
+  assign rank_q[1] = MAX_BANKS'(vec_rank_q);
+  assign rank_q[2] = MAX_BANKS'(pred_rank_q);
 
   // Give the first conditional branch the free checkpoint
   always_comb begin

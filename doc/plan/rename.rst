@@ -18,8 +18,24 @@ The map tables are flops: 32 integer and 32 vector entries of 9 bits, and 17
 predicate and flag entries of 7 bits (P0 to P15 and NZCV at 16). You find
 them on ``map_q`` in the layout of the interface document (integer entry i at
 bits ``9*i``, vector entry i at ``288 + 9*i``, predicate entry i at
-``576 + 7*i``). After reset, architectural register i of every class maps
-tag i.
+``576 + 7*i``). After reset the architectural registers are spread over the
+free-list banks of their class, so that every bank starts with nearly as many
+free tags as the others. Register i of a class with B banks of T tags maps
+tag ``(i mod B) * T + i div B``, which puts it in bank ``i mod B``, as in these
+examples:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Registers
+     - Tags after reset
+   * - x0, x1, x7, x8, x31
+     - 0, 48, 336, 1, 339
+   * - z0, z1, z31 (vector)
+     - 0, 48, 339
+   * - P0, P1, P3, P4, NZCV (entry 16)
+     - 0, 32, 96, 1, 4
 
 Each entry is written in one cycle from exactly one source, in this order of
 priority:
@@ -42,7 +58,14 @@ priority:
 
 Walk undo and rename share one set of lane write ports. The walk is refused
 (``walk_ready`` low) in a cycle in which it carries an undo while a group is
-in RN, so the two never need the ports together.
+in RN, or while RD holds a group and none of ``rn_hold``, ``restore_valid``
+and ``rn_squash`` is high. The two therefore never need the ports together,
+and a group never makes its decisions in RD from a map that an undo changes
+on the edge on which it advances. The second condition is taken from
+registers alone, not from the advance decision, so that the release path does
+not wait for the stall logic. It refuses a walk that would have been safe only
+in a cycle in which RD holds a group that then stalls on its banks, log or
+credits.
 
 Dependencies in a group
 -----------------------
@@ -133,17 +156,28 @@ long as its vector holds free tags. A group that RD drops has taken nothing.
 
 Tags are given by rank within each class. The n-th destination of class c in
 the group uses bank ``(r_c + n) mod banks_c``, and ``r_c`` then advances by
-the group's number of class-c destinations. A predicate bank visited twice in
-one group gives its second pre-selected tag the second time. An eliminated
-move counts as a destination for the rank but takes no tag, so its bank's
-tag stays pre-selected. That keeps the bank choice independent of the count
-read, which is the slowest path in RD.
+the group's number of class-c destinations. RD keeps ``r_c`` one-hot and forms
+the banks that the group needs from the class count alone, so the stall
+decision waits neither for an adder nor for the move elimination. A predicate
+bank visited twice in one group gives its second pre-selected tag the second
+time. An eliminated move counts as a destination for the rank but takes no
+tag, so its bank's tag stays pre-selected. That keeps the bank choice
+independent of the count read, which is the slowest path in RD.
 
 Four predicate banks of 32 are used, not eight of 16, to avoid a deadlock. The
 17 architectural predicate and flag registers could otherwise hold all 16 tags
 of one bank, and a group whose rank fell on that bank would stall forever.
 With 32 tags a bank always keeps at least 15 that no architectural register
 holds.
+
+The rank rule drains the banks evenly, but it does not spread the tags that
+stay mapped for long. A loop in which the class-c destinations of one
+iteration are a multiple of ``banks_c`` (with W = 5, the bank stress loop of
+the verification plan, eight flag or predicate writers per iteration) draws
+every lane of every iteration from the same bank. The registers that such a
+loop writes once in many iterations (P0 to P15 there) then all map tags of one
+bank, which keeps fewer free tags for micro-ops in flight than the others and
+sets the loop's rate at long commit latencies.
 
 Reference counts
 ----------------
@@ -282,19 +316,26 @@ Recovery interface
 Reset
 -----
 
-``rst`` is synchronous and active high. It returns the map tables to tag i for
-register i, sets every free vector to hold all tags above the architectural
-ones (integer and vector 32 to 383, predicate 17 to 127), clears the
-pre-selected registers and the rank pointers, sets every reference count to
-1, sets the credit counter to 64 and clears every valid. The pre-selected
-registers fill in the first cycle after reset, so a group can advance from the
-second. Data registers are not reset.
+``rst`` is synchronous and active high. It returns the map tables to the
+interleaved reset tags given under map tables and sets every free vector to
+hold every other tag of its bank. The reset tags are the lowest of each bank,
+so an integer or vector bank keeps 44 free tags, predicate banks 1 to 3 keep
+28 each and predicate bank 0 keeps 27, because its tags 0 to 4 hold P0, P4,
+P8, P12 and NZCV. Reset also clears the pre-selected registers, points every
+rank at bank 0, sets every reference count to 1, sets the credit counter to 64
+and clears every valid. The pre-selected registers fill in the first cycle
+after reset, so a group can advance from the second. Data registers are not
+reset.
 
 Clock gates
 -----------
 
 The RD, RN and OUT data registers are gated by their stage's load signal. The
 map tables, each free-list bank, each class of reference counts and the commit
-register have gates of their own, enabled only by a write, a take, a release
-or a pending refill. With no group, commit or redirect moving, no gated clock
-runs.
+register have gates of their own. The map tables are enabled by a write or a
+restore, and a class of reference counts by a release or an increment of that
+class. A free-list bank is enabled by an early superset of its takes and
+releases, because the take decision arrives too late in the cycle for a gate
+enable: a group held in RD, a release of the bank's class or a pending refill.
+An assertion in ``hy_free_list`` checks that the enable covers every take and
+release. With no group, commit or redirect moving, no gated clock runs.

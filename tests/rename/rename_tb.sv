@@ -109,7 +109,49 @@ module rename_tb;
     .cmt_free(cmt_free)
   );
 
-  // Inputs change 1 ps after the edge, so that gated clocks in the unit never see them early
+  // Values for the next cycle, applied at the falling edge so that gated clocks never see them early
+  logic cp_valid_next = 1'b0;
+  arch_uop_t [W-1:0] cp_uops_next = '0;
+  logic [LOG_PTR_BITS-1:0] log_head_next = '0;
+  logic [LOG_PTR_BITS:0] log_free_next = (LOG_PTR_BITS + 1)'(LOG_DEPTH);
+  logic ckpt_avail_next = 1'b1;
+  logic [CKPT_IDX_BITS-1:0] ckpt_next_next = '0;
+  logic restore_valid_next = 1'b0;
+  logic [MAP_BITS-1:0] restore_map_next = '0;
+  logic [W-1:0] walk_valid_next = '0;
+  logic [W-1:0] walk_elim_next = '0;
+  logic [W-1:0] walk_undo_next = '0;
+  logic rn_squash_next = 1'b0;
+  logic rn_hold_next = 1'b0;
+  logic [3:0] disp_credit_next = '0;
+  cmt_slot_t [CMT_SLOTS-1:0] cmt_free_next = '0;
+
+  logic [W-1:0][1:0] walk_cls_next = '0;
+  logic [W-1:0][4:0] walk_arch_next = '0;
+  logic [W-1:0][TAG_BITS-1:0] walk_new_tag_next = '0;
+  logic [W-1:0][TAG_BITS-1:0] walk_old_tag_next = '0;
+
+  task automatic apply_inputs();
+    cp_valid = cp_valid_next;
+    cp_uops = cp_uops_next;
+    rn_squash = rn_squash_next;
+    rn_hold = rn_hold_next;
+    restore_valid = restore_valid_next;
+    restore_map = restore_map_next;
+    walk_valid = walk_valid_next;
+    walk_cls = walk_cls_next;
+    walk_arch = walk_arch_next;
+    walk_new_tag = walk_new_tag_next;
+    walk_old_tag = walk_old_tag_next;
+    walk_elim = walk_elim_next;
+    walk_undo = walk_undo_next;
+    cmt_free = cmt_free_next;
+    disp_credit = disp_credit_next;
+    log_head = log_head_next;
+    log_free = log_free_next;
+    ckpt_avail = ckpt_avail_next;
+    ckpt_next = ckpt_next_next;
+  endtask
 
   // Bench state
   int          errors = 0;
@@ -119,6 +161,7 @@ module rename_tb;
   int          commit_latency = 4;
   int          move_percent = 15;
   int          group_percent = 90;
+  bit          full_groups = 1'b0;
 
   int          model_map [4][32];
   int          model_count [4][512];
@@ -174,6 +217,12 @@ module rename_tb;
 
   function automatic int phys_limit(logic [1:0] cls);
     return cls == CLS_PRED ? PRED_PHYS : (cls == CLS_INT ? INT_PHYS : VEC_PHYS);
+  endfunction
+
+  // Tag of a register after reset, interleaved over the banks of its class
+  function automatic int reset_tag(logic [1:0] cls, int arch);
+    int banks = cls == CLS_PRED ? PRED_BANKS : (cls == CLS_INT ? INT_BANKS : VEC_BANKS);
+    return (arch % banks) * (phys_limit(cls) / banks) + arch / banks;
   endfunction
 
   function automatic int map_lsb(logic [1:0] cls, int arch);
@@ -261,7 +310,7 @@ module rename_tb;
   // Build a random group of whole instructions
   function automatic group_t make_group();
     group_t g;
-    int     lanes = below(4) == 0 ? 1 + below(W) : W;
+    int     lanes = (below(4) == 0 && !full_groups) ? 1 + below(W) : W;
     int     lane = 0;
     for (int i = 0; i < W; i++) begin
       g[i] = '0;
@@ -434,12 +483,12 @@ module rename_tb;
 
   // Pick the oldest free checkpoint
   task automatic update_ckpt_port();
-    ckpt_avail <= #1 1'b0;
-    ckpt_next <= #1 '0;
+    ckpt_avail_next = 1'b0;
+    ckpt_next_next = '0;
     for (int k = CKPT_COUNT - 1; k >= 0; k--) begin
       if (!ckpt_used[k]) begin
-        ckpt_avail <= #1 1'b1;
-        ckpt_next <= #1 CKPT_IDX_BITS'(k);
+        ckpt_avail_next = 1'b1;
+        ckpt_next_next = CKPT_IDX_BITS'(k);
       end
     end
   endtask
@@ -478,9 +527,9 @@ module rename_tb;
     redirects++;
     recovering = 1'b1;
     recover_step = 1;
-    rn_squash <= #1 1'b1;
-    rn_hold <= #1 1'b1;
-    cp_valid <= #1 1'b0;
+    rn_squash_next = 1'b1;
+    rn_hold_next = 1'b1;
+    cp_valid_next = 1'b0;
     drop_dispatch = 1'b1;
     walk_undo_mode = by_log;
     restore_pending = !by_log;
@@ -600,13 +649,13 @@ module rename_tb;
       commit_slots++;
       occupancy--;
     end
-    cmt_free <= #1 commits;
-    disp_credit <= #1 4'(credits_back);
+    cmt_free_next = commits;
+    disp_credit_next = 4'(credits_back);
 
     // Run the recovery steps
-    rn_squash <= #1 1'b0;
-    restore_valid <= #1 1'b0;
-    walk_valid <= #1 '0;
+    rn_squash_next = 1'b0;
+    restore_valid_next = 1'b0;
+    walk_valid_next = '0;
     if (recovering) begin
       case (recover_step)
         1: begin
@@ -623,8 +672,8 @@ module rename_tb;
             walk_pos = (walk_pos - $countones(walk_valid) + LOG_DEPTH) % LOG_DEPTH;
           end
           if (restore_pending && recover_step == 4) begin
-            restore_valid <= #1 1'b1;
-            restore_map <= #1 restore_value;
+            restore_valid_next = 1'b1;
+            restore_map_next = restore_value;
             restore_pending = 1'b0;
           end
           recover_step++;
@@ -651,19 +700,19 @@ module rename_tb;
               lane_new[i] = entry[24:16];
               lane_elim[i] = entry[25];
             end
-            walk_valid <= #1 lane_valid;
-            walk_cls <= #1 lane_cls;
-            walk_arch <= #1 lane_arch;
-            walk_new_tag <= #1 lane_new;
-            walk_old_tag <= #1 lane_old;
-            walk_elim <= #1 lane_elim;
-            walk_undo <= #1 walk_undo_mode ? lane_valid : '0;
+            walk_valid_next = lane_valid;
+            walk_cls_next = lane_cls;
+            walk_arch_next = lane_arch;
+            walk_new_tag_next = lane_new;
+            walk_old_tag_next = lane_old;
+            walk_elim_next = lane_elim;
+            walk_undo_next = walk_undo_mode ? lane_valid : '0;
           end else if (!restore_pending && recover_step > 5) begin
             occupancy -= (head - walk_stop + LOG_DEPTH) % LOG_DEPTH;
             head = walk_stop;
             recovering = 1'b0;
             check_map = 1'b1;
-            rn_hold <= #1 1'b0;
+            rn_hold_next = 1'b0;
           end
         end
       endcase
@@ -673,19 +722,19 @@ module rename_tb;
     if (!recovering && send_groups) begin
       if (!cp_valid || rd_ready) begin
         if (below(100) < group_percent) begin
-          cp_valid <= #1 1'b1;
-          cp_uops <= #1 make_group();
+          cp_valid_next = 1'b1;
+          cp_uops_next = make_group();
         end else begin
-          cp_valid <= #1 1'b0;
+          cp_valid_next = 1'b0;
         end
       end
     end else if (!send_groups && cp_valid && rd_ready) begin
-      cp_valid <= #1 1'b0;
+      cp_valid_next = 1'b0;
     end
 
     // Give recovery's pointers to the unit
-    log_head <= #1 LOG_PTR_BITS'(head);
-    log_free <= #1 (LOG_PTR_BITS + 1)'(LOG_DEPTH - occupancy);
+    log_head_next = LOG_PTR_BITS'(head);
+    log_free_next = (LOG_PTR_BITS + 1)'(LOG_DEPTH - occupancy);
     update_ckpt_port();
   endtask
 
@@ -758,6 +807,9 @@ module rename_tb;
     if (map_q !== model_as_map()) begin
       fail("map tables differ from the model");
     end
+    if (int'(dut.credits) != CREDITS_AFTER_RESET) begin
+      fail($sformatf("%0d credits after draining, expected %0d", dut.credits, CREDITS_AFTER_RESET));
+    end
     if (mismatches != 0) begin
       fail($sformatf("%0d free-list or count mismatches after draining", mismatches));
     end
@@ -774,6 +826,8 @@ module rename_tb;
       if (redirect_every > 0 && !recovering && below(redirect_every) == 0) begin
         start_redirect(below(2) == 0);
       end
+      @(negedge clk);
+      apply_inputs();
       if (c % 1000 == 999) begin
         $display("cycle %0d: %0d micro-ops dispatched, %0d eliminated, %0d checkpoints, %0d redirects",
                  cycle, dispatched, eliminated, checkpoints_written, redirects);
@@ -787,6 +841,8 @@ module rename_tb;
       @(posedge clk);
       cycle++;
       step(1'b0);
+      @(negedge clk);
+      apply_inputs();
       if (!recovering && !cp_valid && rename_idle && commit_q.size() == 0 && sent_q.size() == 0) begin
         quiet++;
       end else begin
@@ -798,24 +854,34 @@ module rename_tb;
   endtask
 
   // Send one directed group and return which lanes were eliminated
+  task automatic tick();
+    @(posedge clk);
+    cycle++;
+    step(1'b0);
+  endtask
+
+  task automatic settle();
+    @(negedge clk);
+    apply_inputs();
+  endtask
+
+  // Send directed groups of moves and count the eliminations
   task automatic directed_moves();
     group_t g;
     int start_elim;
     $display("cycle %0d: directed moves", cycle);
-    for (int i = 0; i < W; i++) g[i] = '0;
+    g = '0;
     g[0] = make_move(CLS_INT, 1, 0);
     g[1] = make_move(CLS_INT, 2, 0);
     g[2] = make_move(CLS_INT, 3, 0);
     start_elim = eliminated;
-    @(posedge clk);
-    cycle++;
-    cp_valid <= #1 1'b1;
-    cp_uops <= #1 g;
-    step(1'b0);
+    tick();
+    cp_valid_next = 1'b1;
+    cp_uops_next = g;
+    settle();
     while (sent_q.size() != 0 || !rename_idle || cp_valid) begin
-      @(posedge clk);
-      cycle++;
-      step(1'b0);
+      tick();
+      settle();
     end
     if (eliminated - start_elim != 1) begin
       fail($sformatf("three moves of x0 in one group eliminated %0d, expected 1", eliminated - start_elim));
@@ -825,19 +891,16 @@ module rename_tb;
     // Move one tag in three back-to-back groups
     start_elim = eliminated;
     for (int k = 0; k < 3; k++) begin
-      for (int i = 0; i < W; i++) g[i] = '0;
+      g = '0;
       g[0] = make_move(CLS_INT, 5 + k, 4);
-      @(posedge clk);
-      cycle++;
-      cp_valid <= #1 1'b1;
-      cp_uops <= #1 g;
-      step(1'b0);
-      cp_valid <= #1 1'b1;
+      tick();
+      cp_valid_next = 1'b1;
+      cp_uops_next = g;
+      settle();
     end
     while (sent_q.size() != 0 || !rename_idle || cp_valid) begin
-      @(posedge clk);
-      cycle++;
-      step(1'b0);
+      tick();
+      settle();
     end
     if (eliminated - start_elim != 2) begin
       fail($sformatf("moves of x4 in three consecutive groups eliminated %0d, expected 2", eliminated - start_elim));
@@ -855,11 +918,15 @@ module rename_tb;
     $display("rename unit bench: test %s, seed %0d, W %0d", test_name, seed, W);
 
     for (int c = 0; c < 4; c++) begin
+      for (int t = 0; t < 512; t++) begin
+        model_count[c][t] = 0;
+      end
       for (int a = 0; a < 32; a++) begin
         model_map[c][a] = a;
-      end
-      for (int t = 0; t < 512; t++) begin
-        model_count[c][t] = (c != 0 && t < arch_limit(2'(c))) ? 1 : 0;
+        if (c != 0 && a < arch_limit(2'(c))) begin
+          model_map[c][a] = reset_tag(2'(c), a);
+          model_count[c][model_map[c][a]] = 1;
+        end
       end
     end
     for (int k = 0; k < CKPT_COUNT; k++) begin
@@ -868,8 +935,10 @@ module rename_tb;
     end
 
     repeat (4) @(posedge clk);
-    rst <= #1 1'b0;
+    @(negedge clk);
+    rst = 1'b0;
     repeat (2) @(posedge clk);
+    @(negedge clk);
 
     if (test_name == "moves") begin
       directed_moves();
@@ -892,6 +961,7 @@ module rename_tb;
       int start_stalls;
       commit_latency = 2;
       group_percent = 100;
+      full_groups = 1'b1;
       run(200, 0);
       start_cycle = cycle;
       start_count = dispatched;
@@ -917,7 +987,7 @@ module rename_tb;
 
   // Stop a run that hangs
   initial begin
-    #(longint'(CLK_PS) * 2000000);
+    #(longint'(CLK_PS) * 200000);
     $display("ERROR: watchdog");
     $display("0 passed, 1 failed");
     $finish;
