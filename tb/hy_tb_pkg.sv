@@ -211,6 +211,11 @@ package hy_tb_pkg;
     return tag / (class_tags(cls) / class_banks(cls));
   endfunction
 
+  // Tag of a register after a core reset, interleaved over the banks of its class
+  function automatic int reset_tag(int cls, int arch);
+    return (arch % class_banks(cls)) * (class_tags(cls) / class_banks(cls)) + arch / class_banks(cls);
+  endfunction
+
   // Shadow map and tag references
   int map_now [4][32];
   int map_inst [4][32];
@@ -300,19 +305,22 @@ package hy_tb_pkg;
   function automatic void reset_model(longint cycle);
     for (int c = 0; c < 4; c++) begin
       for (int a = 0; a < 32; a++) begin
-        map_now[c][a] = a;
-        map_inst[c][a] = a;
+        map_now[c][a] = (c != 0 && a < class_archs(c)) ? reset_tag(c, a) : a;
+        map_inst[c][a] = map_now[c][a];
         written_now[c][a] = 1'b0;
         written_previous[c][a] = 1'b0;
       end
       for (int t = 0; t < TAG_SPACE; t++) begin
-        refs[c][t] = (c != 0 && t < class_archs(c)) ? 1 : 0;
+        refs[c][t] = 0;
         touched[c][t] = cycle;
         elim_now[c][t] = 0;
         elim_previous[c][t] = 0;
       end
       bank_next[c] = 0;
       bank_known[c] = c != 0;
+      for (int a = 0; a < class_archs(c); a++) begin
+        refs[c][map_now[c][a]] = 1;
+      end
     end
     rob_head = 0;
     rob_tail = 0;

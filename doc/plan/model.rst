@@ -278,12 +278,11 @@ Limits
 - The checkpoint and log macros are not modelled. ``checkpoint_row`` gives
   the 704-bit row that a checkpoint write must carry.
 - Tag t lives in bank t / 48 (t / 32 for predicate and flag tags), and after
-  reset architectural register i maps tag i, so all reset mappings sit in
-  bank 0. Architectural registers that a program never writes keep those
-  tags, and bank 0 then has fewer tags for micro-ops in flight than the
-  others. In the model, the R7 loop at W = 8 runs at 8.0 micro-ops per cycle
-  with a commit latency of 20 cycles but at about 6.6 with 30, because bank 0
-  runs dry while the other banks hold 46 free tags each. The bank stress loop
-  (eight predicate and flag destinations per group) reaches W only with a
-  commit latency of about 8 cycles or less (7.94 at 8, 6.36 at 10), because
-  bank 0 keeps only 15 tags that no architectural register holds.
+  reset architectural register i maps tag ``(i mod banks) * (tags per bank) +
+  i div banks``, so the reset mappings are spread over the banks. The rank
+  rule still lets a loop gather the registers that it writes rarely in one
+  bank, when the loop's destinations of a class per iteration are a multiple
+  of that class's banks. At W = 5 the bank stress loop (eight predicate and
+  flag destinations per iteration, run three times) runs at about 3.8
+  micro-ops per cycle in the model with a commit latency of 16 cycles and at
+  about 2.6 with 24, because P0 to P15 come to map tags of one bank.

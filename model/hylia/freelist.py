@@ -7,13 +7,20 @@ class RenameError(Exception):
     pass
 
 
+def reset_tag(cls, arch):
+    """Tag of an architectural register after reset, interleaved over the banks of its class."""
+    banks = BANK_COUNT[cls]
+    return (arch % banks) * (PHYS_COUNT[cls] // banks) + arch // banks
+
+
 class FreeLists:
     """Free tags per class and bank, with the pre-selected tags of each bank.
 
     Tag t belongs to bank t / (tags per bank). After reset architectural register
-    n of every class maps tag n, and every other tag is free. Integer and
-    vector tags carry a 2-bit reference count. Predicate and flag tags are
-    never shared, so they need none.
+    n of every class maps reset_tag(cls, n), which puts register n in bank
+    n mod banks, and every other tag is free. Integer and vector tags carry a
+    2-bit reference count. Predicate and flag tags are never shared, so they
+    need none.
     """
 
     def __init__(self):
@@ -25,8 +32,9 @@ class FreeLists:
             self.free[cls] = [set() for _ in range(banks)]
             self.pre[cls] = [[] for _ in range(banks)]
             self.count[cls] = [0] * total
+            held = {reset_tag(cls, arch) for arch in range(ARCH_COUNT[cls])}
             for tag in range(total):
-                if tag < ARCH_COUNT[cls]:
+                if tag in held:
                     self.count[cls][tag] = 1
                 else:
                     self.free[cls][tag // (total // banks)].add(tag)

@@ -7,7 +7,7 @@ from .fields import (
     ARCH_COUNT, BANK_COUNT, CKPT_COUNT, CLS_NONE, CLS_VEC, CREDITS_AFTER_RESET,
     F_MOVE, PRESELECTED, func_code, func_family, log_depth, pack_map, source_field,
 )
-from .freelist import FreeLists, RenameError
+from .freelist import FreeLists, RenameError, reset_tag
 
 # A register source of class none (XZR) leaves rename as all zeros.
 RENAMED_ZERO_SOURCE = source_field(CLS_NONE, 0)
@@ -63,7 +63,7 @@ class Renamer:
         self.width = width
         self.depth = log_depth(width)
         self.move_elim_en = move_elim_en
-        self.maps = {cls: list(range(count)) for cls, count in ARCH_COUNT.items()}
+        self.maps = {cls: [reset_tag(cls, arch) for arch in range(count)] for cls, count in ARCH_COUNT.items()}
         self.tags = FreeLists()
         self.rank = {cls: 0 for cls in ARCH_COUNT}
         self.log = {}

@@ -8,7 +8,7 @@ from hylia import asm
 from hylia.checker import StreamChecker
 from hylia.fields import (CLS_INT, CLS_PRED, CLS_VEC, F_MOVE, FetchSlot, func_code, func_family,
                           source_field)
-from hylia.freelist import RenameError
+from hylia.freelist import RenameError, reset_tag
 from hylia.frontend import compact, instructions, read_groups
 from hylia.pipeline import run_stream
 from hylia.rename import Renamer
@@ -40,24 +40,25 @@ def state(renamer):
 # Reset and dependencies
 def test_reset_state():
     renamer = Renamer()
-    assert renamer.maps[CLS_INT] == list(range(32))
-    assert renamer.maps[CLS_PRED] == list(range(17))
+    assert renamer.maps[CLS_INT] == [(a % 8) * 48 + a // 8 for a in range(32)]
+    assert renamer.maps[CLS_PRED] == [(a % 4) * 32 + a // 4 for a in range(17)]
+    assert renamer.maps[CLS_INT][:3] == [0, 48, 96] and renamer.maps[CLS_PRED][16] == 4
     assert renamer.tags.free_count(CLS_INT) == 352
     assert renamer.tags.free_count(CLS_PRED) == 111
     assert renamer.credits == 64 and renamer.log_free == 512
-    assert renamer.tags.pre[CLS_INT][0] == [32] and renamer.tags.pre[CLS_INT][1] == [48]
-    assert renamer.tags.pre[CLS_PRED][0] == [17, 18] and renamer.tags.pre[CLS_PRED][3] == [96, 97]
+    assert renamer.tags.pre[CLS_INT][0] == [4] and renamer.tags.pre[CLS_INT][1] == [52]
+    assert renamer.tags.pre[CLS_PRED][0] == [5, 6] and renamer.tags.pre[CLS_PRED][3] == [100, 101]
 
 
 def test_dependency_inside_group():
     renamer = Renamer()
     out = renamer.rename(lanes(asm.add_imm(1, 2, 1), asm.add_reg(3, 1, 1), asm.add_imm(1, 1, 1), asm.add_reg(4, 1, 3)))
-    assert out[0].dst_tag == 32 and out[0].old_tag == 1
-    assert out[1].src[:2] == [source_field(CLS_INT, 32)] * 2 and out[1].dst_tag == 48
-    assert out[2].src[0] == source_field(CLS_INT, 32) and out[2].old_tag == 32 and out[2].dst_tag == 96
-    assert out[3].src[:2] == [source_field(CLS_INT, 96), source_field(CLS_INT, 48)]
+    assert out[0].dst_tag == 4 and out[0].old_tag == 48
+    assert out[1].src[:2] == [source_field(CLS_INT, 4)] * 2 and out[1].dst_tag == 52
+    assert out[2].src[0] == source_field(CLS_INT, 4) and out[2].old_tag == 4 and out[2].dst_tag == 100
+    assert out[3].src[:2] == [source_field(CLS_INT, 100), source_field(CLS_INT, 52)]
     assert [u.log_pos for u in out] == [0, 1, 2, 3]
-    assert renamer.maps[CLS_INT][1] == 96 and renamer.maps[CLS_INT][3] == 48
+    assert renamer.maps[CLS_INT][1] == 100 and renamer.maps[CLS_INT][3] == 52
 
 
 def test_zero_register_source_leaves_as_zero():
@@ -73,7 +74,7 @@ def test_cracked_micro_ops_read_sources_before_instruction():
     ldp_x0, ldp_x1 = out[0].dst_tag, out[1].dst_tag
     flags, result = out[2], out[3]
     assert flags.src[:3] == result.src[:3] == [source_field(CLS_INT, ldp_x0), source_field(CLS_INT, ldp_x1),
-                                                source_field(CLS_PRED, 16)]
+                                                source_field(CLS_PRED, reset_tag(CLS_PRED, 16))]
     assert result.old_tag == ldp_x0
     assert out[4].src[:2] == [source_field(CLS_INT, result.dst_tag), source_field(CLS_INT, ldp_x1)]
 
@@ -154,15 +155,15 @@ def test_vector_move():
 
 def test_move_elimination_disabled():
     out = Renamer(move_elim_en=False).rename(lanes(asm.mov_reg(1, 0)))
-    assert elim(out) == [0] and out[0].dst_tag == 32
+    assert elim(out) == [0] and out[0].dst_tag == 4
 
 
 def test_eliminated_move_counts_for_rank():
     renamer = Renamer()
     out = renamer.rename(lanes(asm.mov_reg(1, 0), asm.add_imm(2, 3, 1)))
-    assert out[1].dst_tag == 48
+    assert out[1].dst_tag == 52
     assert renamer.rank[CLS_INT] == 2
-    assert renamer.tags.pre[CLS_INT][0] == [32]
+    assert renamer.tags.pre[CLS_INT][0] == [4]
 
 
 @pytest.mark.parametrize("seed", range(4))
@@ -195,7 +196,7 @@ def test_predicate_bank_gives_second_tag():
     renamer = Renamer()
     out = renamer.rename(lanes(*[asm.cmp_imm(1, n) for n in range(6)]))
     tags = [u.dst_tag for u in out]
-    assert tags == [17, 32, 64, 96, 18, 33]
+    assert tags == [5, 36, 68, 100, 6, 37]
 
 
 @pytest.mark.parametrize("width", [5, 6, 7, 8])
@@ -384,7 +385,7 @@ def test_walk_decrements_eliminated_moves():
     renamer.redirect(0, 0)
     renamer.finish_walk()
     assert renamer.tags.count[CLS_INT][0] == 1 and renamer.tags.count[CLS_VEC][0] == 1
-    assert renamer.maps[CLS_INT][2] == 2
+    assert renamer.maps[CLS_INT][2] == reset_tag(CLS_INT, 2)
 
 
 def test_log_redirect_with_full_log():
@@ -419,9 +420,9 @@ def test_redirect_to_squashed_point_is_refused():
 def test_commit_frees_old_tags_and_releases_checkpoints():
     renamer = Renamer()
     out = renamer.rename(lanes(asm.add_imm(1, 1, 1), asm.cb(1, 4), asm.add_imm(1, 1, 1)))
-    assert renamer.commit_reports(3) == [(CLS_INT, 1), (0, 0), (CLS_INT, out[0].dst_tag)]
+    assert renamer.commit_reports(3) == [(CLS_INT, 48), (0, 0), (CLS_INT, out[0].dst_tag)]
     renamer.commit(renamer.commit_reports(1))
-    assert renamer.tags.is_free(CLS_INT, 1)
+    assert renamer.tags.is_free(CLS_INT, 48)
     assert list(renamer.live) == [0]
     renamer.commit(renamer.commit_reports(1))
     assert list(renamer.live) == []
