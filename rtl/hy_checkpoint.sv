@@ -20,13 +20,15 @@ module hy_checkpoint
   input  logic [SEQ_BITS-1:0]                     apply_seq,
   input  logic [LOG_PTR_BITS-1:0]                 apply_head,
 
-  // Log tail and the group in OUT
+  // Log head and tail, and the group in OUT
+  input  logic [SEQ_BITS-1:0]                     head_seq,
   input  logic [SEQ_BITS-1:0]                     tail_seq,
   input  logic                                    tail_moved,
   input  logic [LOG_PTR_BITS-1:0]                 out_base_pos,
   input  logic [SEQ_BITS-1:0]                     out_base_seq,
 
   // Allocation
+  input  logic                                    rn_present,
   input  logic                                    ckpt_take,
   output logic                                    ckpt_avail,
   output logic [CKPT_IDX_BITS-1:0]                ckpt_next,
@@ -40,6 +42,7 @@ module hy_checkpoint
   // Restore
   output logic                                    restore_valid,
   output logic [MAP_BITS-1:0]                     restore_map,
+  output logic [LOG_PTR_BITS-1:0]                 restore_head,
 
   // State for hold and idle
   output logic                                    checkpoint_busy,
@@ -60,13 +63,19 @@ module hy_checkpoint
   logic                                   avail_q;
   logic                                   trim_q;
   logic [SEQ_BITS-1:0]                    trim_seq_q;
+  logic                                   trim_load_q;
   logic                                   take_q;
   logic [CKPT_IDX_BITS-1:0]               take_index_q;
   logic                                   ring_enable;
   logic                                   ring_clk;
 
   logic [CKPT_IDX_BITS-1:0]               read_index_q;
+  logic [CKPT_COUNT-1:0]                  read_select_q;
+  logic [CKPT_COUNT-1:0]                  read_select_next;
   logic                                   probe_q;
+  logic                                   probe_data_q;
+  logic [SEQ_BITS-1:0]                    probe_pointer_q;
+  logic [CKPT_IDX_BITS-1:0]               probe_data_index_q;
   logic                                   probe_valid_q;
   logic                                   probe_hit_q;
   logic [CKPT_IDX_BITS-1:0]               probe_index_q;
@@ -86,6 +95,7 @@ module hy_checkpoint
   logic [CKPT_COUNT-1:0]                  pointer_write;
   logic [SEQ_BITS-1:0]                    write_pointer;
   logic [LOG_PTR_BITS-1:0]                write_offset;
+  logic [2:0]                             write_step;
   logic [CKPT_COUNT-1:0]                  committed_q;
   logic [CKPT_COUNT-1:0]                  committed_next;
   logic                                   committed_clk;
@@ -105,9 +115,13 @@ module hy_checkpoint
   logic                                   release_youngest;
   logic [RING_BITS-1:0]                   named_live;
   logic [CKPT_IDX_BITS-1:0]               ring_head_next;
+  logic [CKPT_IDX_BITS-1:0]               ring_head_kept;
   logic [CKPT_IDX_BITS-1:0]               ring_tail_next;
   logic [RING_BITS-1:0]                   live_next;
+  logic [RING_BITS-1:0]                   live_kept;
+  logic                                   avail_next;
   logic [1:0]                             pending_next;
+  logic [1:0]                             pending_kept;
   logic                                   trim_next;
   logic [CKPT_IDX_BITS-1:0]               read_index_next;
   logic                                   probe_next;
@@ -116,8 +130,15 @@ module hy_checkpoint
   assign take_ok = ckpt_take && avail_q && !redirect;
 
   // Read one pointer per cycle
-  // The index register serves the redirect lookup in the squash cycle and the trim otherwise.
-  assign read_pointer = pointer_q[read_index_q];
+  // The index register serves the redirect lookup in the squash cycle and the trim otherwise. A one-hot
+  // copy of it drives the 64-way read, to keep the select fan-out off the probe compare.
+  always_comb begin
+    read_pointer = '0;
+    for (int entry = 0; entry < CKPT_COUNT; entry++) begin
+      read_pointer = read_pointer | (pointer_q[entry] & {SEQ_BITS{read_select_q[entry]}});
+    end
+  end
+
   assign lookup_pointer = read_pointer;
   assign youngest = ring_head_q - 1'b1;
 
@@ -126,8 +147,10 @@ module hy_checkpoint
   assign release_oldest = (live_q != '0) && oldest_written && committed_q[ring_tail_q];
 
   // Trim the youngest while its pointer lies after the new head
-  // A probe reads one pointer and the next cycle acts on it, while the probe after it is read.
-  assign probe_age = read_pointer - trim_seq_q;
+  // A probe reads one pointer, compares it in the next cycle and acts on it in the one after, while
+  // the probes after it follow one per cycle. The compare has a cycle of its own because the 64-way
+  // read and a subtraction don't fit one.
+  assign probe_age = probe_pointer_q - trim_seq_q;
   assign trim_act = trim_q && probe_valid_q && !redirect && !apply_valid;
   assign release_youngest = trim_act && probe_hit_q && (live_q != '0) && probe_index_q == youngest
                             && !(release_oldest && live_q == RING_BITS'(1));
@@ -152,14 +175,33 @@ module hy_checkpoint
       pending_next = 2'd0;
       trim_next = 1'b1;
     end else begin
-      ring_head_next = ring_head_q + CKPT_IDX_BITS'(take_ok) - CKPT_IDX_BITS'(release_youngest);
-      live_next = live_q + RING_BITS'(take_ok) - RING_BITS'(release_oldest) - RING_BITS'(release_youngest);
-      pending_next = pending_q + 2'(take_ok) - 2'(macro_we_q);
+      ring_head_next = take_ok ? ring_head_kept + 1'b1 : ring_head_kept;
+      live_next = take_ok ? live_kept + 1'b1 : live_kept;
+      pending_next = take_ok ? pending_kept + 1'b1 : pending_kept;
       trim_next = trim_q && !(trim_act && !release_youngest);
     end
   end
 
-  assign ring_enable = rst | take_ok | take_q | macro_we_q | release_oldest | apply_valid | trim_q;
+  // Form the ring without a take, and let the late take only choose
+  assign ring_head_kept = ring_head_q - CKPT_IDX_BITS'(release_youngest);
+  assign live_kept = live_q - RING_BITS'(release_oldest) - RING_BITS'(release_youngest);
+  assign pending_kept = pending_q - 2'(macro_we_q);
+
+  // Find the full ring from compares on the registers, so the releases and the take only select
+  // A release always leaves room, and a take fills the ring only from 63 live.
+  always_comb begin
+    if (apply_valid && apply_kind == RDR_CHECKPOINT) begin
+      avail_next = release_oldest || named_live != RING_SIZE;
+    end else if (apply_valid) begin
+      avail_next = release_oldest || live_q - RING_BITS'(pending_q) != RING_SIZE;
+    end else begin
+      avail_next = release_oldest || release_youngest
+                   || !(live_q == RING_SIZE || (take_ok && live_q == RING_SIZE - 1'b1));
+    end
+  end
+
+  // Clock the ring while a group is in RD, a superset of a take
+  assign ring_enable = rst | rn_present | take_q | macro_we_q | release_oldest | apply_valid | trim_q | trim_load_q;
 
   hy_clock_gate u_ring_gate (
     .clk(clk),
@@ -176,22 +218,27 @@ module hy_checkpoint
       pending_q <= 2'd0;
       avail_q <= 1'b1;
       trim_q <= 1'b0;
+      trim_load_q <= 1'b0;
       take_q <= 1'b0;
     end else begin
       ring_head_q <= ring_head_next;
       ring_tail_q <= ring_tail_next;
       live_q <= live_next;
       pending_q <= pending_next;
-      avail_q <= live_next != RING_SIZE;
+      avail_q <= avail_next;
       trim_q <= trim_next;
+      trim_load_q <= apply_valid;
       take_q <= take_ok;
     end
   end
 
+  // Load the trim limit from the head register in the cycle after a redirect is applied
+  // The first compare of a trim comes two cycles after the apply, so the head register serves in time
+  // and apply_seq stays off this register.
   always_ff @(posedge ring_clk) begin
     take_index_q <= ring_head_q;
-    if (apply_valid) begin
-      trim_seq_q <= apply_seq;
+    if (trim_load_q) begin
+      trim_seq_q <= head_seq;
     end
   end
 
@@ -213,7 +260,7 @@ module hy_checkpoint
     end
   end
 
-  assign probe_enable = rst | rdr_valid | apply_valid | probe_q | probe_valid_q;
+  assign probe_enable = rst | rdr_valid | apply_valid | probe_q | probe_data_q | probe_valid_q;
 
   hy_clock_gate u_probe_gate (
     .clk(clk),
@@ -225,17 +272,35 @@ module hy_checkpoint
   always_ff @(posedge probe_clk) begin
     if (rst) begin
       probe_q <= 1'b0;
+      probe_data_q <= 1'b0;
       probe_valid_q <= 1'b0;
     end else begin
       probe_q <= probe_next;
-      probe_valid_q <= probe_q && !redirect && !apply_valid;
+      probe_data_q <= probe_q && !redirect && !apply_valid;
+      probe_valid_q <= probe_data_q && !redirect && !apply_valid;
+    end
+  end
+
+  always_comb begin
+    read_select_next = '0;
+    read_select_next[read_index_next] = 1'b1;
+  end
+
+  always_ff @(posedge probe_clk) begin
+    if (rst) begin
+      read_index_q <= '0;
+      read_select_q <= CKPT_COUNT'(1);
+    end else begin
+      read_index_q <= read_index_next;
+      read_select_q <= read_select_next;
     end
   end
 
   always_ff @(posedge probe_clk) begin
-    read_index_q <= read_index_next;
+    probe_pointer_q <= read_pointer;
+    probe_data_index_q <= read_index_q;
     probe_hit_q <= !probe_age[SEQ_BITS-1] && probe_age != '0;
-    probe_index_q <= read_index_q;
+    probe_index_q <= probe_data_index_q;
   end
 
   // Macro inputs
@@ -292,8 +357,10 @@ module hy_checkpoint
 
   // Pointer array
   // Each entry holds the sequence number of the log position just after its branch.
+  // The offset lies in 1 to W and LOG_DEPTH is a multiple of 8, so the low three bits give it.
   assign write_offset = position_minus(ckpt_wr_ptr, COUNT_BITS'(out_base_pos));
-  assign write_pointer = out_base_seq + SEQ_BITS'(write_offset);
+  assign write_step = ckpt_wr_ptr[2:0] - out_base_pos[2:0];
+  assign write_pointer = out_base_seq + SEQ_BITS'(write_step);
 
   for (genvar entry = 0; entry < CKPT_COUNT; entry++) begin : g_pointer
     logic [SEQ_BITS-1:0] value_q;
@@ -345,6 +412,7 @@ module hy_checkpoint
 
   assign restore_valid = restore_valid_q;
   assign restore_map = restore_q;
+  assign restore_head = read_row[MAP_BITS +: LOG_PTR_BITS];
   assign checkpoint_busy = read_pending_q | restore_valid_q | trim_q;
   assign checkpoint_empty = live_q == '0;
 
@@ -366,5 +434,14 @@ module hy_checkpoint
     apply_valid && apply_kind == RDR_CHECKPOINT |-> read_pending_q && read_row[MAP_BITS +: LOG_PTR_BITS] == apply_head);
   assert property (@(posedge clk) disable iff (rst) read_pending_q |-> read_row[CKPT_BITS +: ROW_SPARE_BITS] == '0);
   assert property (@(posedge clk) disable iff (rst) live_q <= RING_SIZE && RING_BITS'(pending_q) <= live_q);
+
+  // Shortcuts that timing takes
+  assert property (@(posedge clk) disable iff (rst) ckpt_wr_valid |-> SEQ_BITS'(write_step) == SEQ_BITS'(write_offset));
+  assert property (@(posedge clk) disable iff (rst) read_select_q == CKPT_COUNT'(1) << read_index_q);
+  assert property (@(posedge clk) disable iff (rst) ckpt_take |-> rn_present);
+  assert property (@(posedge clk) disable iff (rst) avail_next == (live_next != RING_SIZE));
+  assert property (@(posedge clk) disable iff (rst) avail_q == (live_q != RING_SIZE));
+  assert property (@(posedge clk) disable iff (rst) probe_valid_q && trim_q |-> !trim_load_q);
+  assert property (@(posedge clk) disable iff (rst) apply_valid |=> head_seq == $past(apply_seq));
 
 endmodule

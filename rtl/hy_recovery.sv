@@ -31,12 +31,15 @@ module hy_recovery
   output logic                             redirect,
   input  logic [SEQ_BITS-1:0]              lookup_pointer,
   input  logic                             checkpoint_busy,
+  input  logic [LOG_PTR_BITS-1:0]          restore_head,
   output logic                             apply_valid,
   output logic                             apply_kind,
   output logic [CKPT_IDX_BITS-1:0]         apply_index,
   output logic [LOG_PTR_BITS-1:0]          apply_head,
   output logic [SEQ_BITS-1:0]              apply_seq,
-  output logic [COUNT_BITS-1:0]            apply_squashed,
+  output logic [2:0]                       apply_choice,
+  output logic [2:0][COUNT_BITS-1:0]       apply_squash_from,
+  output logic [2:0][COUNT_BITS-1:0]       apply_squash_back,
 
   // Log reads
   output logic                             read_request,
@@ -64,19 +67,29 @@ module hy_recovery
   logic                            apply_valid_q;
   rdr_target_t                     apply_target_q;
   logic [SEQ_BITS-1:0]             apply_pointer_q;
+  logic [1:0][SEQ_BITS-1:0]        apply_step_q;
+  logic [LOG_PTR_BITS-1:0]         apply_log_head_q;
   logic                            apply_valid_clk;
   logic                            apply_data_clk;
 
-  logic [LOG_PTR_BITS-1:0]         log_back;
+  logic [SEQ_BITS-1:0]             east_step;
+  logic [LOG_PTR_BITS-1:0]         east_log_head;
+  logic                            wrap;
+  logic [2:0]                      choice;
+  logic [2:0][COUNT_BITS-1:0]      squash_from;
+  logic [2:0][COUNT_BITS-1:0]      squash_back;
+  logic [2:0][COUNT_BITS-1:0]      squash_choice;
   logic [COUNT_BITS-1:0]           squashed;
   logic [LOG_PTR_BITS-1:0]         new_pos;
+  logic [1:0][SEQ_BITS-1:0]        log_seq;
   logic [SEQ_BITS-1:0]             new_seq;
   logic                            restore_kind;
+  logic                            rn_present;
 
   logic [ROW_BITS-1:0]             position_row_q;
   logic [LANE_BITS-1:0]            position_lane_q;
   logic [COUNT_BITS-1:0]           walk_left_q;
-  logic [COUNT_BITS-1:0]           undo_left_q;
+  logic [COUNT_BITS-1:0]           plain_left_q;
   logic                            issue_valid_q;
   logic [ROW_BITS-1:0]             issue_row_q;
   logic                            data_valid_q;
@@ -87,11 +100,11 @@ module hy_recovery
   logic [ROW_BITS-1:0]             top_row;
   logic [LANE_COUNT_BITS-1:0]      lanes_below;
   logic [LANE_COUNT_BITS-1:0]      take;
-  logic [COUNT_BITS-1:0]           plain_left;
   logic [LANE_COUNT_BITS-1:0]      plain_take;
   logic [LANE_COUNT_BITS-1:0]      walk_low;
   logic [LANE_COUNT_BITS-1:0]      plain_low;
   logic                            room;
+  logic                            hit;
   logic                            capture;
   logic                            consumed;
   logic [W-1:0]                    walked;
@@ -104,13 +117,21 @@ module hy_recovery
   logic [LANE_BITS-1:0]            position_lane_next;
   logic [LANE_COUNT_BITS-1:0]      lane_sum;
   logic [COUNT_BITS-1:0]           walk_left_next;
-  logic [COUNT_BITS-1:0]           undo_left_next;
-  logic [COUNT_BITS-1:0]           undo_after;
-  logic [ROW_BITS-1:0]             walk_row_next;
-  logic [LANE_BITS-1:0]            walk_lane_next;
-  logic [ROW_BITS-1:0]             next_top_row;
-  logic [LANE_COUNT_BITS-1:0]      next_lanes_below;
-  logic                            in_flight;
+  logic [COUNT_BITS-1:0]           walk_left_moved;
+  logic [2:0][COUNT_BITS-1:0]      walk_left_kept;
+  logic                            walk_left_ends;
+  logic [COUNT_BITS-1:0]           walk_left_applied;
+  logic [COUNT_BITS-1:0]           plain_left_next;
+  logic [COUNT_BITS-1:0]           plain_left_moved;
+  logic [COUNT_BITS-1:0]           walk_left_below;
+  logic [COUNT_BITS-1:0]           plain_left_below;
+  logic [1:0][COUNT_BITS-1:0]      left_after;
+  logic [1:0][LANE_BITS-1:0]       lane_after;
+  logic [1:0][ROW_BITS-1:0]        next_top_row;
+  logic [1:0][LANE_COUNT_BITS-1:0] next_lanes_below;
+  logic [1:0]                      in_flight;
+  logic [1:0]                      row_request;
+  logic [1:0][ROW_BITS-1:0]        row_choice;
 
   logic [W-1:0]                    walk_valid_q;
   logic [W-1:0]                    walk_undo_q;
@@ -181,53 +202,77 @@ module hy_recovery
     .gated_clk(apply_data_clk)
   );
 
+  // Precompute the log redirect's step back from the head
+  // The step is the new head as an unwrapped count (log_pos, or log_pos + 1 for a survivor), kept also less
+  // LOG_DEPTH for a target at or above the head, so the apply cycle only compares and adds.
+  assign east_step = SEQ_BITS'(east_target_q.log_pos) + SEQ_BITS'(east_target_q.ckpt_idx[0]);
+  assign east_log_head = east_step == SEQ_BITS'(LOG_DEPTH) ? '0 : LOG_PTR_BITS'(east_step);
+
   always_ff @(posedge apply_data_clk) begin
     apply_target_q <= east_target_q;
     apply_pointer_q <= lookup_pointer;
+    apply_step_q[0] <= east_step;
+    apply_step_q[1] <= east_step - SEQ_BITS'(LOG_DEPTH);
+    apply_log_head_q <= east_log_head;
   end
 
   // Find the new head and the squashed count
-  // Both are measured back from the head, so a full log gives 0 or LOG_DEPTH without ambiguity.
+  // Both are measured back from the head, so a full log gives 0 or LOG_DEPTH without ambiguity. The
+  // squashed count leaves here as two operands for each of a checkpoint, a log target below the head
+  // and one at or above it, so that every user forms all three sums and chooses one late.
   assign restore_kind = apply_target_q.kind == RDR_CHECKPOINT;
-  assign log_back = position_minus(head_pos, COUNT_BITS'(apply_target_q.log_pos) + 1'b1);
+  assign wrap = head_pos <= apply_target_q.log_pos;
+  assign choice = {!restore_kind && wrap, !restore_kind && !wrap, restore_kind};
+  assign squash_from[0] = COUNT_BITS'(head_seq);
+  assign squash_back[0] = COUNT_BITS'(apply_pointer_q);
+  assign squash_from[1] = COUNT_BITS'(head_pos);
+  assign squash_back[1] = COUNT_BITS'(apply_step_q[0]);
+  assign squash_from[2] = COUNT_BITS'(head_pos);
+  assign squash_back[2] = COUNT_BITS'(apply_step_q[1]);
 
   always_comb begin
-    if (restore_kind) begin
-      squashed = COUNT_BITS'(head_seq - apply_pointer_q);
-      new_pos = position_minus(head_pos, squashed);
-      new_seq = apply_pointer_q;
-    end else begin
-      squashed = COUNT_BITS'(log_back) + COUNT_BITS'(!apply_target_q.ckpt_idx[0]);
-      if (apply_target_q.ckpt_idx[0]) begin
-        new_pos = position_plus(apply_target_q.log_pos, COUNT_BITS'(1));
-      end else begin
-        new_pos = apply_target_q.log_pos;
-      end
-      new_seq = head_seq - SEQ_BITS'(squashed);
+    squashed = '0;
+    for (int option = 0; option < 3; option++) begin
+      squash_choice[option] = squash_from[option] - squash_back[option];
+      squashed = squashed | (squash_choice[option] & {COUNT_BITS{choice[option]}});
     end
   end
+
+  // Form the new head
+  // A restored head position comes from the pointer bits of the snapshot row, which the macros deliver
+  // in this cycle. A log redirect's sequence number is the head's less its position plus the step.
+  assign log_seq[0] = split_sum(head_seq, ~SEQ_BITS'(head_pos), apply_step_q[0], 1'b1);
+  assign log_seq[1] = split_sum(head_seq, ~SEQ_BITS'(head_pos), apply_step_q[1], 1'b1);
+  assign new_pos = restore_kind ? restore_head : apply_log_head_q;
+  assign new_seq = restore_kind ? apply_pointer_q : log_seq[wrap];
 
   assign apply_valid = apply_valid_q;
   assign apply_kind = apply_target_q.kind;
   assign apply_index = apply_target_q.ckpt_idx;
   assign apply_head = new_pos;
   assign apply_seq = new_seq;
-  assign apply_squashed = squashed;
+  assign apply_choice = choice;
+  assign apply_squash_from = squash_from;
+  assign apply_squash_back = squash_back;
 
   // Row under the walk position
-  // The position is the oldest walked entry so far, and the walk ends after walk_left_q more.
+  // The position is the oldest walked entry so far, and the walk ends after walk_left_q more. The
+  // youngest plain_left_q of them keep their mapping, and the older ones need undo.
   assign top_row = position_lane_q == '0 ? position_row_q - 1'b1 : position_row_q;
   assign lanes_below = position_lane_q == '0 ? LANES : {1'b0, position_lane_q};
   assign take = walk_left_q < COUNT_BITS'(lanes_below) ? LANE_COUNT_BITS'(walk_left_q) : lanes_below;
-  assign plain_left = walk_left_q - undo_left_q;
-  assign plain_take = plain_left < COUNT_BITS'(take) ? LANE_COUNT_BITS'(plain_left) : take;
+  assign plain_take = plain_left_q < COUNT_BITS'(lanes_below) ? LANE_COUNT_BITS'(plain_left_q) : lanes_below;
   assign walk_low = lanes_below - take;
   assign plain_low = lanes_below - plain_take;
 
   // Capture a row that arrives for the walk position
+  // Every count and address below is formed for both outcomes and chosen by capture at the end, because
+  // walk_ready arrives late from the datapath. No row is captured in a cycle that applies a redirect, to
+  // keep the squashed sums apart from the capture, and the row is read again.
   assign consumed = (|walk_valid_q) && walk_ready;
   assign room = !(|walk_valid_q) || walk_ready;
-  assign capture = data_valid_q && data_row_q == top_row && walk_left_q != '0 && room;
+  assign hit = data_valid_q && data_row_q == top_row && walk_left_q != '0 && !apply_valid_q;
+  assign capture = hit && room;
 
   always_comb begin
     for (int lane = 0; lane < W; lane++) begin
@@ -240,6 +285,8 @@ module hy_recovery
   end
 
   // Move the walk position and counts
+  assign rn_present = rn_count != '0;
+
   always_comb begin
     position_row_next = position_row_q;
     position_lane_next = position_lane_q;
@@ -255,34 +302,74 @@ module hy_recovery
         position_lane_next = LANE_BITS'(lane_sum);
       end
     end
+  end
 
-    walk_left_next = walk_left_q - (capture ? COUNT_BITS'(take) : '0) + (apply_valid_q ? squashed : '0);
-    undo_after = undo_left_q - (capture ? COUNT_BITS'(take - plain_take) : '0);
-    if (apply_valid_q && restore_kind) begin
-      undo_left_next = '0;
-    end else if (apply_valid_q) begin
-      undo_left_next = undo_after + squashed;
+  // Take a captured row off the counts
+  // A capture takes the whole count when it is at most lanes_below and lanes_below otherwise, so the
+  // differences are formed without waiting for that compare. The plain count never exceeds the walk count,
+  // so its take is bounded by lanes_below alone.
+  assign walk_left_below = walk_left_q - COUNT_BITS'(lanes_below);
+  assign plain_left_below = plain_left_q - COUNT_BITS'(lanes_below);
+  assign walk_left_ends = walk_left_q <= COUNT_BITS'(lanes_below);
+  assign walk_left_moved = walk_left_ends ? '0 : walk_left_below;
+  assign plain_left_moved = plain_left_q <= COUNT_BITS'(lanes_below) ? '0 : plain_left_below;
+
+  // Add a redirect's squashed entries for every option
+  always_comb begin
+    walk_left_applied = '0;
+    for (int option = 0; option < 3; option++) begin
+      walk_left_kept[option] = COUNT_BITS'(split_sum(SEQ_BITS'(walk_left_q), SEQ_BITS'(squash_from[option]),
+                                                     ~SEQ_BITS'(squash_back[option]), 1'b1));
+      walk_left_applied = walk_left_applied | (walk_left_kept[option] & {COUNT_BITS{choice[option]}});
+    end
+  end
+
+  always_comb begin
+    if (apply_valid_q) begin
+      walk_left_next = walk_left_applied;
     end else begin
-      undo_left_next = undo_after;
+      walk_left_next = capture ? walk_left_moved : walk_left_q;
+    end
+    if (apply_valid_q && restore_kind) begin
+      plain_left_next = walk_left_next;
+    end else begin
+      plain_left_next = capture ? plain_left_moved : plain_left_q;
     end
   end
 
   // Choose the next row to read
   // The row now being read is assumed to be captured, so the walk reads one row per cycle; a row
   // that can't be captured is read again. Rename never advances while the walk has entries left,
-  // so the position seen here ignores rn_enter.
-  assign walk_row_next = capture ? top_row : position_row_q;
-  assign walk_lane_next = capture ? LANE_BITS'(lanes_below - take) : position_lane_q;
-  assign next_top_row = walk_lane_next == '0 ? walk_row_next - 1'b1 : walk_row_next;
-  assign next_lanes_below = walk_lane_next == '0 ? LANES : {1'b0, walk_lane_next};
-  assign in_flight = issue_valid_q && issue_row_q == next_top_row;
-  assign read_request = walk_left_next != '0 && (!in_flight || walk_left_next > COUNT_BITS'(next_lanes_below));
-  assign read_row = in_flight ? next_top_row - 1'b1 : next_top_row;
+  // so the position seen here ignores rn_enter. Index 1 assumes a capture in this cycle.
+  assign left_after[0] = walk_left_q;
+  assign left_after[1] = walk_left_moved;
+  assign lane_after[0] = position_lane_q;
+  assign lane_after[1] = LANE_BITS'(lanes_below - take);
+
+  always_comb begin
+    for (int outcome = 0; outcome < 2; outcome++) begin
+      if (outcome == 0) begin
+        next_top_row[outcome] = top_row;
+      end else begin
+        next_top_row[outcome] = lane_after[outcome] == '0 ? top_row - 1'b1 : top_row;
+      end
+      next_lanes_below[outcome] = lane_after[outcome] == '0 ? LANES : {1'b0, lane_after[outcome]};
+      in_flight[outcome] = issue_valid_q && issue_row_q == next_top_row[outcome];
+      row_request[outcome] = left_after[outcome] != '0
+                             && (!in_flight[outcome] || left_after[outcome] > COUNT_BITS'(next_lanes_below[outcome]));
+      row_choice[outcome] = in_flight[outcome] ? next_top_row[outcome] - 1'b1 : next_top_row[outcome];
+    end
+  end
+
+  // Read in the apply cycle whatever the squashed count, to keep that sum off the macro enables
+  // A row that is read with nothing left to walk is never captured.
+  assign read_request = apply_valid_q || row_request[capture];
+  assign read_row = row_choice[capture];
 
   // A read can follow only a redirect or a walk in progress
   assign walk_active = apply_valid_q | (walk_left_q != '0);
 
-  assign walk_enable = rst | rn_enter | apply_valid_q | (walk_left_q != '0) | issue_valid_q | data_valid_q;
+  assign walk_enable = rst | rn_present | apply_valid_q | (walk_left_q != '0) | issue_valid_q | data_valid_q;
 
   hy_clock_gate u_walk_gate (
     .clk(clk),
@@ -296,14 +383,14 @@ module hy_recovery
       position_row_q <= '0;
       position_lane_q <= '0;
       walk_left_q <= '0;
-      undo_left_q <= '0;
+      plain_left_q <= '0;
       issue_valid_q <= 1'b0;
       data_valid_q <= 1'b0;
     end else begin
       position_row_q <= position_row_next;
       position_lane_q <= position_lane_next;
       walk_left_q <= walk_left_next;
-      undo_left_q <= undo_left_next;
+      plain_left_q <= plain_left_next;
       issue_valid_q <= read_request && !write_busy;
       data_valid_q <= issue_valid_q;
     end
@@ -319,7 +406,8 @@ module hy_recovery
 
   // Walk register
   // A checkpoint restore replaces every map entry, so entries held here lose their undo.
-  assign output_enable = rst | capture | consumed | (apply_valid_q && restore_kind);
+  // Clock on a row arriving or entries held, a superset of capture and consumed without walk_ready
+  assign output_enable = rst | hit | (|walk_valid_q) | (apply_valid_q && restore_kind);
 
   hy_clock_gate u_output_gate (
     .clk(clk),
@@ -334,7 +422,7 @@ module hy_recovery
       walk_undo_q <= '0;
     end else if (capture) begin
       walk_valid_q <= walked & has_destination;
-      walk_undo_q <= undone & has_destination & ~{W{apply_valid_q && restore_kind}};
+      walk_undo_q <= undone & has_destination;
     end else begin
       if (consumed) begin
         walk_valid_q <= '0;
@@ -401,10 +489,29 @@ module hy_recovery
     apply_valid_q |-> squashed <= LOG_SIZE - log_free);
   assert property (@(posedge clk) disable iff (rst)
     apply_valid_q && !restore_kind |-> COUNT_BITS'(apply_target_q.log_pos) < LOG_SIZE);
-  assert property (@(posedge clk) disable iff (rst) undo_left_q <= walk_left_q);
+  assert property (@(posedge clk) disable iff (rst) plain_left_q <= walk_left_q);
+  assert property (@(posedge clk) disable iff (rst) walk_left_moved == walk_left_q - COUNT_BITS'(take));
+  assert property (@(posedge clk) disable iff (rst)
+    plain_take == (plain_left_q < COUNT_BITS'(take) ? LANE_COUNT_BITS'(plain_left_q) : take));
   assert property (@(posedge clk) disable iff (rst)
     walk_left_q == '0 && !apply_valid_q |-> COUNT_BITS'(position_row_q) * COUNT_BITS'(W)
     + COUNT_BITS'(position_lane_q) == COUNT_BITS'(head_pos));
   assert property (@(posedge clk) disable iff (rst) capture |-> (spare_set & walked) == '0);
+
+  // Rename is held while the walk register has entries, so the datapath's walk_ready can ignore RD
+  assert property (@(posedge clk) disable iff (rst) (|walk_valid_q) |-> rn_hold);
+
+  // Cross-check the precomputed head arithmetic against the plain formulas
+  assert property (@(posedge clk) disable iff (rst)
+    apply_valid_q && restore_kind |-> restore_head == position_minus(head_pos, squashed));
+  assert property (@(posedge clk) disable iff (rst)
+    apply_valid_q && !restore_kind |-> squashed == COUNT_BITS'(position_minus(head_pos,
+    COUNT_BITS'(apply_target_q.log_pos) + 1'b1)) + COUNT_BITS'(!apply_target_q.ckpt_idx[0]));
+  assert property (@(posedge clk) disable iff (rst)
+    apply_valid_q && !restore_kind |-> new_seq == head_seq - SEQ_BITS'(squashed));
+  assert property (@(posedge clk) disable iff (rst)
+    apply_valid_q |-> walk_left_applied == walk_left_q + squashed);
+  assert property (@(posedge clk) disable iff (rst)
+    apply_valid_q && !restore_kind |-> new_pos == position_minus(head_pos, squashed));
 
 endmodule

@@ -83,7 +83,10 @@ module hy_recovery_core
   logic [CKPT_IDX_BITS-1:0]   apply_index;
   logic [LOG_PTR_BITS-1:0]    apply_head;
   logic [SEQ_BITS-1:0]        apply_seq;
-  logic [COUNT_BITS-1:0]      apply_squashed;
+  logic [2:0]                 apply_choice;
+  logic [2:0][COUNT_BITS-1:0] apply_squash_from;
+  logic [2:0][COUNT_BITS-1:0] apply_squash_back;
+  logic [LOG_PTR_BITS-1:0]    restore_head;
   logic                       read_request;
   logic [ROW_BITS-1:0]        read_row;
   logic                       write_busy;
@@ -114,12 +117,15 @@ module hy_recovery_core
     .redirect(redirect),
     .lookup_pointer(lookup_pointer),
     .checkpoint_busy(checkpoint_busy),
+    .restore_head(restore_head),
     .apply_valid(apply_valid),
     .apply_kind(apply_kind),
     .apply_index(apply_index),
     .apply_head(apply_head),
     .apply_seq(apply_seq),
-    .apply_squashed(apply_squashed),
+    .apply_choice(apply_choice),
+    .apply_squash_from(apply_squash_from),
+    .apply_squash_back(apply_squash_back),
     .read_request(read_request),
     .walk_active(walk_active),
     .read_row(read_row),
@@ -153,7 +159,9 @@ module hy_recovery_core
     .apply_valid(apply_valid),
     .apply_head(apply_head),
     .apply_seq(apply_seq),
-    .apply_squashed(apply_squashed),
+    .apply_choice(apply_choice),
+    .apply_squash_from(apply_squash_from),
+    .apply_squash_back(apply_squash_back),
     .read_request(read_request),
     .walk_active(walk_active),
     .read_row(read_row),
@@ -184,10 +192,12 @@ module hy_recovery_core
     .apply_index(apply_index),
     .apply_seq(apply_seq),
     .apply_head(apply_head),
+    .head_seq(head_seq),
     .tail_seq(tail_seq),
     .tail_moved(tail_moved),
     .out_base_pos(out_base_pos),
     .out_base_seq(out_base_seq),
+    .rn_present(rn_count != '0),
     .ckpt_take(ckpt_take),
     .ckpt_avail(ckpt_avail),
     .ckpt_next(ckpt_next),
@@ -197,6 +207,7 @@ module hy_recovery_core
     .ckpt_wr_ptr(ckpt_wr_ptr),
     .restore_valid(restore_valid),
     .restore_map(restore_map),
+    .restore_head(restore_head),
     .checkpoint_busy(checkpoint_busy),
     .checkpoint_empty(checkpoint_empty),
     .ckpt_ce(ckpt_ce),

@@ -4,8 +4,8 @@ package hy_recovery_pkg;
   import hy_pkg::*;
 
   // Sizes
-  // Sequence numbers count log entries modulo 8 x LOG_DEPTH, so an age comparison stays exact
-  // while a released checkpoint waits behind older ones.
+  // Sequence numbers wrap at 8 x 2^LOG_PTR_BITS, at least 8 x LOG_DEPTH, so an age comparison
+  // stays exact while a released checkpoint waits behind older ones.
   localparam int SEQ_BITS = LOG_PTR_BITS + 3;
   localparam int COUNT_BITS = LOG_PTR_BITS + 1;
   localparam int ROW_BITS = 6;
@@ -52,6 +52,33 @@ package hy_recovery_pkg;
       difference = difference - {1'b0, LOG_SIZE};
     end
     return difference[LOG_PTR_BITS-1:0];
+  endfunction
+
+  // Add three 12-bit operands and a carry in three parts
+  // The middle and upper parts are formed for each of the three carries the part below can give and
+  // chosen by it, so a sum costs a four-bit adder and two selects in depth. Callers pass an inverted
+  // operand with a carry of 1 to subtract, and take the low bits for narrower sums.
+  function automatic logic [SEQ_BITS-1:0] split_sum(
+    input logic [SEQ_BITS-1:0] first,
+    input logic [SEQ_BITS-1:0] second,
+    input logic [SEQ_BITS-1:0] third,
+    input logic                carry
+  );
+    localparam int PART = SEQ_BITS / 3;
+    logic [PART+1:0]      low;
+    logic [2:0][PART+1:0] middle;
+    logic [2:0][PART-1:0] high;
+    logic [PART+1:0]      middle_chosen;
+    low = (PART + 2)'(first[PART-1:0]) + (PART + 2)'(second[PART-1:0]) + (PART + 2)'(third[PART-1:0])
+          + (PART + 2)'(carry);
+    for (int carry_in = 0; carry_in < 3; carry_in++) begin
+      middle[carry_in] = (PART + 2)'(first[2*PART-1:PART]) + (PART + 2)'(second[2*PART-1:PART])
+                         + (PART + 2)'(third[2*PART-1:PART]) + (PART + 2)'(carry_in);
+      high[carry_in] = first[SEQ_BITS-1:2*PART] + second[SEQ_BITS-1:2*PART] + third[SEQ_BITS-1:2*PART]
+                       + PART'(carry_in);
+    end
+    middle_chosen = middle[low[PART+1:PART]];
+    return {high[middle_chosen[PART+1:PART]], middle_chosen[PART-1:0], low[PART-1:0]};
   endfunction
 
   // Offset of a macro from the lane that holds a group's first entry

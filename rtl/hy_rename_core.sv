@@ -216,7 +216,7 @@ module hy_rename_core
     .walk_new_tag(walk_new_tag),
     .walk_old_tag(walk_old_tag),
     .walk_undo(walk_undo),
-    .rename_busy(rn_valid || rd_advance),
+    .rename_busy(rn_valid),
     .walk_ready(walk_ready),
     .cmt_count(cmt_count),
     .release_int(release_int),

@@ -24,7 +24,9 @@ module hy_rename_log
   input  logic                             apply_valid,
   input  logic [LOG_PTR_BITS-1:0]          apply_head,
   input  logic [SEQ_BITS-1:0]              apply_seq,
-  input  logic [COUNT_BITS-1:0]            apply_squashed,
+  input  logic [2:0]                       apply_choice,
+  input  logic [2:0][COUNT_BITS-1:0]       apply_squash_from,
+  input  logic [2:0][COUNT_BITS-1:0]       apply_squash_back,
 
   // Walk reads
   input  logic                             read_request,
@@ -53,6 +55,18 @@ module hy_rename_log
   logic                         tail_moved_q;
   logic [COUNT_BITS-1:0]        enter_count;
   logic [COUNT_BITS-1:0]        commit_count;
+  logic                         rn_present;
+  logic [LOG_PTR_BITS-1:0]      head_pos_entered;
+  logic [SEQ_BITS-1:0]          head_seq_entered;
+  logic [COUNT_BITS-1:0]        free_kept;
+  logic [COUNT_BITS-1:0]        free_entered;
+  logic [2:0][COUNT_BITS-1:0]   free_applied;
+  logic [3:0]                   commit_q;
+  logic                         commit_clk;
+  logic [COUNT_BITS-1:0]        held_q;
+  logic [3:0]                   seq_low_sum;
+  logic [SEQ_BITS-4:0]          seq_high_next;
+  logic [COUNT_BITS-1:0]        free_next;
   logic                         pointer_enable;
   logic                         pointer_clk;
 
@@ -84,10 +98,62 @@ module hy_rename_log
   logic                         macro_clk;
 
   assign enter_count = rn_enter ? COUNT_BITS'(rn_count) : '0;
-  assign commit_count = COUNT_BITS'(cmt_count);
+  assign commit_count = COUNT_BITS'(commit_q);
 
   // Head, tail and free count
-  assign pointer_enable = rst | rn_enter | apply_valid | (cmt_count != 4'd0) | tail_moved_q;
+  // The sums assume the group in RD enters, since its count is known from the RD register, and rn_enter
+  // only selects at the end. The clocks run whenever a group is in RD, a superset of rn_enter. The commit
+  // count is registered first and moves the tail one cycle late, to keep its adder tree out of these sums.
+  // A commit that meets an applied redirect is held and added in the next cycle without one, which keeps
+  // it out of the redirect's sum. Only live entries commit, so the held count stays below LOG_DEPTH.
+  assign rn_present = rn_count != '0;
+  assign pointer_enable = rst | rn_present | apply_valid | (commit_q != 4'd0) | (held_q != '0) | tail_moved_q;
+
+  hy_clock_gate u_commit_gate (
+    .clk(clk),
+    .enable(rst | (cmt_count != 4'd0) | (commit_q != 4'd0)),
+    .test_enable(scan_en),
+    .gated_clk(commit_clk)
+  );
+
+  always_ff @(posedge commit_clk) begin
+    if (rst) begin
+      commit_q <= 4'd0;
+    end else begin
+      commit_q <= cmt_count;
+    end
+  end
+
+  assign head_pos_entered = position_plus(head_pos_q, COUNT_BITS'(rn_count));
+  assign free_kept = COUNT_BITS'(split_sum(SEQ_BITS'(free_q), SEQ_BITS'(commit_count), SEQ_BITS'(held_q), 1'b0));
+  assign free_entered = COUNT_BITS'(split_sum(SEQ_BITS'(free_q), SEQ_BITS'(commit_count), ~SEQ_BITS'(rn_count),
+                                              1'b1));
+
+  // Select the upper sequence bits by the carry of the lower three
+  assign seq_low_sum = {1'b0, head_seq_q[2:0]} + 4'(rn_count);
+  assign seq_high_next = head_seq_q[SEQ_BITS-1:3] + 1'b1;
+  assign head_seq_entered = {seq_low_sum[3] ? seq_high_next : head_seq_q[SEQ_BITS-1:3], seq_low_sum[2:0]};
+
+  // Form the redirect's sum for each kind and wrap, and choose one late
+  always_comb begin
+    for (int choice = 0; choice < 3; choice++) begin
+      free_applied[choice] = COUNT_BITS'(split_sum(SEQ_BITS'(free_q), SEQ_BITS'(apply_squash_from[choice]),
+                                                   ~SEQ_BITS'(apply_squash_back[choice]), 1'b1));
+    end
+  end
+
+  always_comb begin
+    if (apply_valid) begin
+      free_next = '0;
+      for (int choice = 0; choice < 3; choice++) begin
+        free_next = free_next | (free_applied[choice] & {COUNT_BITS{apply_choice[choice]}});
+      end
+    end else if (rn_enter) begin
+      free_next = free_entered;
+    end else begin
+      free_next = free_kept;
+    end
+  end
 
   hy_clock_gate u_pointer_gate (
     .clk(clk),
@@ -103,17 +169,24 @@ module hy_rename_log
       tail_seq_q <= '0;
       free_q <= LOG_SIZE;
       tail_moved_q <= 1'b0;
+      held_q <= '0;
     end else begin
       if (apply_valid) begin
         head_pos_q <= apply_head;
         head_seq_q <= apply_seq;
       end else if (rn_enter) begin
-        head_pos_q <= position_plus(head_pos_q, enter_count);
-        head_seq_q <= head_seq_q + SEQ_BITS'(enter_count);
+        head_pos_q <= head_pos_entered;
+        head_seq_q <= head_seq_entered;
       end
-      tail_seq_q <= tail_seq_q + SEQ_BITS'(commit_count);
-      tail_moved_q <= cmt_count != 4'd0;
-      free_q <= free_q + commit_count - enter_count + (apply_valid ? apply_squashed : '0);
+      if (apply_valid) begin
+        held_q <= held_q + commit_count;
+        tail_moved_q <= 1'b0;
+      end else begin
+        held_q <= '0;
+        tail_seq_q <= tail_seq_q + SEQ_BITS'(commit_count) + SEQ_BITS'(held_q);
+        tail_moved_q <= commit_q != 4'd0 || held_q != '0;
+      end
+      free_q <= free_next;
     end
   end
 
@@ -124,7 +197,7 @@ module hy_rename_log
   assign tail_moved = tail_moved_q;
 
   // Group in RN
-  assign stage1_enable = rst | rn_enter | stage1_valid_q;
+  assign stage1_enable = rst | rn_present | stage1_valid_q;
 
   hy_clock_gate u_stage1_gate (
     .clk(clk),
@@ -250,6 +323,16 @@ module hy_rename_log
   assert property (@(posedge clk) disable iff (rst) rn_enter |-> !apply_valid);
   assert property (@(posedge clk) disable iff (rst) rn_enter |-> enter_count <= free_q);
   assert property (@(posedge clk) disable iff (rst) cmt_count <= 4'd8);
+  assert property (@(posedge clk) disable iff (rst) apply_valid |-> $onehot(apply_choice));
+  assert property (@(posedge clk) disable iff (rst) rn_enter |-> held_q == '0);
+  assert property (@(posedge clk) disable iff (rst)
+    free_kept == free_q + commit_count + held_q && free_entered == free_q + commit_count - COUNT_BITS'(rn_count));
+  for (genvar choice = 0; choice < 3; choice++) begin : g_free_check
+    assert property (@(posedge clk) disable iff (rst)
+      apply_valid && apply_choice[choice] |-> free_next == free_q + apply_squash_from[choice] - apply_squash_back[choice]);
+  end
+  assert property (@(posedge clk) disable iff (rst) held_q + commit_count <= LOG_SIZE - free_q);
+  assert property (@(posedge clk) disable iff (rst) head_seq_entered == head_seq_q + SEQ_BITS'(rn_count));
   assert property (@(posedge clk) disable iff (rst) head_seq_q - tail_seq_q == SEQ_BITS'(LOG_SIZE - free_q));
 
 endmodule

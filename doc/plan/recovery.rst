@@ -60,13 +60,17 @@ k different macros in one cycle. An entry has this layout.
 ``log_head`` is the position of lane 0 of the next group, and ``log_free``
 the number of free entries (0 to 64 x W). Both are registers and already count
 a group that advanced into RN in the previous cycle. The head advances by
-``rn_count`` at the edge at which ``rn_enter`` is high, and the tail by
-``cmt_count``.
+``rn_count`` at the edge at which ``rn_enter`` is high. ``cmt_count`` is
+registered first, so the tail and the free count take a commit one cycle
+after it is reported, or later when a redirect is applied in that cycle
+(see the special cases). This keeps the commit count's adder out of the free
+count's sums.
 
 Positions repeat every 64 x W entries, and a full log has its head equal to
 its tail. Every age comparison therefore uses sequence numbers instead, which
-count entries modulo 8 x 64 x W (12 bits at W = 8). The head and tail are
-kept as both, and every checkpoint pointer is stored as a sequence number.
+count entries modulo 2 to the power of ``LOG_PTR_BITS`` + 3, at least
+8 x 64 x W (12 bits at W = 5 and at W = 8). The head and tail are kept as
+both, and every checkpoint pointer is stored as a sequence number.
 
 A group that advances into RN at the edge that ends cycle t is in RN in cycle
 t + 1 and writes its entries from OUT in cycle t + 2. Recovery keeps the row
@@ -143,7 +147,8 @@ but the memory-test multiplexer. With cycle 0 the cycle in which
      - The read data is captured in the restore register with no logic in
        between. The new head, the squashed count and the checkpoint ring are
        updated at the end of the cycle. ``rn_hold`` is high. The last
-       squashed group writes its log entries
+       squashed group writes its log entries. The walk requests its first
+       row
    * - 3
      - ``restore_valid`` is high, and the datapath writes ``restore_map`` into
        the map tables. The walk reads its first row
@@ -164,7 +169,13 @@ datapath maps each architectural register back to the old tag of its oldest
 undone entry. Rename waits until the walk ends.
 
 The new head and the number of squashed entries are both measured back from
-the head, so a full log never reads as empty.
+the head, so a full log never reads as empty. For a checkpoint redirect the
+new head position is taken from the pointer bits of the snapshot row, which
+the macros deliver in cycle 2, and an assertion checks it against the pointer
+array. For a log redirect the new head and both forms of the step back from
+the head (with and without the wrap of the log) are formed in cycle 1 from
+the east register, so cycle 2 only compares the target with the head and
+adds.
 
 .. list-table::
    :header-rows: 1
@@ -187,8 +198,11 @@ A checkpoint redirect releases every checkpoint younger than the named one by
 setting the ring head to ``ckpt_idx`` + 1. A log redirect releases the pending
 checkpoints in cycle 2. From cycle 3 it then reads the pointer of the youngest
 live checkpoint once per cycle and releases it while the pointer lies after
-the new head, one per cycle. Rename is held until this trim ends, because a
-pointer can't be read for a checkpoint that is taken meanwhile.
+the new head, one per cycle. Each pointer is compared with the new head in
+the cycle after its read and acted on in the cycle after that. The compare
+takes the new head from the log's head register, loaded in cycle 3. Rename is
+held until this trim ends, because a pointer can't be read for a checkpoint
+that is taken meanwhile.
 
 The walk
 --------
@@ -203,16 +217,23 @@ macros. The read data is captured in the walk register, and the entries
 between the stop and the position are presented in the next cycle. An entry
 without destination is not presented. Lane i of the walk is log macro i, so a
 higher lane holds a younger entry. The read of the next row is started before
-the datapath accepts the current one. When the datapath holds ``walk_ready``
-low the walk register keeps its entries, and the row that was read meanwhile
-is read again, which costs two cycles per refusal.
+the datapath accepts the current one. The cycle in which a redirect is
+applied always requests a read, also when nothing was squashed, and a row
+read with nothing left to walk is dropped. When the datapath holds
+``walk_ready`` low the walk register keeps its entries, and the row that was
+read meanwhile is read again, which costs two cycles per refusal. Every count
+and read address is formed both with and without a capture, and
+``walk_ready`` only chooses between them. No row is captured in a cycle in
+which a redirect is applied, and that row is read again, so the squashed
+count is never added in the same cycle as a capture.
 
 ``walk_undo`` is set for the entries below the pointer of the last restored
 checkpoint, or for every entry when no checkpoint was restored. The walk keeps
-this as a second count, of the entries at the bottom of the remaining range
-that need undo. In the cycle in which a checkpoint redirect is applied, the
-walk register's entries lose their undo, since the restore that follows
-replaces every map entry. A restore and an undo are therefore never presented
+this as a second count, of the entries at the top of the remaining range that
+keep their mapping (the plain count). Every entry below them needs undo. In
+the cycle in which a checkpoint redirect is applied, the walk register's
+entries lose their undo, since the restore that follows replaces every map
+entry. A restore and an undo are therefore never presented
 in one cycle, and no undo is presented after a later restore.
 
 Second redirect during recovery
@@ -226,10 +247,11 @@ to the walk count. The position register is left alone, so the walk goes on
 downward and every squashed entry is walked exactly once, also when the second
 stop lies inside a row that the walk has partly read.
 
-A checkpoint redirect sets the undo count to 0, because every remaining entry
-lies above its pointer. A log redirect adds its squashed entries to the undo
-count. The trim restarts from the youngest checkpoint with the new head, and a
-checkpoint redirect ends it.
+A checkpoint redirect sets the plain count to the whole walk count, because
+every remaining entry lies above its pointer. A log redirect leaves the plain
+count alone, because all of its newly squashed entries need undo. The trim
+restarts from the youngest checkpoint with the new head, and a checkpoint
+redirect ends it.
 
 Special cases
 -------------
@@ -242,8 +264,9 @@ Special cases
      - Outcome
    * - a redirect and a commit in one cycle
      - Both apply. The commit frees only survivors, so the tail never passes
-       the new head, and the free count adds the commit and the squashed
-       entries
+       the new head. The free count adds the squashed entries when the
+       redirect is applied, and a registered commit that meets the apply is
+       held and added with the commit of the next cycle without an apply
    * - a group advancing into RN in cycle 0
      - It is squashed. It writes its log entries in cycle 2, its checkpoint
        write is cancelled and its checkpoint is released in cycle 2
@@ -278,11 +301,13 @@ Power and idle
 --------------
 
 Every register group has its own clock gate (``hy_clock_gate``), whose enable
-is its update condition: the east register on a redirect, the head and tail on
-rename, commit or redirect, the RN and OUT stage registers on a group, the
-walk on a walk, the restore register on a restore read and each pointer entry
-on its own write. With no group, commit or redirect moving, no gated clock
-runs and every macro has its enable low.
+is its update condition or a slightly wider one: the east register on a
+redirect, the head, tail, ring and RN stage register while a group waits in
+RD (a superset of ``rn_enter``, known from the RD register), on a commit or a
+redirect, the OUT stage register on a group, the walk on a walk, the restore
+register on a restore read and each pointer entry on its own write. With no
+group in RD, RN or OUT and no commit or redirect, no gated clock runs and
+every macro has its enable low.
 
 ``recovery_idle`` is high when no redirect, restore, trim or walk is in
 progress, the log is empty and no checkpoint is live. The memory test start
@@ -306,4 +331,7 @@ Assertions in the RTL check the restore bound (``restore_valid`` three cycles
 after a checkpoint redirect), that the log and checkpoint writes of OUT match
 the positions and indices that recovery expects, that a named checkpoint is
 live, that the restored pointer bits match the pointer array, and that
-rename never advances while rename is held or a walk is running.
+rename never advances while rename is held or a walk is running. Further
+assertions compare every sum and select that timing shortened (the split
+adders, the one-hot pointer read, the restored head, the precomputed steps
+and the full-ring flag) with its plain formula.

@@ -2,7 +2,7 @@
 # Build the recovery testbench and run its tests, from any folder
 set -eu
 root="$(cd "$(dirname "$0")/../.." && pwd)"
-build="$root/build/recovery/restore"
+build="${RESTORE_BUILD:-$root/build/recovery/restore}"
 tests="${TESTS:-random full restore}"
 seeds="${SEEDS:-1 2 3}"
 mkdir -p "$build"
