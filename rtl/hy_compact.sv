@@ -99,6 +99,34 @@ module hy_compact
     end
   end
 
+  // Step the register numbers of a multiple transfer by k for every placed lane, and pick the sum with the
+  // instruction, so that no adder follows the pick
+  logic [4:0] dst_stepped [W];
+  logic [4:0] src1_stepped [W];
+
+  always_comb begin
+    for (int j = 0; j < W; j++) begin
+      dst_stepped[j] = '0;
+      src1_stepped[j] = '0;
+      for (int i = 0; i < W; i++) begin
+        dst_stepped[j] = dst_stepped[j] | ({5{select[j][i]}} & (lane_q[i].uop.dst.arch + 5'(INDEX_BITS'(START_BITS'(j) - start_q[i]))));
+        src1_stepped[j] = src1_stepped[j] | ({5{select[j][i]}} & (lane_q[i].uop.src1[4:0] + 5'(INDEX_BITS'(START_BITS'(j) - start_q[i]))));
+      end
+    end
+  end
+
+  // Find the last micro-op of each output lane from the placement registers, ahead of the pick. Index k is the
+  // last one where k = count - 1, that is where j + 1 = start + count, in the width of k.
+  logic [W-1:0] last_here;
+
+  always_comb begin
+    for (int j = 0; j < W; j++) begin
+      last_here[j] = 1'b0;
+      for (int i = 0; i < W; i++)
+        last_here[j] = last_here[j] | (select[j][i] && (INDEX_BITS'(j + 1) == INDEX_BITS'(start_q[i]) + lane_q[i].crack.count));
+    end
+  end
+
   // Output lanes, end of CP
   typedef struct packed {
     logic                    first;
@@ -116,7 +144,6 @@ module hy_compact
   for (genvar j = 0; j < W; j++) begin : g_out
     fu_lane_t              picked;
     template_t             base;
-    crack_t                crack;
     logic [INDEX_BITS-1:0] k;
     logic                  last;
     template_t             uop;
@@ -132,17 +159,16 @@ module hy_compact
     end
 
     assign base = picked.uop;
-    assign crack = picked.crack;
     assign k = index[j];
-    assign last = (k == (crack.count - 3'd1));
+    assign last = last_here[j];
 
     // Form micro-op k from the first one
     always_comb begin
       uop = base;
-      case (crack.kind)
+      case (picked.crack.kind)
         CRACK_FLAGS: begin
           if (k != '0) begin
-            uop.dst = crack.alt;
+            uop.dst = picked.crack.alt;
             uop.flags = 1'b0;
           end
         end
@@ -158,7 +184,7 @@ module hy_compact
         CRACK_PAIR: begin
           if (k == 3'd1) begin
             uop.sub[0] = 1'b1;
-            uop.dst = crack.alt;
+            uop.dst = picked.crack.alt;
           end
           if (k == 3'd2) begin
             uop.family = F_WB;
@@ -169,23 +195,23 @@ module hy_compact
         end
 
         CRACK_MULTI: begin
-          if (crack.writeback && last) begin
+          if (picked.crack.writeback && last) begin
             uop.family = F_WB;
             uop.dst = '{cls: CLS_INT, arch: base.src0[4:0]};
             uop.sub = 5'd2;
             uop.src_reg = 3'b001;
             uop.src1 = '0;
-            if (crack.alt.cls != CLS_NONE) begin
+            if (picked.crack.alt.cls != CLS_NONE) begin
               uop.sub = 5'd3;
               uop.src_reg = 3'b011;
-              uop.src1 = src_field(crack.alt);
+              uop.src1 = src_field(picked.crack.alt);
             end
           end else begin
             uop.sub[3:2] = k[1:0];
             if (base.sub[4])
-              uop.dst.arch = base.dst.arch + 5'(k);
+              uop.dst.arch = dst_stepped[j];
             else
-              uop.src1[4:0] = base.src1[4:0] + 5'(k);
+              uop.src1[4:0] = src1_stepped[j];
           end
         end
 

@@ -4,7 +4,6 @@ module hy_fetch_in
 (
   input  logic                     clk,
   input  logic                     rst,
-  input  logic                     rst_next,
   input  logic                     scan_en,
   input  logic                     squash,
   input  logic                     bist_active,
@@ -18,18 +17,22 @@ module hy_fetch_in
 );
 
   logic accept;
+  logic ready_q;
   logic group_clk;
 
   assign accept = fe_valid && fe_ready;
 
-  // Ready for the next cycle. Take the coming reset from the synchronizer's first stage, so that
-  // fe_ready is already low in the first cycle of a reset.
+  // Ready for the next cycle
   always_ff @(posedge clk) begin
     if (rst)
-      fe_ready <= 1'b0;
+      ready_q <= 1'b0;
     else
-      fe_ready <= !rst_next && !bist_active && queue_room;
+      ready_q <= !bist_active && queue_room;
   end
+
+  // Mask the ready register with the reset, so that fe_ready is low from the first cycle of a reset.
+  // Only the synchronizer's first stage knows of a reset one cycle earlier, and it may be metastable.
+  assign fe_ready = ready_q && !rst;
 
   // Group valid
   always_ff @(posedge clk) begin

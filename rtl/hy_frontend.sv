@@ -5,7 +5,6 @@ module hy_frontend
 (
   input  logic                     clk,
   input  logic                     rst,
-  input  logic                     rst_next,
   input  logic                     scan_en,
   input  logic                     fe_valid,
   input  logic [FE_GROUP_BITS-1:0] fe_group,
@@ -32,7 +31,6 @@ module hy_frontend
   hy_fetch_in u_fetch_in (
     .clk(clk),
     .rst(rst),
-    .rst_next(rst_next),
     .scan_en(scan_en),
     .squash(fe_squash),
     .bist_active(bist_active),

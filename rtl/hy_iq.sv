@@ -18,12 +18,30 @@ module hy_iq
   output logic                     empty
 );
 
-  // Pointers, and the occupancy as a register of its own
+  // Pointers, and the occupancy as a register of its own. The occupancy is kept as a thermometer code (bit t
+  // set while at most t positions are filled), so that every test of it is a single register bit.
   logic [IQ_PTR_BITS-1:0]   write_ptr;
   logic [IQ_DEPTH-1:0]      read_select;
   logic [IQ_PTR_BITS-1:0]   data_ptr;
+  logic [IQ_DEPTH-1:0]      occupancy_le;
   logic [IQ_COUNT_BITS-1:0] occupancy;
   logic                     group_bit;
+
+  // Occupancy test for any bound, with the bounds outside the register constant
+  function automatic logic at_most(input logic [IQ_DEPTH-1:0] le, input int bound);
+    if (bound < 0)
+      return 1'b0;
+    if (bound >= IQ_DEPTH)
+      return 1'b1;
+    return le[bound];
+  endfunction
+
+  // Binary occupancy for the checks
+  always_comb begin
+    occupancy = '0;
+    for (int t = 0; t < IQ_DEPTH; t++)
+      occupancy = occupancy + IQ_COUNT_BITS'(!occupancy_le[t]);
+  end
 
   // Slots of the group in IN
   fe_slot_t               slot [FETCH_SLOTS];
@@ -57,9 +75,52 @@ module hy_iq
     assign slot_entry[s].count = slot_count[s];
   end
 
-  // Rank each valid slot among the valid slots before it, in log depth
   localparam int SLOT_LEVELS = $clog2(FETCH_SLOTS);
+  localparam int HALF = FETCH_SLOTS / 2;
 
+  // Add two thermometer codes, bit k set for a sum of at least k
+  function automatic logic [FETCH_SLOTS:0] add_slot_counts(input logic [FETCH_SLOTS:0] a, input logic [FETCH_SLOTS:0] b);
+    logic [FETCH_SLOTS:0] sum;
+    sum = '0;
+    for (int k = 0; k <= FETCH_SLOTS; k++)
+      for (int i = 0; i <= k; i++)
+        sum[k] = sum[k] | (a[i] & b[k-i]);
+    return sum;
+  endfunction
+
+  function automatic logic [W+1:0] add_lane_sums(input logic [W+1:0] a, input logic [W+1:0] b);
+    logic [W+1:0] sum;
+    sum = '0;
+    for (int k = 0; k <= W + 1; k++)
+      for (int i = 0; i <= k; i++)
+        sum[k] = sum[k] | (a[i] & b[k-i]);
+    return sum;
+  endfunction
+
+  // Count the valid slots up to each slot as thermometer codes, for the room and window logic
+  logic [FETCH_SLOTS:0]   slot_upto [SLOT_LEVELS+1][FETCH_SLOTS];
+  logic [FETCH_SLOTS+1:0] written_at_least;
+  logic [HALF:0]          lower_at_least;
+  logic [HALF:0]          upper_at_least;
+  logic [FETCH_SLOTS-1:0] rank_is [FETCH_SLOTS];
+
+  always_comb begin
+    for (int s = 0; s < FETCH_SLOTS; s++)
+      slot_upto[0][s] = (FETCH_SLOTS + 1)'({slot_valid[s], 1'b1});
+    for (int d = 0; d < SLOT_LEVELS; d++)
+      for (int s = 0; s < FETCH_SLOTS; s++)
+        slot_upto[d+1][s] = (s >= (1 << d)) ? add_slot_counts(slot_upto[d][s], slot_upto[d][s - (1 << d)]) : slot_upto[d][s];
+    written_at_least = {1'b0, slot_upto[SLOT_LEVELS][FETCH_SLOTS-1]};
+
+    // Counts of the lower and upper half of the group, for the room test
+    lower_at_least = slot_upto[SLOT_LEVELS-1][HALF-1][HALF:0];
+    upper_at_least = slot_upto[SLOT_LEVELS-1][FETCH_SLOTS-1][HALF:0];
+    for (int s = 0; s < FETCH_SLOTS; s++)
+      for (int v = 0; v < FETCH_SLOTS; v++)
+        rank_is[s][v] = (s == 0) ? (v == 0) : (slot_upto[SLOT_LEVELS][s-1][v] && !slot_upto[SLOT_LEVELS][s-1][v+1]);
+  end
+
+  // Rank each valid slot among the valid slots before it, in log depth
   logic [SLOT_BITS:0] slot_sum [SLOT_LEVELS+1][FETCH_SLOTS];
 
   always_comb begin
@@ -74,8 +135,15 @@ module hy_iq
     write_count = slot_sum[SLOT_LEVELS][FETCH_SLOTS-1];
   end
 
+  // The thermometer counts agree with the binary ones
+  for (genvar s = 0; s < FETCH_SLOTS; s++) begin : g_rank_check
+    assert property (@(posedge clk) disable iff (rst) rank_is[s] == (FETCH_SLOTS'(1) << slot_rank[s]));
+  end
+
+  assert property (@(posedge clk) disable iff (rst) written_at_least[write_count] && !written_at_least[write_count + 1]);
+
   // Write the group in IN while the queue has room for any group
-  assign group_written = group_valid && (occupancy <= IQ_COUNT_BITS'(IQ_READY_LIMIT));
+  assign group_written = group_valid && occupancy_le[IQ_READY_LIMIT];
 
   // Row of the first position at or after a pointer that lies in a bank
   function automatic logic [1:0] row_after(input logic [IQ_PTR_BITS-1:0] pointer, input int bank);
@@ -97,11 +165,15 @@ module hy_iq
     assign bank_write = group_written && ({1'b0, offset} < write_count);
     assign write_row = row_after(write_ptr[IQ_PTR_BITS-1:0], b);
 
+    // Pick the slot whose rank is the bank's offset, by the one-hot ranks
+    logic [FETCH_SLOTS-1:0] slot_here;
+
     always_comb begin
       write_data = '0;
-      for (int s = 0; s < FETCH_SLOTS; s++)
-        if (slot_valid[s] && (slot_rank[s][SLOT_BITS-1:0] == offset))
-          write_data = write_data | slot_entry[s];
+      for (int s = 0; s < FETCH_SLOTS; s++) begin
+        slot_here[s] = slot_valid[s] && rank_is[s][offset];
+        write_data = write_data | ({$bits(iq_entry_t){slot_here[s]}} & slot_entry[s]);
+      end
     end
 
     for (genvar r = 0; r < IQ_ROWS; r++) begin : g_row
@@ -154,39 +226,49 @@ module hy_iq
     end
   end
 
+  // Micro-op count as a thermometer code up to W + 1, bit k set for a count of at least k
+  function automatic logic [W+1:1] count_code(input logic [2:0] count);
+    logic [W+1:1] code;
+    for (int k = 1; k <= W + 1; k++)
+      code[k] = (int'(count) >= k);
+    return code;
+  endfunction
+
   // The take loop reads its counts from a window of W registers instead of the queue. A lane that
   // the group in IN filled last cycle holds zero there and takes its count from that group's slots.
-  logic [2:0]             window_q [W];
+  // Both hold thermometer codes, so that the take mask needs no compare.
+  logic [W+1:1]           window_q [W];
   logic [FETCH_SLOTS-1:0] window_slot_q [W];
-  logic [2:0]             slot_count_q [FETCH_SLOTS];
-  logic [2:0]             lane_count [W];
+  logic [W+1:1]           slot_count_q [FETCH_SLOTS];
+  logic [W+1:1]           lane_count [W];
 
   always_comb begin
     for (int l = 0; l < W; l++) begin
       lane_count[l] = window_q[l];
       for (int s = 0; s < FETCH_SLOTS; s++)
-        lane_count[l] = lane_count[l] | ({3{window_slot_q[l][s]}} & slot_count_q[s]);
+        lane_count[l] = lane_count[l] | ({(W + 1){window_slot_q[l][s]}} & slot_count_q[s]);
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst) (occupancy > 0) |-> (lane_count[0] == queued_count[0]));
-  assert property (@(posedge clk) disable iff (rst) (occupancy >= IQ_COUNT_BITS'(W)) |-> (lane_count[W-1] == queued_count[W-1]));
+  assert property (@(posedge clk) disable iff (rst) (occupancy > 0) |-> (lane_count[0] == count_code(queued_count[0])));
+  assert property (@(posedge clk) disable iff (rst) (occupancy >= IQ_COUNT_BITS'(W)) |-> (lane_count[W-1] == count_code(queued_count[W-1])));
 
-  // Sum the counts of the lanes up to each lane, in log depth
+  // Sum the counts of the lanes up to each lane, in log depth. The sums are thermometer codes that stop at
+  // W + 1 (bit k set for a sum of k or more), which map to AND-OR gates instead of adders.
   localparam int LEVELS = $clog2(W);
 
   logic [W-1:0] present;
-  logic [5:0]   lane_sum [LEVELS+1][W];
+  logic [W+1:0] lane_sum [LEVELS+1][W];
 
   // Leave the occupancy out of the sums. Lanes beyond it add stale counts, but only to lanes that are not taken anyway.
   always_comb begin
     for (int l = 0; l < W; l++) begin
-      present[l] = (occupancy > IQ_COUNT_BITS'(l));
-      lane_sum[0][l] = {3'b0, lane_count[l]};
+      present[l] = !occupancy_le[l];
+      lane_sum[0][l] = {lane_count[l], 1'b1};
     end
     for (int d = 0; d < LEVELS; d++)
       for (int l = 0; l < W; l++)
-        lane_sum[d+1][l] = (l >= (1 << d)) ? lane_sum[d][l] + lane_sum[d][l - (1 << d)] : lane_sum[d][l];
+        lane_sum[d+1][l] = (l >= (1 << d)) ? add_lane_sums(lane_sum[d][l], lane_sum[d][l - (1 << d)]) : lane_sum[d][l];
   end
 
   // Take instructions while their micro-ops fit in W lanes
@@ -195,7 +277,7 @@ module hy_iq
 
   always_comb begin
     for (int l = 0; l < W; l++)
-      take[l] = present[l] && (lane_sum[LEVELS][l] <= 6'(W));
+      take[l] = present[l] && !lane_sum[LEVELS][l][W+1];
     for (int l = 0; l < W - 1; l++)
       last_take[l] = take[l] && !take[l+1];
     last_take[W-1] = take[W-1];
@@ -287,67 +369,101 @@ module hy_iq
       group_bit <= !group_bit;
   end
 
-  // Occupancy after the write and each read size, formed ahead of the take mask
-  logic [IQ_COUNT_BITS-1:0] occupancy_added;
-  logic [IQ_COUNT_BITS-1:0] occupancy_after [W];
-  logic [IQ_COUNT_BITS-1:0] occupancy_taken;
-  logic [IQ_COUNT_BITS-1:0] occupancy_next;
-  logic                     room_taken;
-
-  assign occupancy_added = occupancy + IQ_COUNT_BITS'(added);
+  // Occupancy after the write and each read size, formed before the take mask and the stall select it
+  logic [IQ_DEPTH-1:0] occupancy_after [W+1];
+  logic [IQ_DEPTH-1:0] occupancy_taken;
+  logic [IQ_DEPTH-1:0] occupancy_read;
+  logic [IQ_DEPTH-1:0] occupancy_next;
 
   always_comb begin
-    occupancy_taken = '0;
-    room_taken = 1'b0;
-    for (int l = 0; l < W; l++) begin
-      occupancy_after[l] = occupancy - IQ_COUNT_BITS'(l + 1) + IQ_COUNT_BITS'(added);
-      if (last_take[l]) begin
-        occupancy_taken = occupancy_taken | occupancy_after[l];
-        room_taken = room_taken | (occupancy_after[l] <= IQ_COUNT_BITS'(IQ_READY_LIMIT));
+    for (int n = 0; n <= W; n++)
+      for (int t = 0; t < IQ_DEPTH; t++) begin
+        occupancy_after[n][t] = 1'b1;
+        for (int a = 0; a <= FETCH_SLOTS; a++)
+          occupancy_after[n][t] = occupancy_after[n][t] & (!written_at_least[a] || at_most(occupancy_le, t - a + n));
+        occupancy_after[n][t] = group_written ? occupancy_after[n][t] : at_most(occupancy_le, t + n);
       end
-    end
+    occupancy_taken = '0;
+    for (int n = 1; n <= W; n++)
+      occupancy_taken = occupancy_taken | ({IQ_DEPTH{last_take[n-1]}} & occupancy_after[n]);
   end
 
-  assign occupancy_next = read_now ? occupancy_taken : occupancy_added;
+  // Select with the late advance last, after the take mask
+  assign occupancy_read = (!bist_active && take[0]) ? occupancy_taken : occupancy_after[0];
+  assign occupancy_next = advance ? occupancy_read : occupancy_after[0];
+
+  // Room for a whole group after each read size, formed again from the two half counts of the group. This skips
+  // the last level of the count, which is the longest path to fe_ready.
+  logic [W:0] room_after;
+  logic       room_taken;
+  logic       room_read;
+
+  always_comb begin
+    for (int n = 0; n <= W; n++) begin
+      room_after[n] = 1'b1;
+      for (int i = 0; i <= HALF; i++)
+        for (int j = 0; j <= HALF; j++)
+          room_after[n] = room_after[n] & (!lower_at_least[i] || !upper_at_least[j] || at_most(occupancy_le, IQ_READY_LIMIT + n - i - j));
+      room_after[n] = group_written ? room_after[n] : at_most(occupancy_le, IQ_READY_LIMIT + n);
+    end
+    room_taken = 1'b0;
+    for (int n = 1; n <= W; n++)
+      room_taken = room_taken | (last_take[n-1] && room_after[n]);
+  end
+
+  assign room_read = (!bist_active && take[0]) ? room_taken : room_after[0];
+
+  assert property (@(posedge clk) disable iff (rst) room_after[0] == occupancy_after[0][IQ_READY_LIMIT]);
 
   always_ff @(posedge clk) begin
     if (rst || squash)
-      occupancy <= '0;
+      occupancy_le <= '1;
     else
-      occupancy <= occupancy_next;
+      occupancy_le <= occupancy_next;
   end
 
+  // The occupancy code is a thermometer
+  assert property (@(posedge clk) disable iff (rst) ((occupancy_le << 1) & ~occupancy_le) == '0);
+
   // Next window: the queued positions that remain, moved down by the read size
-  logic [2:0] remaining [2*W];
-  logic [2:0] window_taken [W];
-  logic [2:0] window_next [W];
+  logic [W+1:1] remaining [2*W];
+  logic [W+1:1] window_taken [W];
+  logic [W+1:1] window_next [W];
 
   always_comb begin
     for (int e = 0; e < 2 * W; e++)
-      remaining[e] = (occupancy > IQ_COUNT_BITS'(e)) ? ((e < W) ? lane_count[e] : queued_count[e]) : 3'd0;
+      remaining[e] = !occupancy_le[e] ? ((e < W) ? lane_count[e] : count_code(queued_count[e])) : '0;
     for (int l = 0; l < W; l++) begin
       window_taken[l] = '0;
       for (int k = 1; k <= W; k++)
-        window_taken[l] = window_taken[l] | ({3{last_take[k-1]}} & remaining[l + k]);
+        window_taken[l] = window_taken[l] | ({(W + 1){last_take[k-1]}} & remaining[l + k]);
       window_next[l] = read_now ? window_taken[l] : remaining[l];
     end
   end
 
-  // Lanes of the next window that the group in IN fills, for each read size
-  logic [IQ_COUNT_BITS-1:0] slot_position [FETCH_SLOTS];
-  logic [FETCH_SLOTS-1:0]   slot_taken [W];
-  logic [FETCH_SLOTS-1:0]   slot_kept [W];
-  logic [FETCH_SLOTS-1:0]   window_slot_next [W];
+  // Lanes of the next window that the group in IN fills, for each read size. A slot's position in the queue is
+  // matched one-hot, from its rank and the occupancy register.
+  logic [2*W-1:0]         slot_at [FETCH_SLOTS];
+  logic [FETCH_SLOTS-1:0] slot_taken [W];
+  logic [FETCH_SLOTS-1:0] slot_kept [W];
+  logic [FETCH_SLOTS-1:0] window_slot_next [W];
 
   always_comb begin
-    for (int s = 0; s < FETCH_SLOTS; s++)
-      slot_position[s] = occupancy + IQ_COUNT_BITS'(slot_rank[s]);
+    for (int s = 0; s < FETCH_SLOTS; s++) begin
+      for (int p = 0; p < 2 * W; p++) begin
+        slot_at[s][p] = 1'b0;
+        for (int v = 0; v < FETCH_SLOTS; v++)
+          if (v <= p)
+            slot_at[s][p] = slot_at[s][p] | (rank_is[s][v] && occupancy_le[p - v] && !at_most(occupancy_le, p - v - 1));
+        slot_at[s][p] = slot_at[s][p] && group_written && slot_valid[s];
+      end
+    end
     for (int l = 0; l < W; l++) begin
       slot_taken[l] = '0;
       for (int s = 0; s < FETCH_SLOTS; s++) begin
-        slot_kept[l][s] = group_written && slot_valid[s] && (slot_position[s] == IQ_COUNT_BITS'(l));
+        slot_kept[l][s] = slot_at[s][l];
         for (int k = 1; k <= W; k++)
-          slot_taken[l][s] = slot_taken[l][s] | (last_take[k-1] && group_written && slot_valid[s] && (slot_position[s] == IQ_COUNT_BITS'(l + k)));
+          slot_taken[l][s] = slot_taken[l][s] | (last_take[k-1] && slot_at[s][l + k]);
       end
       window_slot_next[l] = read_now ? slot_taken[l] : slot_kept[l];
     end
@@ -371,7 +487,8 @@ module hy_iq
   );
 
   always_ff @(posedge slot_count_clk) begin
-    slot_count_q <= slot_count;
+    for (int s = 0; s < FETCH_SLOTS; s++)
+      slot_count_q[s] <= count_code(slot_count[s]);
   end
 
   // The pointers and the occupancy describe one queue
@@ -380,7 +497,10 @@ module hy_iq
   assert property (@(posedge clk) disable iff (rst) occupancy <= IQ_COUNT_BITS'(IQ_DEPTH));
 
   // Room for a whole group in the next cycle
-  assign queue_room = squash || (read_now ? room_taken : (occupancy_added <= IQ_COUNT_BITS'(IQ_READY_LIMIT)));
-  assign empty = (occupancy == '0);
+  assign queue_room = squash || (advance ? room_read : room_after[0]);
+
+  assert property (@(posedge clk) disable iff (rst) queue_room == (squash || occupancy_next[IQ_READY_LIMIT]));
+
+  assign empty = occupancy_le[0];
 
 endmodule

@@ -35,7 +35,6 @@ module hylia_drn
 
   // Resets
   logic rst;
-  logic rst_next;
   logic rp_reset;
 
   // Front end to rename
@@ -120,10 +119,6 @@ module hylia_drn
     .reset_n_pin(rst_n),
     .reset(rst)
   );
-
-  // The front end needs the core reset one cycle ahead to hold fe_ready low in its first cycle.
-  // Take it from the synchronizer's first stage until hy_reset_sync has a port for it.
-  assign rst_next = ~u_reset_core.first_q;
 
   hy_reset_sync u_reset_rp (
     .clk(rp_clk),

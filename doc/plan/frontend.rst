@@ -114,15 +114,15 @@ Input stage
 -----------
 
 IN takes the group in every cycle in which ``fe_valid`` and ``fe_ready`` are
-both high. ``fe_ready`` is a register. It is high in cycle t + 1 when, in cycle
-t, ``rst`` and ``bist_active`` were low and the queue will hold at most 24
-instructions at the start of cycle t + 1. IN writes its group into the queue
-in every cycle in which the queue holds at most 24 instructions, so a group
-that was taken while ``fe_ready`` was high always leaves IN in the next cycle.
-The queue therefore never overflows and IN is never overwritten, which an
-assertion in ``hy_fetch_in`` checks. IN keeps its group only while the queue
-holds more than 24 instructions, which can only happen after ``fe_ready`` has
-gone low.
+both high. ``fe_ready`` comes from a register that is masked by ``rst``. The
+register is high in cycle t + 1 when, in cycle t, ``rst`` and ``bist_active``
+were low and the queue will hold at most 24 instructions at the start of cycle
+t + 1. IN writes its group into the queue in every cycle in which the queue
+holds at most 24 instructions, so a group that was taken while ``fe_ready``
+was high always leaves IN in the next cycle. The queue therefore never
+overflows and IN is never overwritten, which an assertion in ``hy_fetch_in``
+checks. IN keeps its group only while the queue holds more than 24
+instructions, which can only happen after ``fe_ready`` has gone low.
 
 Instruction queue
 -----------------
@@ -272,11 +272,13 @@ Reset and memory test
 
 ``rst`` is synchronous and active high, and one cycle of it is enough. It
 clears the valid bits of every stage, the queue pointers, the
-group bit and ``fe_ready``. Data registers are not reset. ``fe_ready`` is a
-register, so it falls in the cycle after ``rst`` rises, is still low in the
-first cycle after ``rst`` falls, and rises in the second. A group that is
-handed over in a cycle in which ``rst`` is high is dropped, like one handed
-over during a squash.
+group bit and the ``fe_ready`` register. Data registers are not reset. The
+register is masked by ``rst``, so ``fe_ready`` falls in the cycle in which
+``rst`` rises. It is still low in the first cycle after ``rst`` falls, and
+rises in the second. A cycle of warning would have to come from the reset
+synchronizer's first stage, which can be metastable, so the mask is used
+instead. A group that is handed over in a cycle in which ``rst`` is high is
+dropped, like one handed over during a squash.
 
 ``fe_ready`` is low from the cycle after ``bist_active`` rises to the cycle
 after it falls. The queue is not read while ``bist_active`` is high, so a group
@@ -289,8 +291,8 @@ Clock gating
 
 Every data register stands behind a ``hy_clock_gate`` whose enable is the load
 condition of that register. An idle front end therefore clocks only its
-control registers (valid bits, the write pointer, the group bit and
-``fe_ready``), 36 flops at W = 8.
+control registers (valid bits, the write pointer, the occupancy, the group bit
+and ``fe_ready``).
 
 .. list-table::
    :header-rows: 1
@@ -338,9 +340,17 @@ Three loops set the pace of the front end, and each is cut as follows.
   the entries has a pointer copy of its own, so that its load stays off this
   loop.
 - ``rd_ready`` arrives late in the cycle from RD. It only opens clock gates and
-  picks between two precomputed values of ``fe_ready``, and never passes
-  through the queue arithmetic.
+  picks between precomputed values of the occupancy and ``fe_ready``, and never
+  passes through the queue arithmetic.
+- The room test for ``fe_ready`` depends on the number of valid slots in IN.
+  The occupancy is therefore held as a thermometer code of 32 bits (bit t set
+  while at most t positions are filled), and the slot count, the slot ranks,
+  the window counts and the lane sums of the take mask are thermometer codes
+  too. Every sum of the occupancy and a write or read size is then a shift of
+  the code, selected one-hot, so that synthesis builds no adder on these paths.
 - Decode starts from the form that ``hy_predecode`` stored, and the start
   lanes are summed in DE, so FU only subtracts the killed lanes.
-
-At W = 8 the front end has 5,629 flops and 68 clock gates.
+- CP finds the last micro-op of each output lane from the start registers and
+  the stored counts, and steps the register numbers of a multiple transfer for
+  every placed lane, so that no compare or adder follows the pick of the
+  instruction.

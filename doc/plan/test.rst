@@ -214,7 +214,9 @@ held data of every crossing and the macros' fail flops, are not.
 
 While a domain is in reset no port behind it accepts a transfer: ``fe_ready``
 is low, ``cmt_free``, ``rdr_valid`` and ``disp_credit`` are ignored, and
-``rp_ack`` stays low.
+``rp_ack`` stays low. The ``fe_ready`` register is masked by the synchronized
+core reset, so that it is low from the first cycle of reset. Nothing but the
+second stage reads a synchronizer's first stage, which can be metastable.
 
 .. list-table::
    :header-rows: 1

@@ -24,7 +24,6 @@ module frontend_tb;
 
   logic                     clk;
   logic                     rst;
-  logic                     rst_next;
   logic                     scan_en;
   logic                     fe_valid;
   logic [FE_GROUP_BITS-1:0] fe_group;
@@ -40,7 +39,6 @@ module frontend_tb;
   hy_frontend dut (
     .clk(clk),
     .rst(rst),
-    .rst_next(rst_next),
     .scan_en(scan_en),
     .fe_valid(fe_valid),
     .fe_group(fe_group),
@@ -408,13 +406,20 @@ module frontend_tb;
     $display("frontend_tb: test %s, W = %0d, %0d groups, %0d micro-ops planned, fusion %0d", test, W, group_data.size(), planned.size(), fusion);
   end
 
+  // Check fe_ready at the edge that ends each reset cycle, after it has settled
+  always @(posedge clk) begin
+    if (rst && fe_ready) begin
+      $display("frontend_tb: ERROR fe_ready high in a cycle of reset");
+      errors++;
+    end
+  end
+
   // Drive in the middle of each cycle, and judge the transfers that the next edge completes
   bit rst_before;
   int bist_cycles;
 
   initial begin
     rst = 1'b1;
-    rst_next = 1'b1;
     scan_en = 1'b0;
     fe_valid = 1'b0;
     fe_group = '0;
@@ -428,9 +433,7 @@ module frontend_tb;
     full_groups = 0;
     bist_cycles = 0;
     rst_before = 1'b1;
-    repeat (2) @(negedge clk);
-    rst_next = (reset_at == 1);
-    @(negedge clk);
+    repeat (3) @(negedge clk);
     cfg_fusion_en = fusion;
 
     forever begin
@@ -460,11 +463,6 @@ module frontend_tb;
 
       // Inputs for this cycle
       rst = (cycle == reset_at);
-      rst_next = (cycle + 1 == reset_at);
-      if (rst && fe_ready) begin
-        $display("frontend_tb: ERROR fe_ready high in a cycle of reset");
-        errors++;
-      end
       fe_squash = (cycle == squash_at);
       if ((bist_at >= 0) && (cycle >= bist_at) && (cycle < bist_at + 20))
         bist_cycles++;
