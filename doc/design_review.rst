@@ -6,8 +6,9 @@ The plan was reviewed against the requirements before design work started.
 Each finding below was shown with a concrete failing case, and the plan was
 then fixed. Rows R1 to R9 come from the first review. Rows S1 to S5 come from
 a second review of the fixed plan, and their fixes are part of the
-specification as well. Where the covering test does not exist yet, the last
-column says planned.
+specification as well. The last column names the testbench runs that check
+the case (the verification section describes them), and says planned where no
+run checks it yet.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +30,8 @@ column says planned.
        first. The instruction queue predecodes the count and reads only what
        fits, and compaction expands it. Fusion takes single-micro-op pairs
        only.
-     - crack
+     - crack (every cracked form of the case at every lane and fetch slot),
+       random
    * - R2
      - x0 maps tag T with count 1 or 2. Three moves of x0 in one group, or a
        move in RN while another in RD reads the stale count, take the count
@@ -41,15 +43,17 @@ column says planned.
        source must not be written by an older lane or by the group in RN, its
        count must be at most 1, and one tag is eliminated at most once per
        group. Counts then stay at or below 3.
-     - moves, assertion that no count wraps
+     - moves (every eliminated move against the rules, no count above 3),
+       and in every run the reference-count assertions that no count wraps
    * - R3
      - A credit is away for five cycles (RD, RN, OUT, dispatch, the credit
        register), so 32 credits allow only 6.4 micro-ops per cycle.
      - high
      - The dispatch buffer and the credit count after reset are 64, derived
        from the round trip.
-     - workload (``uops_per_cycle``). A run with longer residency in dispatch
-       is planned
+     - workload (``uops_per_cycle``, and ``slow_credit_uops_per_cycle`` with
+       each credit back 64 / W - 5 cycles later), exhaust
+       (``credit_stall_in_use``)
    * - R4
      - A group renamed in the cycle before a redirect (positions 200 to 207)
        has its log write cancelled. The head falls below 200, and the walk
@@ -60,7 +64,9 @@ column says planned.
      - A group that has left RN always completes its log write. Tags leave a
        bank only when their group enters RN, and the walk starts after the
        last log write of a squashed group.
-     - redirect, exhaust, assertion of tag conservation
+     - redirect (all three kinds at offsets 0 to 4 after a group reaches the
+       port, then the leak probe), exhaust (bank fills), and in every run the
+       free-list assertions that no tag is given out or freed twice
    * - R5
      - A redirect to checkpoint 9 (pointer 351, head 400) starts a walk, and a
        redirect to checkpoint 3 (pointer 151) arrives four cycles later.
@@ -70,7 +76,9 @@ column says planned.
      - There is one walk with a position and a stop register, backward from
        the head before the first redirect. An older redirect during recovery
        restores again and only lowers the stop.
-     - redirect, assertion of restore within 4 cycles
+     - redirect (second, older redirects at offsets 1 to 16, checkpoint then
+       checkpoint, checkpoint then log and log then log). The restore bound
+       of 4 cycles is measured as ``restore_cycles``, not by the testbench
    * - R6
      - The core waits on a cache miss with 300 uncommitted micro-ops and 20
        live checkpoints when the memory test starts. Commit reports are
@@ -80,7 +88,8 @@ column says planned.
      - A test start is accepted only with the log empty, no live checkpoint
        and no group or walk in flight. Otherwise it is refused, and the
        status register says so.
-     - bist
+     - bist (a start with micro-ops in flight is refused, a group offered in
+       each cycle around the start, traffic with redirects after a test)
    * - R7
      - Bank rotation advanced by the group size is 0 mod 8 for full groups,
        so lane j always draws from bank j. A loop of eight instructions with
@@ -90,7 +99,8 @@ column says planned.
      - medium
      - Banks are assigned by rank within each class, and each class's
        rotation advances by the group's number of destinations of that class.
-     - planned
+     - exhaust (``flag_writer_uops_per_cycle`` at a commit latency of 24),
+       and in every run the bank of each new tag
    * - R8
      - The rename-loop budget used SLVT figures. With the kit's RVT figures at
        SS, the read-then-write loop came to about 917 ps of 851, and a count
@@ -118,7 +128,8 @@ column says planned.
      - high
      - 4 banks of 32 tags, each with two pre-selected tags. A bank then
        always keeps tags that no architectural register holds.
-     - planned
+     - exhaust (the predicate bank loop, 8 times PTRUE p0 to p15 each with
+       seven compares, at a commit latency of 24 must not stop)
    * - S2
      - In ``ldp x0, x1, [x0]`` and ``adcs x0, x0, x1`` a cracked micro-op
        reads a result of an earlier micro-op of its own instruction.
@@ -126,7 +137,8 @@ column says planned.
      - Rename ignores older micro-ops of the same instruction when it
        resolves sources. Commit reports an instruction's old tags only after
        all of its micro-ops have executed.
-     - crack
+     - crack (``ldp x0, x1, [x0]``, ``ldp x0, x1, [x1]`` and
+       ``adcs x0, x0, x1`` after 0 to 7 other instructions)
    * - S3
      - Move elimination also covered moves that clear upper bits
        (``mov w0, w1``, ``mov v0.8b, v1.8b``, and ``mov v0.16b, v1.16b`` with
@@ -134,7 +146,9 @@ column says planned.
      - high
      - Only whole-register moves are flagged, the X-form MOV and the SVE
        MOV of Z registers.
-     - moves
+     - moves (``mov w0, w1``, ``mov v0.8b, v1.8b`` and ``mov v0.16b, v1.16b``
+       never eliminated, ``mov x0, x1`` and ``mov z0.d, z1.d`` eliminated
+       wherever the elimination conditions hold)
    * - S4
      - With the log or the checkpoints full, a log redirect by position
        could not tell releasing nothing from releasing everything.
@@ -142,11 +156,15 @@ column says planned.
      - The log position names a live micro-op, and ``ckpt_idx[0]`` says
        whether it survives. Checkpoints to release are chosen by their stored
        log pointers.
-     - redirect, exhaust
+     - exhaust (with 64 x W entries live, a survivor redirect to the youngest
+       and an undone one to the oldest, and with 64 checkpoints live, a
+       checkpoint redirect and log redirects that release the younger half,
+       none and all), redirect
    * - S5
      - A micro-op count of 1 to 3 can't hold LD4 with post-index, which needs
        five micro-ops.
      - high
      - Counts are 1 to 5, and the multi-register vector loads and stores are
        in the crack table.
-     - crack
+     - crack (``ld4 {v0.4s-v3.4s}, [x0], #64``, LD4 without writeback, LD3
+       with writeback and the four-register LD1)

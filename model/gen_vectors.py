@@ -391,6 +391,22 @@ def crack(rng):
         program.add(instr)
         program.add(filler())
     program.pad(filler)
+
+    # Micro-ops that read a result of their own instruction, and the long vector loads
+    own = [
+        asm.ldp(0, 1, 0), asm.ldp(0, 1, 1), asm.adcs(0, 0, 1), asm.ld4_post(0, 0),
+        asm.ldst_multiple(1, 0b0000, 0, 0), asm.ldst_multiple(1, 0b0100, 0, 0, post=1, rm=XZR),
+        asm.ldst_multiple(1, 0b0010, 0, 0),
+    ]
+    for lead in range(8):
+        for instr in own:
+            program.pad(filler)
+            for _ in range(lead):
+                program.add(filler())
+            program.add(instr)
+            program.add(asm.add_reg(5, 0, 1))
+            program.add(asm.simd_three_same(6, 0, 3))
+    program.pad(filler)
     return program.slots
 
 
@@ -430,6 +446,13 @@ def moves(rng):
     case([asm.mov_reg(1, 0, sf=0), asm.mov_reg(2, 1, sf=0), asm.orr_reg(3, XZR, 0, imm6=1),
           asm.orr_reg(4, 5, 0), asm.mov_reg(XZR, 0), asm.mov_reg(5, XZR), asm.add_imm(6, 0, 0),
           asm.simd_three_same(1, 0, 0, opcode=0b00011, size=2), asm.sve_logical(3, 4, 5)])
+
+    # Moves that clear upper bits next to whole-register moves of the same registers
+    case([asm.mov_reg(0, 1, sf=0)])
+    case([asm.simd_three_same(0, 1, 1, opcode=0b00011, size=2, q=0)])
+    case([asm.simd_three_same(0, 1, 1, opcode=0b00011, size=2, q=1)])
+    case([asm.mov_reg(0, 1)])
+    case([asm.sve_mov(0, 1)])
 
     # Vector moves
     case([asm.sve_mov(1, 0), asm.sve_mov(2, 0), asm.sve_mov(3, 0), asm.sve_mov(4, 1)])
@@ -534,6 +557,38 @@ def exhaust(rng):
                     program.add(asm.cmp_reg((predicate + index) % 29, index + 1))
                 else:
                     program.add(asm.cmp_imm((predicate + index) % 29, index))
+
+    # After a reset, register n of a class is written at rotation positions where n mod 8 is the bank,
+    # so that one bank holds 16 mapped tags and empties first under the writers that follow. Each block
+    # also has one move in the first rename group, of x19 while it holds its reset tag, or in lane 0.
+    section("integer banks")
+    for bank in range(8):
+        other = 0
+        for position in range(128):
+            if position % 8 == bank:
+                program.add(asm.add_imm(position // 8, 16 + position % 8, position))
+            elif position == (2 if bank == 1 else 1):
+                program.add(asm.mov_reg(24, 19))
+            else:
+                program.add(asm.add_imm(16 + other % 8, 16 + (other + 3) % 8, other % 4096))
+                other += 1
+    section("vector banks")
+    for bank in range(8):
+        other = 0
+        for position in range(128):
+            if position % 8 == bank:
+                program.add(asm.simd_three_same(position // 8, 16, 17))
+            elif position == (5 if bank == 0 else 0):
+                program.add(asm.sve_mov(24, 28))
+            else:
+                program.add(asm.simd_three_same(16 + other % 8, 16 + (other + 3) % 8, 17))
+                other += 1
+    section("integer writers")
+    for index in range(64 * 8):
+        program.add(asm.add_imm(16 + index % 13, 16 + (index + 5) % 13, index % 4096))
+    section("vector writers")
+    for index in range(64 * 8):
+        program.add(asm.simd_three_same(16 + index % 16, 16 + (index + 5) % 16, 16 + (index + 9) % 16))
     section("end")
     EXHAUST_SECTIONS.pop()
     return program.slots

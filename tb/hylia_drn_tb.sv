@@ -510,7 +510,7 @@ module hylia_drn_tb;
     if (in_reset && (bist_done !== 1'b0 || bist_fail !== 1'b0)) begin
       fail("bist_done or bist_fail high while the register port is in reset");
     end
-    if (bist_pins_zero && (bist_done !== 1'b0 || bist_fail !== 1'b0)) begin
+    if (bist_pins_zero && rp_was_reset && !(rp_low_edges inside {1, 2}) && (bist_done !== 1'b0 || bist_fail !== 1'b0)) begin
       fail("bist_done or bist_fail high before any test");
     end
     // Record the rp_clk edges that raised rp_ack and bist_done
@@ -750,8 +750,11 @@ module hylia_drn_tb;
     end
   endfunction
 
+  // Stop reason of the last probe
+  string probe_reason = "";
+
   // Withhold commits and feed groups until rename stops, then check that a full structure explains it
-  task automatic exhaust_probe(int first, int last, string what);
+  task automatic exhaust_probe(int first, int last, string what, bit figure = 1'b1);
     int quiet;
     int waited;
     string reason;
@@ -767,6 +770,7 @@ module hylia_drn_tb;
       quiet = last_dispatch_cycle == now ? 0 : quiet + 1;
     end
     reason = stall_reason();
+    probe_reason = reason;
     if (stream_done()) begin
       fail($sformatf("%s: every group was renamed, nothing ran out", what));
     end else if (reason == "" && CREDITS_AFTER_RESET - credits_in_use >= W) begin
@@ -775,7 +779,9 @@ module hylia_drn_tb;
       $display("%s: rename stopped with %0d micro-ops in flight (%s)", what, in_flight(),
                reason == "" ? "credits" : reason);
     end
-    $display("FIGURE %s_in_flight %0d", what, in_flight());
+    if (figure) begin
+      $display("FIGURE %s_in_flight %0d", what, in_flight());
+    end
 
     // Commit one instruction at a time, so that the banks drain unevenly and a lost tag shows as
     // a stop that the bench can't explain
@@ -849,6 +855,8 @@ module hylia_drn_tb;
     wait_resumed(400, what);
   endtask
 
+  int slow_credit_extra = 0;
+
   // Sustained workload, then an idle window
   task automatic run_workload();
     longint first_cycle;
@@ -859,6 +867,7 @@ module hylia_drn_tb;
     realtime last_ns;
     real rate;
     load_case("workload");
+    void'($value$plusargs("slow_credit_extra=%d", slow_credit_extra));
     bist_pins_zero = 1'b1;
     power_up();
     credit_delay = 1;
@@ -886,6 +895,21 @@ module hylia_drn_tb;
     if (rate < real'(W)) begin
       fail($sformatf("workload: %0.3f micro-ops per cycle, below the rename width %0d", rate, W));
     end
+
+    // A credit is away for 5 cycles, so dispatch may hold each micro-op 64 / W - 5 cycles longer (3 at
+    // W = 8) before the credits limit the stream
+    credit_delay = 1 + CREDITS_AFTER_RESET / W - 5 + slow_credit_extra;
+    note($sformatf("workload: credits returned %0d cycles later", credit_delay - 1));
+    wait_cycles(40);
+    first_cycle = now;
+    first_uops = uops_dispatched;
+    wait_cycles(400);
+    rate = real'(uops_dispatched - first_uops) / real'(now - first_cycle);
+    $display("FIGURE slow_credit_uops_per_cycle %0.3f", rate);
+    if (rate < real'(W)) begin
+      fail($sformatf("workload: %0.3f micro-ops per cycle with credits %0d cycles later", rate, credit_delay - 1));
+    end
+    credit_delay = 1;
     drain(2000, "workload");
 
     // Idle window: clock running, no group, redirect or commit
@@ -1086,7 +1110,11 @@ module hylia_drn_tb;
   localparam int EX_CREDIT = 312;
   localparam int EX_FLAG = 336;
   localparam int EX_STRESS = 464;
-  localparam int EX_END = 592;
+  localparam int EX_INT_BANKS = 592;
+  localparam int EX_VEC_BANKS = 720;
+  localparam int EX_INT_WRITERS = 848;
+  localparam int EX_VEC_WRITERS = 912;
+  localparam int EX_END = 976;
 
   // Full structures: tags, log, checkpoints and credits, then the flag loops at a long commit latency
   task automatic run_exhaust();
@@ -1158,6 +1186,22 @@ module hylia_drn_tb;
     end
     redirect_now(ARM_LOG_KEEP, target, "all checkpoints live, log redirect");
     exhaust_probe_all(EX_CKPT, EX_CREDIT, most_checkpoints);
+
+    // With all 64 live, a log redirect to the youngest survivor releases none, and one that undoes the
+    // oldest releases all, so the branches after it take checkpoints again
+    if (ckpt_used != CKPT_COUNT) begin
+      fail($sformatf("exhaust: %0d checkpoints live before the log redirects, not %0d", ckpt_used, CKPT_COUNT));
+    end
+    redirect_now(ARM_LOG_KEEP, rob_tail - 1, "all checkpoints live, log redirect releasing none");
+    exhaust_probe_all(EX_CKPT, EX_CREDIT, most_checkpoints);
+    if (most_checkpoints != CKPT_COUNT) begin
+      fail($sformatf("exhaust: %0d checkpoints live after a redirect that releases none", most_checkpoints));
+    end
+    redirect_now(ARM_LOG_DROP, rob_head, "all checkpoints live, log redirect releasing all");
+    exhaust_probe_all(EX_CKPT, EX_CREDIT, most_checkpoints);
+    if (most_checkpoints != CKPT_COUNT) begin
+      fail($sformatf("exhaust: %0d checkpoints live at most after a redirect that releases all", most_checkpoints));
+    end
     fetch_mask = 8'hFF;
     fetch_every = 1;
     drain(1000, "exhaust checkpoints");
@@ -1187,9 +1231,42 @@ module hylia_drn_tb;
     end
     drain(1000, "exhaust flag writer");
     note($sformatf("exhaust: predicate bank stress loop, commit latency %0d", commit_latency));
-    section_rate(EX_STRESS, EX_END, "exhaust bank stress", rate);
+    section_rate(EX_STRESS, EX_INT_BANKS, "exhaust bank stress", rate);
     $display("FIGURE flag_loop_uops_per_cycle %0.3f", rate);
     drain(2000, "exhaust bank stress");
+
+    // Each bank in turn holds 16 mapped tags, so it must be the one that stops rename, twice
+    commit_latency = 2;
+    for (int bank = 0; bank < INT_BANKS; bank++) begin
+      bank_probe(1, bank, EX_INT_BANKS + 16 * bank, EX_INT_WRITERS, EX_VEC_WRITERS);
+    end
+    for (int bank = 0; bank < VEC_BANKS; bank++) begin
+      bank_probe(2, bank, EX_VEC_BANKS + 16 * bank, EX_VEC_WRITERS, EX_END);
+    end
+  endtask
+
+  // From a core reset, map 16 registers into one bank, then run it empty with commits withheld, twice
+  task automatic bank_probe(int cls, int bank, int first, int writers, int writers_end);
+    string what;
+    string expected;
+    what = $sformatf("exhaust class %0d bank %0d", cls, bank);
+    note(what);
+    drain(1000, what);
+    core_reset(CORE_RESET_CYCLES);
+    wait_cycles(4);
+    feed(first, first + 16, 400, what);
+    drain(1000, what);
+    expected = $sformatf("class %0d bank %0d empty", cls, bank);
+    trickle_steps = 8;
+    for (int pass = 0; pass < 2; pass++) begin
+      exhaust_probe(writers, writers_end, what, 1'b0);
+      if (probe_reason != expected) begin
+        fail($sformatf("%s: rename stopped with %s, expected %s", what,
+                       probe_reason == "" ? "nothing full" : probe_reason, expected));
+      end
+      drain(1000, what);
+    end
+    trickle_steps = 40;
   endtask
 
   // Feed a section with commits withheld to its end, recording the most live checkpoints
@@ -1201,7 +1278,7 @@ module hylia_drn_tb;
     fetch_on = 1'b1;
     most = 0;
     quiet = 0;
-    while (quiet < 40 && !stream_done()) begin
+    while ((quiet < 40 || now - last_redirect_cycle < 200) && !stream_done()) begin
       wait_cycles(1);
       quiet = last_dispatch_cycle == now ? 0 : quiet + 1;
       if (ckpt_used > most) begin
@@ -1497,6 +1574,24 @@ module hylia_drn_tb;
     wait_cycles(100);
     drain(2000, "bist traffic after");
 
+    // A test stopped in its second element by a register-port reset, then a whole test must pass
+    note("bist: test stopped by a register port reset");
+    rp_write(RP_BIST_CTRL, 32'h1);
+    wait_cycles(130);
+    rp_reset(RP_RESET_CYCLES);
+    rp_expect(RP_BIST_STATUS, 32'hFFFF_FFFF, 32'h0, "bist stopped by a register port reset");
+    commit_latency = 3;
+    feed(24, 32, 600, "bist traffic after a stopped test");
+    drain(1000, "bist traffic after a stopped test");
+    bist_run('0, 0, 1'b0, "pass after a stopped test");
+    drain(1000, "bist after a stopped test");
+
+    // A group offered in each cycle around the start
+    note("bist: a group offered as the test starts");
+    for (int offset = 0; offset < 24; offset++) begin
+      bist_race(offset);
+    end
+
     // Start while a test runs, and while the core domain is in reset
     note("bist: start while busy");
     rp_write(RP_BIST_CTRL, 32'h1);
@@ -1529,6 +1624,55 @@ module hylia_drn_tb;
     commit_latency = 3;
     feed(0, 40, 800, "bist traffic after reset");
     drain(1000, "bist traffic after reset");
+  endtask
+
+  // Start a test and offer one group from a given core cycle after the write is queued. A test that
+  // runs must have found nothing in flight when it raised its hold on fe_ready
+  task automatic bist_race(int offset);
+    logic [31:0] status;
+    int sends;
+    int waited;
+    bit held;
+    bit empty_at_hold;
+    string what;
+    what = $sformatf("bist group offered at offset %0d", offset);
+    sends = send_count;
+    held = 1'b0;
+    empty_at_hold = 1'b0;
+    fork
+      rp_write(RP_BIST_CTRL, 32'h1);
+      begin
+        wait_cycles(offset);
+        next_file_group = 32 + offset % 8;
+        fetch_end = next_file_group + 1;
+        fetch_on = 1'b1;
+        commit_on = 1'b1;
+      end
+      begin
+        waited = 0;
+        while (fe_ready !== 1'b0 && waited < 60) begin
+          wait_cycles(1);
+          waited++;
+        end
+        held = fe_ready === 1'b0;
+        skip_invalid();
+        empty_at_hold = in_flight() == 0 && expect_send >= send_count && rollbacks.size() == 0;
+      end
+    join
+    wait_not_busy(400, status, what);
+    if (status[4:0] === 5'(ST_DONE)) begin
+      if (!held || !empty_at_hold) begin
+        fail($sformatf("%s: the test ran although the core was not empty when fe_ready fell", what));
+      end
+    end else if (status[4:0] !== 5'(ST_REFUSED)) begin
+      fail($sformatf("%s: BIST_STATUS %h, expected done or refused", what, status));
+    end
+    if (trace) begin
+      $display("trace: %s, status %h, hold %b, empty at the hold %b, group taken %b", what, status, held,
+               empty_at_hold, send_count > sends);
+    end
+    wait_stream(800, what);
+    drain(1000, what);
   endtask
 
   // Traffic from the fusion vectors shows which CONTROL value the core domain uses

@@ -160,20 +160,25 @@ read is one fetch group.
        and with a fault, chains where the older pair wins, and 64 pairs back
        to back
    * - ``crack``
-     - 335
+     - 405
      - the forms of R1 and S2 (``ldr x3, [x1], #8``, ``subs x2, x2, #1`` with
        ``b.ne``, ``ldp x29, x30, [sp], #16``, ``whilelo p0.s, x4, x3``,
        ``adcs``, ``ldp x0, x1, [x0]``, LD4 with post-index) followed by
        readers of their results, each starting at every lane of W = 5 to 8,
        at every fetch slot and across fetch groups. Then cracked instructions
-       back to back, many of which don't fit the lanes left, and every other
-       cracked form of the table
+       back to back, many of which don't fit the lanes left, every other
+       cracked form of the table, and the second review's cases
+       (``ldp x0, x1, [x0]``, ``ldp x0, x1, [x1]``, ``adcs x0, x0, x1``,
+       ``ld4 {v0.4s-v3.4s}, [x0], #64``, LD4 without writeback, LD3 with
+       writeback, four-register LD1) after 0 to 7 fillers
    * - ``moves``
-     - 266
+     - 306
      - the cases of R2 and S3: three moves of one register in one group,
        moves of one tag through two names, moves of one tag in consecutive
        groups, a move whose source the previous lane or group writes, W, V
-       and ORR forms that are never eliminated, SVE moves, self moves, and a
+       and ORR forms that are never eliminated, ``mov w0, w1``,
+       ``mov v0.8b, v1.8b``, ``mov v0.16b, v1.16b``, ``mov x0, x1`` and
+       ``mov z0.d, z1.d`` alone, SVE moves, self moves, and a
        random storm of moves over six registers. Each directed case stands
        after 0 to 7 fillers, so that at every W some copy of it lands in one
        group
@@ -183,7 +188,7 @@ read is one fetch group.
        branches, with moves, flag writers and some cracked forms, for
        checkpoint and log redirects
    * - ``exhaust``
-     - 592
+     - 976
      - sections that run out of one resource each when you hold back commit
        reports or credits (table below)
    * - ``random``
@@ -222,6 +227,20 @@ read is one fetch group.
    * - bank stress loop
      - 464
      - PTRUE pN and seven CMPs for N = 0 to 15, eight times (S1)
+   * - integer banks
+     - 592
+     - for each bank b, 16 groups whose integer destinations at positions
+       n with n mod 8 = b write x0 to x15, so that after a reset bank b holds
+       their 16 tags. The first group moves x19 to x24
+   * - vector banks
+     - 720
+     - the same for the vector banks, with one SVE move in lane 0
+   * - integer writers
+     - 848
+     - 512 integer destinations among x16 to x28
+   * - vector writers
+     - 912
+     - 512 vector destinations among v16 to v31
 
 Results
 -------
@@ -247,7 +266,7 @@ count as one micro-op.
      - 7.91
      - none (no redirect in this run)
    * - ``crack``
-     - 7.58
+     - 7.60
      - none, cracked instructions leave lanes empty
    * - ``random``
      - 7.54
@@ -256,7 +275,7 @@ count as one micro-op.
      - 6.79
      - none, fused pairs leave lanes empty
    * - ``exhaust``
-     - 5.93
+     - 6.61
      - 206 cycles waiting for tags, in the predicate sections
 
 The model's front end was also compared with the front-end RTL, outside the

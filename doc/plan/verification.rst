@@ -49,6 +49,10 @@ packages before the modules that import them:
      - prints every dispatched micro-op and every redirect
    * - ``+no_release_noise``
      - in the reset run, keeps the inputs quiet at the last reset edge
+   * - ``+slow_credit_extra=N``
+     - in the workload run, returns the credits of the second window N
+       cycles later than the longest delay that still allows W micro-ops
+       per cycle. Any N above 0 must fail the run
 
 Each run prints its progress with the core cycle, one ``ERROR`` line per
 failed check (at most 20, then it stops), ``FIGURE name value`` lines, and
@@ -149,10 +153,11 @@ Runs
      - Covers
    * - ``workload``
      - the workload vectors at one group per cycle, credits back after one
-       cycle, commit one cycle after dispatch, then 2,100 idle cycles with the
-       clock running
-     - W micro-ops in every cycle of a 2,000-cycle window, nothing dispatched
-       while idle
+       cycle, commit one cycle after dispatch, a second window with each
+       credit returned 64 / W - 5 cycles later (3 at W = 8, 7 at W = 5), then
+       2,100 idle cycles with the clock running
+     - W micro-ops in every cycle of a 2,000-cycle window and of the
+       400-cycle window with late credits, nothing dispatched while idle
      - R3, idle-power activity
    * - ``fusion``
      - the fusion vectors with fusion on, off, and switched on in
@@ -162,12 +167,18 @@ Runs
      - fusion rules
    * - ``crack``
      - the crack vectors at full rate, then with fetch bubbles, credit jitter
-       and slow, narrow commit
+       and slow, narrow commit. The vectors end with ``ldp x0, x1, [x0]``,
+       ``ldp x0, x1, [x1]``, ``adcs x0, x0, x1``,
+       ``ld4 {v0.4s-v3.4s}, [x0], #64``, LD4 without writeback, LD3 with
+       writeback and the four-register LD1, each after 0 to 7 other
+       instructions and followed by readers of x0, x1, v0 and v3
      - cracked micro-ops read the sources from before their instruction, old
        tags chain within an instruction, no instruction straddles groups
      - R1, second review cases 2 and 5
    * - ``moves``
-     - the moves vectors with elimination on, off, and on with slow commit
+     - the moves vectors with elimination on, off, and on with slow commit.
+       ``mov w0, w1``, ``mov v0.8b, v1.8b`` and ``mov v0.16b, v1.16b`` stand
+       where ``mov x0, x1`` and ``mov z0.d, z1.d`` are eliminated
      - the elimination rules above, counts at most 3
      - R2, second review case 3
    * - ``redirect``
@@ -181,24 +192,34 @@ Runs
      - each section of the exhaust vectors: integer, vector and
        predicate tags with commits withheld, the log full with redirects
        that undo nothing and everything, 64 checkpoints with one branch per
-       group, a checkpoint redirect and a log redirect while all are live,
+       group, a checkpoint redirect and log redirects while all are live
+       (to the middle, to the youngest survivor and undoing the oldest),
        credits withheld, one flag
-       writer per group and the predicate bank loop at a commit latency of 24
+       writer per group and the predicate bank loop at a commit latency of 24.
+       Then, for each integer and vector bank, a core reset, 16 registers
+       mapped into that bank and two fills with commits withheld. The first
+       rename group after each reset eliminates ``mov x24, x19`` (x19 still
+       on its reset tag) or a vector move in lane 0
      - every stop explained by a full structure, exactly 64 x W log entries
-       and 64 checkpoints, more than 64 - W credits in use, W micro-ops per
-       cycle with one flag writer per group, no deadlock in the bank loop
+       and 64 checkpoints, none released by a redirect to the youngest and all
+       by one that undoes the oldest, more than 64 - W credits in use, W
+       micro-ops per cycle with one flag writer per group, no deadlock in the
+       bank loop, each bank fill stopped by exactly that bank
      - R3, R7, second review cases 1 and 4
    * - ``bist``
      - register accesses (back to back, read-only and unused bits, addresses
        that differ from mapped ones only in high bits), then the memory test
        passing, failing with a stuck bit in every even macro and in every odd
        macro, requested with micro-ops in flight, then drained and run,
-       traffic with redirects after it, a start while a test runs and a start
-       during a core reset
+       traffic with redirects after it, a test stopped by a register-port
+       reset in its second element and a whole test after it, one group
+       offered 0 to 23 core cycles after each of 24 starts, a start while a
+       test runs and a start during a core reset
      - register values, status and fail registers name exactly the failing
        macros, pins follow the status, ``fe_ready`` low and commit and
        redirect noise ignored while the test runs, the march takes 640 to
-       1,000 core cycles
+       1,000 core cycles, a test that runs found the core empty when
+       ``fe_ready`` fell, or else it is refused
      - R6
    * - ``reset``
      - each reset alone in mid-traffic at its minimum length, both together,
@@ -236,6 +257,10 @@ Figures
    * - ``uops_per_cycle``
      - workload
      - micro-ops dispatched per cycle over the sustained window, must equal W
+   * - ``slow_credit_uops_per_cycle``
+     - workload
+     - the same with the credits returned 64 / W - 5 cycles later, must
+       equal W
    * - ``rename_width``
      - workload
      - W
@@ -286,12 +311,18 @@ Note the following limits when you read a pass.
   checked where the specification fixes it. A queue that drops ``fe_ready``
   too early shows up only as lost throughput.
 - The exhaust run relies on the section boundaries of the exhaust vectors
-  (groups 0, 64, 128, 152, 232, 312, 336, 464 and 592 in all) and fails if the
-  file's length changes.
+  (groups 0, 64, 128, 152, 232, 312, 336, 464, 592, 720, 848, 912 and 976 in
+  all) and fails if the file's length changes.
 - A failing macro is made by moving one stuck bit around a set of macros,
   one macro per core cycle, because the macro model holds one stuck bit at a
   time. Each test uses one bit position and one stuck value.
 - A tag lost from a free-list bank is found only when that bank is the
   emptiest one. Rename draws every bank of a class in turn, so the bench can't
   drain a bank that holds more free tags than another, and which tag a bank
-  gives out is not specified.
+  gives out is not specified. The exhaust run therefore makes each integer
+  and vector bank the emptiest in turn, right after a core reset, when the
+  rotation starts at bank 0. The predicate and flag banks are not drained
+  one by one.
+- The timing of the walk is not checked. A walk that reads a row a cycle late
+  shows only as a later restart of rename, which the refill of the front end
+  usually hides.
