@@ -295,3 +295,95 @@ Note the following limits when you read a pass.
   emptiest one. Rename draws every bank of a class in turn, so the bench can't
   drain a bank that holds more free tags than another, and which tag a bank
   gives out is not specified.
+
+Own checks
+----------
+
+The sign-off command judges most of the block's targets. The checks below
+cover the rest, and each is a make target that you run from the project's
+root. Each check prints its result against the limit, and exits with an
+error on a miss. A check that can't run fails. ``make checks`` runs them all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 45 15
+
+   * - Target
+     - Key
+     - Measures
+     - Limit
+   * - ``check-floorplan``
+     - ``floorplan``
+     - the placed layout and the flow's settings against the floorplan and
+       scan targets (utilization, keep-outs, pin sides, macro columns and
+       orientation, chains, routing layers)
+     - the settings
+   * - ``check-slvt``
+     - ``slvt_share``
+     - SLVT cells among the standard cells with a function. Tap and fill
+       cells and the macros are left out
+     - 32%
+   * - ``check-restore``
+     - ``restore_cycles``
+     - worst cycles from a checkpoint redirect to restored map tables in the
+       recovery testbench (``tests/restore``), three tests at three seeds
+     - 4
+   * - ``check-scan``
+     - ``scan_chains``
+     - a random pattern shifted through every chain of the stitched netlist
+       in shift mode. Each chain's length and polarity in simulation must
+       equal the chain traced in the netlist and the placement's chain
+       report, and every scan flop must lie on a chain
+     - 16 chains, within 5%
+   * - ``check-four-state``, ``check-four-state-netlist``
+     - ``four_state``
+     - a run from an unknown state on the RTL and on the netlist with the
+       kit's cell models: both resets, traffic with a redirect, register
+       accesses and a memory test. ``fe_ready``, ``disp_valid``, ``rp_ack``,
+       ``bist_done`` and ``bist_fail`` are sampled in every cycle from the
+       third edge that sees their domain's reset low
+     - no unknown sample
+   * - ``check-idle-power``
+     - ``idle_power_ratio``
+     - standard-cell power in the workload run's idle window over its
+       sustained window, on the netlist with parasitics, at the typical
+       corner. The macros are left out
+     - 15%
+
+The layout checks read the layout that the make variables ``CHECK_DEF``,
+``CHECK_NETLIST``, ``CHECK_SPEF`` and ``CHECK_CHAINS`` name. By default they
+read the placed DEF, a netlist written from it, parasitics estimated from
+placement and the placement's chain report. Point them at the routed result
+for sign-off, for example:
+
+.. code-block:: sh
+
+   make checks CHECK_DEF=build/hylia_drn/results/10_final.def \
+     CHECK_NETLIST=build/hylia_drn/results/views/hylia_drn.v \
+     CHECK_SPEF=build/hylia_drn/results/views/hylia_drn.spef
+
+The PDK has Verilog models of its RVT cells only. The netlist runs use copies
+renamed for the LVT and SLVT cells, which have the same function.
+
+The idle-power check runs the workload run on the netlist three times. The
+first run gives the window times from its ``FIGURE`` lines and must sustain W
+micro-ops per cycle. Each later run records the activity of every net from
+the start of one window and ends at its end. ``tests/power/activity.py``
+moves each net's activity onto the pins of its cells, because OpenROAD's
+``read_saif`` annotates pins only, and ``scripts/idle_power.tcl`` reports the
+power of each window. The annotation must cover 95% of the pins. The netlist
+runs from a random two-state start, because the bench checks ``fe_ready``,
+``disp_valid``, ``bist_done`` and ``bist_fail`` from its first cycles, before
+the resets have acted, and a four-state start fails those checks.
+
+The assertions in the RTL are held off in the four-state run until both
+resets have acted, because their ``disable iff`` terms are unknown before the
+reset synchronizers have seen two edges.
+
+``make clock-report`` prints the clock's insertion delay and skew at the port
+registers and the macros of a layout with a built tree. It is a report for
+the clock tree's design and judges nothing, since the sign-off command checks
+the port registers' arrival.
+
+A key stands in ``signoff/pending`` for every own check that is not yet met
+on the routed layout.

@@ -1,0 +1,100 @@
+# Own checks beside the sign-off command
+
+# Layout under check. The netlist is written from the DEF unless a routed one is named.
+CHECKS = $(BUILD)/checks
+CHECK_DEF ?= $(RESULTS)/6_place.def
+CHECK_NETLIST ?= $(CHECKS)/netlist.v
+CHECK_SPEF ?=
+CHECK_CHAINS ?= $(REPORTS)/scan_chains.txt
+CHECK_SDC ?= constraints/hylia_drn_func.sdc
+CHECK_PERIOD_NS ?= 0.851
+
+# Kit cell models, with copies for the LVT and SLVT names
+KIT_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_MODELS = $(addprefix $(KIT_MODELS)/asap7sc7p5t_,AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v OA_RVT_TT_201020.v \
+  SEQ_RVT_TT_220101.v SIMPLE_RVT_TT_201020.v)
+NETLIST_MODELS = $(CHECKS)/cells.v tb/hy_bench_pkg.sv tb/fakeram7_64x28.sv
+
+.PHONY: checks check-slvt check-restore check-scan check-four-state check-four-state-netlist check-idle-power \
+  clock-report
+
+checks: check-floorplan check-slvt check-restore check-scan check-four-state check-four-state-netlist \
+  check-idle-power
+
+# Stop where tools/tools.mk gives no simulator command
+define need_simulator
+	@test -n "$(SIM_RUN)" || { echo "$(1): FAIL, no simulator command (SIM_RUN in tools/tools.mk)"; exit 1; }
+endef
+
+# Write the netlist of a DEF
+$(CHECKS)/netlist.v: $(CHECK_DEF)
+	@mkdir -p $(@D)
+	@CHECK_DEF=$(CHECK_DEF) CHECK_NETLIST=$@ $(OPENROAD) tests/scan_shift/write_netlist.tcl > $(CHECKS)/netlist.log 2>&1 \
+	  || { tail -20 $(CHECKS)/netlist.log; echo "netlist: FAIL, see $(CHECKS)/netlist.log"; exit 1; }
+	@grep "^netlist:" $(CHECKS)/netlist.log
+
+# Rename the RVT models for the other flavours. The primitives are shared, so only the modules are copied.
+$(CHECKS)/cells.v: $(CELL_MODELS)
+	@mkdir -p $(@D)
+	@cat $(CELL_MODELS) > $@.new
+	@for flavour in L SL; do \
+	  sed -n '/^`timescale/p;/^module/,/^endmodule/p' $(CELL_MODELS) | sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" >> $@.new; \
+	done
+	@mv $@.new $@
+	@echo "cells: $$(grep -c '^module' $@) cell models in $@"
+
+# SLVT share of the standard cells
+check-slvt:
+	python3 scripts/slvt_share.py $(CHECK_DEF)
+
+# Checkpoint restore latency, from the recovery testbench
+check-restore:
+	@mkdir -p $(CHECKS); tests/restore/run.sh > $(CHECKS)/restore.log 2>&1; status=$$?; \
+	  grep -E "^restore:" $(CHECKS)/restore.log; \
+	  if [ $$status -ne 0 ]; then echo "restore_cycles: FAIL, a recovery test failed, see $(CHECKS)/restore.log"; exit 1; fi; \
+	  sed -n 's/^FIGURE restore_cycles \(.*\)/FIGURE restore_cycles \1\nrestore_cycles: \1 cycles at worst (limit 4)/p' $(CHECKS)/restore.log
+
+# Scan shift through every chain of the stitched netlist
+check-scan: $(CHECK_NETLIST) $(CHECKS)/cells.v
+	$(call need_simulator,scan_shift)
+	python3 scripts/scan_shift.py --netlist $(CHECK_NETLIST) --models $(NETLIST_MODELS) --chains $(CHECK_CHAINS) \
+	  --simulator "$(SIM_RUN) scan_shift_tb $(SIM_GATES)" --build $(CHECKS)/scan
+
+# Four-state run from an unknown start, on the RTL and on the netlist
+FOUR_STATE_BENCH = tb/hy_bench_pkg.sv tb/fakeram7_64x28.sv tests/four_state/four_state_tb.sv
+
+check-four-state:
+	$(call need_simulator,four_state)
+	@mkdir -p $(CHECKS)
+	@echo "four_state: RTL, log in $(CHECKS)/four_state_rtl.log"
+	@$(SIM_RUN) four_state_tb $(RTL_FILES) tb/ICGx1_ASAP7_75t_R.sv $(FOUR_STATE_BENCH) > $(CHECKS)/four_state_rtl.log 2>&1; \
+	  status=$$?; grep -E "^(FIGURE|four_state: )" $(CHECKS)/four_state_rtl.log | grep -v "cycle [0-9]*,"; \
+	  grep -q "^four_state: PASS" $(CHECKS)/four_state_rtl.log && test $$status -eq 0 \
+	  || { echo "four_state: FAIL, see $(CHECKS)/four_state_rtl.log"; exit 1; }
+
+check-four-state-netlist: $(CHECK_NETLIST) $(CHECKS)/cells.v
+	$(call need_simulator,four_state)
+	@echo "four_state: netlist $(CHECK_NETLIST), log in $(CHECKS)/four_state_netlist.log"
+	@$(SIM_RUN) four_state_tb $(SIM_GATES) $(CHECKS)/cells.v rtl/hy_pkg.sv $(CHECK_NETLIST) $(FOUR_STATE_BENCH) \
+	  > $(CHECKS)/four_state_netlist.log 2>&1; \
+	  status=$$?; grep -E "^(FIGURE|four_state: )" $(CHECKS)/four_state_netlist.log | grep -v "cycle [0-9]*,"; \
+	  grep -q "^four_state: PASS" $(CHECKS)/four_state_netlist.log && test $$status -eq 0 \
+	  || { echo "four_state: FAIL, see $(CHECKS)/four_state_netlist.log"; exit 1; }
+
+# Idle over workload power of the standard cells, from the bench's windows on the netlist
+check-idle-power: $(CHECK_NETLIST) $(CHECKS)/cells.v
+	$(call need_simulator,idle_power)
+	python3 tests/power/activity.py --netlist $(CHECK_NETLIST) --models $(NETLIST_MODELS) rtl/hy_pkg.sv \
+	  --simulator "$(SIM_RUN)" --options "$(SIM_GATES) $(SIM_RANDOM_START)" --activity "$(SIM_ACTIVITY)" \
+	  --period-ns $(CHECK_PERIOD_NS) --build $(CHECKS)/power
+	@CHECK_DEF=$(CHECK_DEF) CHECK_SPEF="$(CHECK_SPEF)" CHECK_SDC=$(CHECK_SDC) POWER_SCOPE=power_tb/bench/dut \
+	  POWER_WORKLOAD_SAIF=$(CHECKS)/power/workload.saif POWER_IDLE_SAIF=$(CHECKS)/power/idle.saif \
+	  POWER_REPORTS=$(CHECKS)/power $(OPENROAD) -threads $(THREADS) scripts/idle_power.tcl > $(CHECKS)/power/power.log 2>&1; \
+	  status=$$?; grep -E "^(FIGURE|idle_power: )" $(CHECKS)/power/power.log; exit $$status
+
+# Clock arrival at the port registers and macros of a layout with a built tree
+clock-report:
+	@mkdir -p $(CHECKS)
+	@CHECK_DEF=$(CHECK_DEF) CHECK_SPEF="$(CHECK_SPEF)" CHECK_SDC=$(CHECK_SDC) \
+	  $(OPENROAD) -threads $(THREADS) scripts/clock_report.tcl > $(CHECKS)/clock_report.log 2>&1; \
+	  status=$$?; grep -E "^(FIGURE|clock_report: )" $(CHECKS)/clock_report.log; exit $$status
