@@ -60,7 +60,7 @@ puts "synth: [llength $gates] clock gates kept"
 read_sdc -read_dir /opt/signoff $sdc
 
 # Build
-synthesize
+synthesize -stages $out/stages
 report_results > $out/results.rpt
 puts "synth: worst slack [format %.1f [worst_slack -max]] ps by ideal clocks and wires by fan-out"
 report_checks -path_count 20 > $out/paths.rpt
