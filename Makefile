@@ -122,3 +122,5 @@ clean:
 
 .PRECIOUS: $(STAMPS)/timing_%
 FORCE:
+
+include scripts/checks.mk
