@@ -1,10 +1,19 @@
 # Simulation, model and CI targets
 
-.PHONY: bench model-test lint ci
+.PHONY: bench bench-two-state unit-benches model-test lint ci
 
-# Top-level bench on the RTL
+# Top-level bench on the RTL, in four states
 bench:
-	python3 scripts/run_bench.py --build $(BUILD)/bench --threads $(THREADS)
+	python3 scripts/run_bench.py --build $(BUILD)/bench --simulator "$(SIM_RUN)"
+
+# The same runs built with Verilator, in two states, as the sign-off command runs them
+bench-two-state:
+	python3 scripts/run_bench.py --build $(BUILD)/bench_two_state --threads $(THREADS)
+
+# Unit benches of the front end and rename at W = 5
+unit-benches:
+	WIDTHS=5 FRONTEND_BUILD=$(BUILD)/unit/frontend tests/frontend/run.sh
+	tests/rename/run.sh
 
 # Reference model tests
 model-test:

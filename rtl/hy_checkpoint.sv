@@ -418,30 +418,30 @@ module hy_checkpoint
 
   // Restore bound
   // A redirect presented in reset is dropped, so the check starts from one taken out of reset.
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     $past(rdr_valid && rdr_kind == RDR_CHECKPOINT && !rst, 3) && $past(!rst, 2) && $past(!rst, 1)
     |-> restore_valid);
 
   // Writes and redirects that OUT and the core present
-  assert property (@(posedge clk) disable iff (rst) ckpt_wr_valid == macro_we_q);
-  assert property (@(posedge clk) disable iff (rst) ckpt_wr_valid |-> ckpt_wr_idx == macro_addr_q);
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) ckpt_wr_valid == macro_we_q);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) ckpt_wr_valid |-> ckpt_wr_idx == macro_addr_q);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     ckpt_wr_valid |-> write_offset != '0 && write_offset <= LOG_PTR_BITS'(W));
-  assert property (@(posedge clk) disable iff (rst) ckpt_take |-> avail_q);
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) ckpt_take |-> avail_q);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     apply_valid && apply_kind == RDR_CHECKPOINT |-> named_live <= live_q - RING_BITS'(pending_q));
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     apply_valid && apply_kind == RDR_CHECKPOINT |-> read_pending_q && read_row[MAP_BITS +: LOG_PTR_BITS] == apply_head);
-  assert property (@(posedge clk) disable iff (rst) read_pending_q |-> read_row[CKPT_BITS +: ROW_SPARE_BITS] == '0);
-  assert property (@(posedge clk) disable iff (rst) live_q <= RING_SIZE && RING_BITS'(pending_q) <= live_q);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) read_pending_q |-> read_row[CKPT_BITS +: ROW_SPARE_BITS] == '0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) live_q <= RING_SIZE && RING_BITS'(pending_q) <= live_q);
 
   // Shortcuts that timing takes
-  assert property (@(posedge clk) disable iff (rst) ckpt_wr_valid |-> SEQ_BITS'(write_step) == SEQ_BITS'(write_offset));
-  assert property (@(posedge clk) disable iff (rst) read_select_q == CKPT_COUNT'(1) << read_index_q);
-  assert property (@(posedge clk) disable iff (rst) ckpt_take |-> rn_present);
-  assert property (@(posedge clk) disable iff (rst) avail_next == (live_next != RING_SIZE));
-  assert property (@(posedge clk) disable iff (rst) avail_q == (live_q != RING_SIZE));
-  assert property (@(posedge clk) disable iff (rst) probe_valid_q && trim_q |-> !trim_load_q);
-  assert property (@(posedge clk) disable iff (rst) apply_valid |=> head_seq == $past(apply_seq));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) ckpt_wr_valid |-> SEQ_BITS'(write_step) == SEQ_BITS'(write_offset));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) read_select_q == CKPT_COUNT'(1) << read_index_q);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) ckpt_take |-> rn_present);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) avail_next == (live_next != RING_SIZE));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) avail_q == (live_q != RING_SIZE));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) probe_valid_q && trim_q |-> !trim_load_q);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) apply_valid |=> head_seq == $past(apply_seq));
 
 endmodule

@@ -45,7 +45,7 @@ module hy_fetch_in
   end
 
   // A new group never overwrites one that is still waiting
-  assert property (@(posedge clk) disable iff (rst) accept |-> (!group_valid || group_written));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) accept |-> (!group_valid || group_written));
 
   // Group data
   hy_clock_gate u_group_gate (

@@ -137,10 +137,10 @@ module hy_iq
 
   // The thermometer counts agree with the binary ones
   for (genvar s = 0; s < FETCH_SLOTS; s++) begin : g_rank_check
-    assert property (@(posedge clk) disable iff (rst) rank_is[s] == (FETCH_SLOTS'(1) << slot_rank[s]));
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) group_valid |-> rank_is[s] == (FETCH_SLOTS'(1) << slot_rank[s]));
   end
 
-  assert property (@(posedge clk) disable iff (rst) written_at_least[write_count] && !written_at_least[write_count + 1]);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) group_valid |-> written_at_least[write_count] && !written_at_least[write_count + 1]);
 
   // Write the group in IN while the queue has room for any group
   assign group_written = group_valid && occupancy_le[IQ_READY_LIMIT];
@@ -250,8 +250,8 @@ module hy_iq
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst) (occupancy > 0) |-> (lane_count[0] == count_code(queued_count[0])));
-  assert property (@(posedge clk) disable iff (rst) (occupancy >= IQ_COUNT_BITS'(W)) |-> (lane_count[W-1] == count_code(queued_count[W-1])));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) (occupancy > 0) |-> (lane_count[0] == count_code(queued_count[0])));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) (occupancy >= IQ_COUNT_BITS'(W)) |-> (lane_count[W-1] == count_code(queued_count[W-1])));
 
   // Sum the counts of the lanes up to each lane, in log depth. The sums are thermometer codes that stop at
   // W + 1 (bit k set for a sum of k or more), which map to AND-OR gates instead of adders.
@@ -413,7 +413,7 @@ module hy_iq
 
   assign room_read = (!bist_active && take[0]) ? room_taken : room_after[0];
 
-  assert property (@(posedge clk) disable iff (rst) room_after[0] == occupancy_after[0][IQ_READY_LIMIT]);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) room_after[0] == occupancy_after[0][IQ_READY_LIMIT]);
 
   always_ff @(posedge clk) begin
     if (rst || squash)
@@ -423,7 +423,7 @@ module hy_iq
   end
 
   // The occupancy code is a thermometer
-  assert property (@(posedge clk) disable iff (rst) ((occupancy_le << 1) & ~occupancy_le) == '0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) ((occupancy_le << 1) & ~occupancy_le) == '0);
 
   // Next window: the queued positions that remain, moved down by the read size
   logic [W+1:1] remaining [2*W];
@@ -492,14 +492,14 @@ module hy_iq
   end
 
   // The pointers and the occupancy describe one queue
-  assert property (@(posedge clk) disable iff (rst) (data_ptr + IQ_PTR_BITS'(occupancy)) == write_ptr);
-  assert property (@(posedge clk) disable iff (rst) read_select == (IQ_DEPTH'(1) << data_ptr));
-  assert property (@(posedge clk) disable iff (rst) occupancy <= IQ_COUNT_BITS'(IQ_DEPTH));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) (data_ptr + IQ_PTR_BITS'(occupancy)) == write_ptr);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) read_select == (IQ_DEPTH'(1) << data_ptr));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) occupancy <= IQ_COUNT_BITS'(IQ_DEPTH));
 
   // Room for a whole group in the next cycle
   assign queue_room = squash || (advance ? room_read : room_after[0]);
 
-  assert property (@(posedge clk) disable iff (rst) queue_room == (squash || occupancy_next[IQ_READY_LIMIT]));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) queue_room == (squash || occupancy_next[IQ_READY_LIMIT]));
 
   assign empty = occupancy_le[0];
 

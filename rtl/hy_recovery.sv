@@ -483,35 +483,35 @@ module hy_recovery
   assign rn_hold = hold_q;
 
   // Protocol checks
-  assert property (@(posedge clk) disable iff (rst) rn_enter |-> !rn_hold && !rn_squash && walk_left_q == '0);
-  assert property (@(posedge clk) disable iff (rst) !(capture && rn_enter));
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) rn_enter |-> !rn_hold && !rn_squash && walk_left_q == '0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(capture && rn_enter));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     apply_valid_q |-> squashed <= LOG_SIZE - log_free);
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     apply_valid_q && !restore_kind |-> COUNT_BITS'(apply_target_q.log_pos) < LOG_SIZE);
-  assert property (@(posedge clk) disable iff (rst) plain_left_q <= walk_left_q);
-  assert property (@(posedge clk) disable iff (rst) walk_left_moved == walk_left_q - COUNT_BITS'(take));
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) plain_left_q <= walk_left_q);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) walk_left_moved == walk_left_q - COUNT_BITS'(take));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     plain_take == (plain_left_q < COUNT_BITS'(take) ? LANE_COUNT_BITS'(plain_left_q) : take));
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     walk_left_q == '0 && !apply_valid_q |-> COUNT_BITS'(position_row_q) * COUNT_BITS'(W)
     + COUNT_BITS'(position_lane_q) == COUNT_BITS'(head_pos));
-  assert property (@(posedge clk) disable iff (rst) capture |-> (spare_set & walked) == '0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) capture |-> (spare_set & walked) == '0);
 
   // Rename is held while the walk register has entries, so the datapath's walk_ready can ignore RD
-  assert property (@(posedge clk) disable iff (rst) (|walk_valid_q) |-> rn_hold);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) (|walk_valid_q) |-> rn_hold);
 
   // Cross-check the precomputed head arithmetic against the plain formulas
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     apply_valid_q && restore_kind |-> restore_head == position_minus(head_pos, squashed));
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     apply_valid_q && !restore_kind |-> squashed == COUNT_BITS'(position_minus(head_pos,
     COUNT_BITS'(apply_target_q.log_pos) + 1'b1)) + COUNT_BITS'(!apply_target_q.ckpt_idx[0]));
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     apply_valid_q && !restore_kind |-> new_seq == head_seq - SEQ_BITS'(squashed));
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     apply_valid_q |-> walk_left_applied == walk_left_q + squashed);
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     apply_valid_q && !restore_kind |-> new_pos == position_minus(head_pos, squashed));
 
 endmodule

@@ -317,22 +317,22 @@ module hy_rename_log
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst) log_wr_valid == expected_valid);
-  assert property (@(posedge clk) disable iff (rst) stage2_valid_q |-> log_wr_pos == expected_pos);
-  assert property (@(posedge clk) disable iff (rst) rn_enter |-> rn_count != '0 && LANE_COUNT_BITS'(rn_count) <= LANES);
-  assert property (@(posedge clk) disable iff (rst) rn_enter |-> !apply_valid);
-  assert property (@(posedge clk) disable iff (rst) rn_enter |-> enter_count <= free_q);
-  assert property (@(posedge clk) disable iff (rst) cmt_count <= 4'd8);
-  assert property (@(posedge clk) disable iff (rst) apply_valid |-> $onehot(apply_choice));
-  assert property (@(posedge clk) disable iff (rst) rn_enter |-> held_q == '0);
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) log_wr_valid == expected_valid);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) stage2_valid_q |-> log_wr_pos == expected_pos);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) rn_enter |-> rn_count != '0 && LANE_COUNT_BITS'(rn_count) <= LANES);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) rn_enter |-> !apply_valid);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) rn_enter |-> enter_count <= free_q);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) cmt_count <= 4'd8);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) apply_valid |-> $onehot(apply_choice));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) rn_enter |-> held_q == '0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     free_kept == free_q + commit_count + held_q && free_entered == free_q + commit_count - COUNT_BITS'(rn_count));
   for (genvar choice = 0; choice < 3; choice++) begin : g_free_check
-    assert property (@(posedge clk) disable iff (rst)
+    assert property (@(posedge clk) disable iff (rst !== 1'b0)
       apply_valid && apply_choice[choice] |-> free_next == free_q + apply_squash_from[choice] - apply_squash_back[choice]);
   end
-  assert property (@(posedge clk) disable iff (rst) held_q + commit_count <= LOG_SIZE - free_q);
-  assert property (@(posedge clk) disable iff (rst) head_seq_entered == head_seq_q + SEQ_BITS'(rn_count));
-  assert property (@(posedge clk) disable iff (rst) head_seq_q - tail_seq_q == SEQ_BITS'(LOG_SIZE - free_q));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) held_q + commit_count <= LOG_SIZE - free_q);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) head_seq_entered == head_seq_q + SEQ_BITS'(rn_count));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) head_seq_q - tail_seq_q == SEQ_BITS'(LOG_SIZE - free_q));
 
 endmodule

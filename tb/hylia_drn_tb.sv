@@ -266,7 +266,8 @@ module hylia_drn_tb;
     if (expect_ready_low && fe_ready !== 1'b0) begin
       fail("fe_ready high while the memory test runs");
     end
-    if ($isunknown(fe_ready) || $isunknown(disp_valid)) begin
+    // The reset reaches the output registers on the third edge that sees rst_n low
+    if ((rst_n || core_low_edges >= 3) && ($isunknown(fe_ready) || $isunknown(disp_valid))) begin
       fail("fe_ready or disp_valid unknown");
     end
 
