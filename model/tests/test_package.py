@@ -26,7 +26,13 @@ def package():
         try:
             values[name] = literal(value)
         except ValueError:
-            pass
+            # Take a parameter named by another, and a sum of a literal and a cast parameter, as in the ID
+            # register's value
+            if value.strip() in values:
+                values[name] = values[value.strip()]
+            match = re.fullmatch(r"\s*(\S+)\s*\+\s*\d+'\((\w+)\)\s*", value)
+            if match and match.group(2) in values:
+                values[name] = literal(match.group(1)) + values[match.group(2)]
     structs = {}
     for body, name in re.findall(r"typedef struct packed \{(.*?)\}\s*(\w+);", text, re.S):
         structs[name] = re.findall(r"^\s*(?:logic|\w+_t)\s*(?:\[\d+:0\])?\s*(\w+);", body, re.M)
