@@ -2,6 +2,7 @@
 
 include tools/tools.mk
 include flow/settings.mk
+include sim.mk
 
 DESIGN = hylia_drn
 BUILD ?= build/$(DESIGN)
@@ -20,8 +21,9 @@ STAGES = floorplan macros pins pdn scan place
 
 export FLOW_HOME THREADS RESULTS REPORTS NETLIST
 export $(SYNTH_SETTINGS) $(FLOORPLAN_SETTINGS) $(MACRO_SETTINGS) $(PIN_SETTINGS) $(PDN_SETTINGS) $(SCAN_SETTINGS) $(PLACE_SETTINGS)
+export $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(ECO_SETTINGS) $(FINAL_SETTINGS) $(VIEW_SETTINGS)
 
-.PHONY: all synth cells floorplan place timing picture early check-floorplan clean FORCE
+.PHONY: all synth cells floorplan place timing picture early check-floorplan cts route eco final views route-picture signoff clean FORCE
 all: place timing picture check-floorplan
 
 # Hash the files and settings that a stage reads, and rewrite its stamp only when the hash changes, so that a
@@ -32,11 +34,12 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@F) changed"; fi
 endef
 
-# Run one layout stage with its log
+# Run one layout stage with its log, and print its run time and its own summary lines
 define stage
 	@mkdir -p $(LOGS)
 	@echo "flow: $(1)"
-	@$(PNR) flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 || { tail -30 $(LOGS)/$(1).log; echo "flow: $(1) failed, see $(LOGS)/$(1).log"; exit 1; }
+	@start=$$(date +%s); $(PNR) flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 || { tail -30 $(LOGS)/$(1).log; echo "flow: $(1) failed, see $(LOGS)/$(1).log"; exit 1; }; \
+	  grep "^$(1): " $(LOGS)/$(1).log || true; echo "flow: $(1) took $$(( $$(date +%s) - start )) s"
 endef
 
 # Synthesis
@@ -87,6 +90,74 @@ $(STAMPS)/place: $(RESULTS)/5_scan.odb FORCE
 	$(call stamp,$(RESULTS)/5_scan.odb flow/place.tcl $(SDC_FILES),$(SCAN_SETTINGS) $(PLACE_SETTINGS))
 $(RESULTS)/6_place.odb $(RESULTS)/6_place.def &: $(STAMPS)/place
 	$(call stage,place)
+
+# Clock trees and hold repair
+cts: $(RESULTS)/7_cts.odb
+$(STAMPS)/cts: $(RESULTS)/6_place.odb FORCE
+	$(call stamp,$(RESULTS)/6_place.odb flow/corners.tcl flow/cts.tcl flow/report.tcl $(SDC_FILES),$(PLACE_SETTINGS) $(CTS_SETTINGS) MACRO_MASTER)
+$(RESULTS)/7_cts.odb: $(STAMPS)/cts
+	$(call stage,cts)
+
+# Global and detailed routing
+route: $(RESULTS)/8_route.odb
+$(STAMPS)/route: $(RESULTS)/7_cts.odb FORCE
+	$(call stamp,$(RESULTS)/7_cts.odb flow/corners.tcl flow/route.tcl flow/report.tcl $(SDC_FILES),$(PLACE_SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS))
+$(RESULTS)/8_route.odb $(RESULTS)/8_route.def $(RESULTS)/8_route.spef &: $(STAMPS)/route
+	$(call stage,route)
+
+# Timing ECO on the routed design
+eco: $(RESULTS)/9_eco.odb
+$(STAMPS)/eco: $(RESULTS)/8_route.odb $(RESULTS)/8_route.spef FORCE
+	$(call stamp,$(RESULTS)/8_route.odb $(RESULTS)/8_route.spef flow/corners.tcl flow/eco.tcl flow/report.tcl $(SDC_FILES),$(PLACE_SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(ECO_SETTINGS))
+$(RESULTS)/9_eco.odb: $(STAMPS)/eco
+	$(call stage,eco)
+
+# Fill, final database and GDS, with the feed points for IR
+final: $(RESULTS)/10_final.gds
+$(STAMPS)/final: $(RESULTS)/9_eco.odb FORCE
+	$(call stamp,$(RESULTS)/9_eco.odb flow/kit.tcl flow/final.tcl,$(FINAL_SETTINGS))
+$(RESULTS)/10_final.odb $(RESULTS)/10_final.def &: $(STAMPS)/final
+	$(call stage,final)
+$(STAMPS)/gds: $(RESULTS)/10_final.def FORCE
+	$(call stamp,$(RESULTS)/10_final.def flow/gds.py,MACRO_MASTER)
+$(RESULTS)/10_final.gds: $(STAMPS)/gds
+	@echo "flow: gds"
+	@python3 flow/gds.py $(RESULTS)/10_final.def $@ $(MACRO_MASTER) > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
+	@grep "gds:" $(LOGS)/gds.log
+
+# Hand-off views: abstract, netlist, parasitics and constraints, then Liberty at each corner in a session of its own
+VIEWS = $(RESULTS)/views
+views: $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib
+$(STAMPS)/views: $(RESULTS)/10_final.odb FORCE
+	$(call stamp,$(RESULTS)/10_final.odb flow/corners.tcl flow/views.tcl $(SDC_FILES),$(VIEW_SETTINGS))
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_pins.txt $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef $(VIEWS)/$(DESIGN).sdc &: $(STAMPS)/views
+	@mkdir -p $(LOGS)
+	@echo "views: layout"
+	@VIEW=layout $(PNR) flow/views.tcl > $(LOGS)/views_layout.log 2>&1 || { tail -20 $(LOGS)/views_layout.log; exit 1; }
+$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN).spef
+	@echo "views: $*"
+	@VIEW=$* $(PNR) flow/views.tcl > $(LOGS)/views_$*.log 2>&1 || { tail -20 $(LOGS)/views_$*.log; exit 1; }
+
+# Routed layout picture
+ROUTE_PICTURE_RESOLUTION ?= 0.4
+route-picture: $(REPORTS)/$(DESIGN)_route.png
+$(STAMPS)/route_picture: $(RESULTS)/10_final.def FORCE
+	$(call stamp,$(RESULTS)/10_final.def flow/picture.tcl,ROUTE_PICTURE_RESOLUTION)
+$(REPORTS)/$(DESIGN)_route.png: $(STAMPS)/route_picture
+	@mkdir -p $(LOGS)
+	@PICTURE_DEF=$(RESULTS)/10_final.def PICTURE=$@ PICTURE_RESOLUTION=$(ROUTE_PICTURE_RESOLUTION) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) flow/picture.tcl > $(LOGS)/route_picture.log 2>&1 || { tail -20 $(LOGS)/route_picture.log; exit 1; }
+	@echo "picture: $@"
+
+# Sign-off on the final layout, then the project's own checks. OWN_CHECKS names their make targets, and
+# SIGNOFF_ARGS can add options such as --out.
+OWN_CHECKS ?=
+SIGNOFF_ARGS ?=
+signoff: final views route-picture
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_ARGS)
+ifneq ($(strip $(OWN_CHECKS)),)
+	$(MAKE) $(OWN_CHECKS)
+endif
 
 # Placed timing at SS in func and bist
 timing: $(REPORTS)/timing_func.rpt $(REPORTS)/timing_bist.rpt

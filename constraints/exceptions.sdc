@@ -6,11 +6,17 @@ set_max_delay 851.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks
 # Bound port-to-core crossings the same way, for the same reason
 set_max_delay 851.0 -ignore_clock_latency -from [get_clocks rp_clk] -to [get_clocks clk]
 
-# Skip hold from clk to rp_clk, because the two clocks are asynchronous outside shift
-set_false_path -hold -from [get_clocks clk] -to [get_clocks rp_clk]
+# Skip hold between clk and rp_clk, because the two clocks are asynchronous outside shift. The layout keeps
+# these checks, because in shift the clocks share their edges while the two trees differ in latency by about
+# 90 ps, and only the layout's hold repair can pad the crossings for that.
+if {$hy_mode ne "flow"} {
 
-# Skip hold from rp_clk to clk, because the two clocks are asynchronous outside shift
-set_false_path -hold -from [get_clocks rp_clk] -to [get_clocks clk]
+  # Skip hold from clk to rp_clk, because the two clocks are asynchronous outside shift
+  set_false_path -hold -from [get_clocks clk] -to [get_clocks rp_clk]
+
+  # Skip hold from rp_clk to clk, because the two clocks are asynchronous outside shift
+  set_false_path -hold -from [get_clocks rp_clk] -to [get_clocks clk]
+}
 
 # Bound the resets to one core period, because each enters only its own two-flop synchronizer
 set_max_delay 851.0 -ignore_clock_latency -from [get_ports {rst_n rp_rst_n}]

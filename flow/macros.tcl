@@ -23,14 +23,15 @@ set checkpoints [lsort -dictionary $checkpoints]
 set logs [lsort -dictionary $logs]
 set lanes [llength $logs]
 puts "macros: [llength $checkpoints] checkpoint and $lanes log macros"
-if {[llength $checkpoints] != $::env(CKPT_MACRO_COUNT) || $lanes % 2} {
-  error "macros: expected $::env(CKPT_MACRO_COUNT) checkpoint macros and an even number of log macros"
+if {[llength $checkpoints] != $::env(CKPT_MACRO_COUNT)} {
+  error "macros: expected $::env(CKPT_MACRO_COUNT) checkpoint macros"
 }
 
-# Split each kind in half, log lanes of the lower half to the west
+# Split each kind in half, log lanes of the lower half to the west, which takes the odd lane of an odd width
 set half [expr {$::env(CKPT_MACRO_COUNT) / 2}]
-set west [concat [lrange $logs 0 [expr {$lanes / 2 - 1}]] [lrange $checkpoints 0 [expr {$half - 1}]]]
-set east [concat [lrange $logs [expr {$lanes / 2}] end] [lrange $checkpoints $half end]]
+set west_lanes [expr {($lanes + 1) / 2}]
+set west [concat [lrange $logs 0 [expr {$west_lanes - 1}]] [lrange $checkpoints 0 [expr {$half - 1}]]]
+set east [concat [lrange $logs $west_lanes end] [lrange $checkpoints $half end]]
 
 # Stack each column from the south core edge, log macros lowest, next to the dispatch outputs
 set core [$block getCoreArea]
@@ -42,19 +43,22 @@ set core_left [expr {double([$core xMin]) / $dbu}]
 set core_right [expr {double([$core xMax]) / $dbu}]
 set core_bottom [expr {double([$core yMin]) / $dbu}]
 set core_top [expr {double([$core yMax]) / $dbu}]
-set column_height [expr {[llength $west] * $macro_height}]
+set gap $::env(MACRO_GAP)
+set column_height [expr {[llength $west] * ($macro_height + $gap) - $gap}]
 if {$column_height > $core_top - $core_bottom} {
   error "macros: a column of $column_height um does not fit the core"
 }
 
-# Place the west column mirrored (MY) and the east column unturned (R0), so that the pins face the centre
+# Place the west column mirrored (MY) and the east column unturned (R0), so that the pins face the centre. A gap
+# of a few M4 tracks between macros leaves the router room at the lowest pin, which sits 0.048 um above the
+# macro's edge and broke M4 spacing against the macro below when they abutted.
 set east_x [expr {$core_right - $macro_width}]
 foreach {column x orient} [list $west $core_left MY $east $east_x R0] {
   set y $core_bottom
   foreach name $column {
     place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
     [$block findInst $name] setPlacementStatus LOCKED
-    set y [expr {$y + $macro_height}]
+    set y [expr {$y + $macro_height + $gap}]
   }
 }
 puts [format "macros: columns of %d, %.2f um tall, at x %.3f and %.3f" [llength $west] $column_height $core_left $east_x]

@@ -8,7 +8,8 @@ foreach vt {R L SL} {
 read_lef $platform/lef/fakeram7_64x28.lef
 read_def $::env(PICTURE_DEF)
 
-# Draw cells, macros, pins and the straps from M5 to M7, without the rails and the top grid
+# Draw cells, macros, pins, clock wires and the straps from M5 to M7, without signal wires, rails and the top grid
 set hidden {}
 foreach layer {M1 M2 M3 M4 M8 M9} { lappend hidden -display_option [list Layers/$layer false] }
+lappend hidden -display_option {Nets/Signal false}
 save_image -resolution $::env(PICTURE_RESOLUTION) {*}$hidden $::env(PICTURE)

@@ -209,6 +209,10 @@ puts "scan: $chains chains of $shortest to $longest flops, $lockups lockup latch
 if {100.0 * ($longest - $shortest) / $longest > $::env(SCAN_BALANCE_PCT)} { error "scan: chains are not balanced" }
 global_connect
 
+# Buffer every port, so that no port drives or is driven by logic directly. The buffers are RVT, since the
+# default picks SLVT and SLVT is held to a share of the cells.
+buffer_ports -buffer_cell BUFx2_ASAP7_75t_R
+
 # Buffer long nets, scan_en among them, and repair setup at SS
 estimate_parasitics -placement
 repair_design

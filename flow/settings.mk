@@ -22,9 +22,11 @@ CKPT_MACRO_COUNT ?= 26
 MACRO_HALO_X ?= 1.08
 MACRO_HALO_Y ?= 0.54
 MACRO_CHANNEL ?= 3.24
+# Gap between stacked macros, four M4 tracks
+MACRO_GAP ?= 0.192
 TAP_DISTANCE ?= 25
 MACRO_SETTINGS = MACRO_MASTER CKPT_MACROS LOG_MACROS CKPT_MACRO_COUNT MACRO_HALO_X MACRO_HALO_Y MACRO_CHANNEL \
-  TAP_DISTANCE
+  MACRO_GAP TAP_DISTANCE
 
 # Pins
 NORTH_PIN_LAYERS ?= M5
@@ -54,3 +56,47 @@ CLOCK_LAYERS ?= M4-M7
 PLACE_DENSITY ?= 0.70
 PLACE_SEED ?= 1
 PLACE_SETTINGS = SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY PLACE_SEED
+
+# Clock trees
+# Buffers for the tree and its root, the skew bound in ps, and the size and span in um of a leaf cluster
+CTS_BUFFERS ?= BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+CTS_ROOT_BUFFER ?= BUFx16f_ASAP7_75t_L
+CTS_MAX_SKEW ?= 40
+CTS_CLUSTER_SIZE ?= 24
+CTS_CLUSTER_DIAMETER ?= 40
+# Hold slack in ps that repair keeps in hand at both corners
+HOLD_MARGIN ?= 10
+# Most loads on one net of the scan_en tree
+SCAN_ENABLE_FANOUT ?= 64
+CTS_SETTINGS = CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER HOLD_MARGIN SCAN_ENABLE_FANOUT
+
+# Routing
+# Global routing capacity taken off each layer, as layer and share
+ROUTE_ADJUSTMENT ?= M2 0.3 M3 0.25 M4 0.25 M5 0.2 M6 0.2 M7 0.2
+ROUTE_SEED ?= 0
+ROUTE_SETTINGS = ROUTE_ADJUSTMENT ROUTE_SEED
+
+# ECO
+# Repairs that the ECO runs on the routed design, in order
+ECO_REPAIR ?= setup hold
+# Largest setup miss in ps that the ECO repairs; a larger one is left to the RTL
+ECO_SETUP_REACH ?= 30
+# Hold slack in ps that the ECO keeps in hand, below the earlier stages' margin so that it mends misses without
+# padding every end that meets hold narrowly
+ECO_HOLD_MARGIN ?= 2
+ECO_SETTINGS = ECO_REPAIR ECO_SETUP_REACH ECO_HOLD_MARGIN
+
+# Final layout
+# Fill of every flavour, since a gap takes the implant of its neighbours
+FILL_CELLS ?= FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L \
+  FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
+# Bumps of each rail on a square grid, with pitch, pad size and the spacing of feed points along a strap in um
+BUMP_PITCH ?= 50
+BUMP_SIZE ?= 16
+BUMP_POINT_STEP ?= 2
+FINAL_SETTINGS = FILL_CELLS BUMP_PITCH BUMP_SIZE BUMP_POINT_STEP
+
+# Hand-off views
+# Cells without function, left out of the netlist
+PHYSICAL_CELLS ?= FILLER* TAPCELL*
+VIEW_SETTINGS = PHYSICAL_CELLS

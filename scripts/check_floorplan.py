@@ -144,7 +144,7 @@ def main():
     macros = {name: value for name, value in components.items() if value[0] == master}
     ckpt = [name for name in macros if re.search(settings["CKPT_MACROS"].replace("*", ".*"), name)]
     logs = [name for name in macros if re.search(settings["LOG_MACROS"].replace("*", ".*"), name)]
-    check(len(ckpt) == int(settings["CKPT_MACRO_COUNT"]) and len(logs) % 2 == 0 and len(ckpt) + len(logs) == len(macros),
+    check(len(ckpt) == int(settings["CKPT_MACRO_COUNT"]) and len(logs) > 0 and len(ckpt) + len(logs) == len(macros),
           f"{len(ckpt)} checkpoint and {len(logs)} log macros")
     columns = {"west": [], "east": []}
     for name, (_, status, location, orient) in sorted(macros.items()):
@@ -155,9 +155,11 @@ def main():
             columns["east"].append(name)
         else:
             check(False, f"macro {name} at x {x:.3f} {orient} {status} is flush west (MY) or east (R0)")
+    # The west column takes the odd log macro of an odd width
+    expected = {"west": (len(ckpt) // 2, (len(logs) + 1) // 2), "east": (len(ckpt) // 2, len(logs) // 2)}
     for side, names in columns.items():
         kinds = (sum(name in ckpt for name in names), sum(name in logs for name in names))
-        check(kinds == (len(ckpt) // 2, len(logs) // 2),
+        check(kinds == expected[side],
               f"{side} column holds {kinds[0]} checkpoint and {kinds[1]} log macros, fixed, pins to the centre")
         spans = sorted((components[name][2][1] / dbu, components[name][2][1] / dbu + macro_height) for name in names)
         check(all(b[0] >= a[1] - 0.001 for a, b in zip(spans, spans[1:])), f"{side} column macros do not overlap")
@@ -284,10 +286,10 @@ def main():
                 break
             instance = driver.get(net)
             master = components[instance][0] if instance else ""
-            if not master.startswith(("BUF", "INV", "HB")):
+            if not master.startswith(("BUF", "INV", "CKINV", "HB")):
                 net = None
                 break
-            inversions += master.startswith("INV")
+            inversions += master.startswith(("INV", "CKINV"))
             tree.add(instance)
             net = net_of.get((instance, "A"))
         if net is not None and inversions % 2 == 0:

@@ -6,6 +6,9 @@ reads the previous stage's database and writes its own database and DEF into
 ``build/hylia_drn/results``. You run ``make place`` for a placed design with
 scan chains, ``make timing`` for its timing at SS in the func and bist modes,
 and ``make check-floorplan`` to hold it to the floorplan and scan targets.
+``make final`` takes the design on through the clock trees, routing and the
+ECO to the final DEF and GDS, ``make views`` writes the hand-off views, and
+``make signoff`` builds all of it and runs the sign-off.
 Settings are kept by stage in ``flow/settings.mk``. A stage runs again only
 when the content of its inputs or settings changes, since make compares a
 hash of them and not their dates. ``tools/README.rst`` says which tool runs
@@ -38,7 +41,23 @@ each step.
      - every flop replaced by its SDFH twin
    * - placement
      - ``place.tcl``
-     - global placement, 16 stitched chains, repair, legal placement
+     - global placement, 16 stitched chains, port buffers, repair, legal
+       placement
+   * - clock trees
+     - ``cts.tcl``
+     - trees for ``clk`` and ``rp_clk``, setup and hold repair
+   * - routing
+     - ``route.tcl``
+     - global route, repair, antenna check, detailed route, parasitics
+   * - ECO
+     - ``eco.tcl``
+     - repair of the violations left after routing, incremental routing
+   * - final
+     - ``final.tcl``, ``gds.py``
+     - fill, supply connections, final DEF and GDS, IR feed points
+   * - views
+     - ``views.tcl``
+     - LEF, pin order, netlist, SPEF, SDC, Liberty at SS and FF
 
 Constraints
 -----------
@@ -95,7 +114,10 @@ crossings are timed as ordinary paths and the resets take a 2 ns budget.
 Synthesis and layout read ``hylia_drn_flow.sdc``, which times func and bist
 together, without case analysis, and leaves ``scan_en`` free. The layout is
 then repaired for every path that either mode times, and shift paths get hold
-repair. Port budgets count from the mean clock arrival at the registers
+repair. It also keeps the hold checks between ``clk`` and ``rp_clk``, which
+the other modes drop, because in shift the two clocks share their edges while
+the ``clk`` tree is about 90 ps later than the ``rp_clk`` tree. Without them
+four crossings into synchronizers missed hold in shift by up to 93 ps. Port budgets count from the mean clock arrival at the registers
 (``at_mean_arrival``), which is the clock source until the tree is built.
 
 Floorplan
@@ -116,22 +138,22 @@ side. At RTL freeze you fix the outline by setting ``CORE_WIDTH`` and
      - Value
      - Source
    * - cell area
-     - 16,558 um2
-     - netlist of 126,691 cells
-   * - macro area, 34 x 14.63 x 6.0 um
-     - 2,985 um2
+     - 12,999 um2
+     - netlist of 100,966 cells
+   * - macro area, 31 x 14.63 x 6.0 um
+     - 2,721 um2
      - macro LEF
    * - core area at 62%
-     - 31,521 um2
-     - (16,558 + 2,985) / 0.62
+     - 25,356 um2
+     - (12,999 + 2,721) / 0.62
    * - core height, the square root of area / 1.5
-     - 144.99 um
-     - 537 rows
+     - 130.14 um
+     - 482 rows
    * - core width, 1.5 x height
-     - 217.51 um
-     - 4,028 sites
+     - 195.21 um
+     - 3,615 sites
    * - die
-     - 221.83 x 149.31 um
+     - 199.53 x 134.46 um
      - core and 2 x 2.16 um
 
 These figures are from the netlist of the RTL before freeze. They will move
@@ -143,17 +165,23 @@ Macros
 
 The macros are found by their master (``fakeram7_64x28``) and sorted by
 instance path into 26 checkpoint macros (``*ckpt*``) and W log macros
-(``*log*``). Each column holds 13 checkpoint macros and W/2 log macros,
-stacked without gaps from the south core edge, with the log macros lowest,
-next to the dispatch outputs that write them. The west column is flush with
-the west core edge in MY, and the east column is flush with the east core
-edge in R0, so that the pins of every macro (all on its left edge, on M4)
-face the centre.
+(``*log*``). Each column holds 13 checkpoint macros and half of the log
+macros (the west column takes the odd one when W is odd), stacked from the
+south core edge with a gap of 0.192 um (four M4 tracks), with the log macros
+lowest, next to the dispatch outputs that write them. The west column is
+flush with the west core edge in MY, and the east column is flush with the
+east core edge in R0, so that the pins of every macro (all on its left edge,
+on M4) face the centre.
 
-A column of 17 macros is 17 x 6.0 = 102 um tall, which leaves 43 um of rows
-above each column at the present core height. Rows are cut 1.08 um from the
-macros' sides and 0.54 um above and below them, and this halo holds no cell.
-Each pin face also has a soft placement blockage 3.24 um wide, over the whole
+With W = 5 the west column holds 16 macros and is 16 x 6.0 + 15 x 0.192 =
+98.9 um tall, which leaves 31 um of rows above it in a core 130.1 um high. At
+W = 8 a column of 17 macros is 105.1 um tall. The gap is needed because the
+lowest macro pin (``rd_out[0]``) lies 0.048 um above the macro's edge. With
+abutted macros every such pin broke M4 spacing against the macro below, and
+at W = 5 the router could not clear those 29 markers.
+
+Rows are cut 1.08 um from the macros' sides and 0.54 um above and below
+them, and this halo holds no cell. Each pin face also has a soft placement blockage 3.24 um wide, over the whole
 column height. It keeps global placement from crowding the 69 pins of each
 macro, while legalization and repair can still use it. The BIST multiplexers
 and comparators can therefore be placed just beyond it. Taps are placed every
@@ -201,7 +229,9 @@ evenly between points 4.32 um from each corner.
 The south edge is the densest, so its pins alternate between M5 and M7. The
 west and east pins are on M6 because the macro columns block M1 to M4 along
 those edges, and their wires cross the columns on M6. ``clk`` sits on the M5
-track nearest the centre of the north edge.
+track nearest the centre of the north edge. After global placement every
+port except the clocks gets a buffer of its own, since sign-off wants a
+buffer between each switching port and the logic.
 
 Power grid
 ----------
@@ -256,12 +286,40 @@ above M7.
 Clocks
 ------
 
-``clk`` enters at the centre of the north edge and is to be buffered to the
-centre of the core, with the 175 clock gates one level below that root. The
-macros' clock pins hang on the register tree. ``rp_clk`` enters in the middle
-of the west pins and has a small tree of its own, for the 118 flops of the
-register port. Up to placement the clocks are ideal, and the tree is built by
-the next stage.
+``clk`` enters at the centre of the north edge and ``rp_clk`` in the middle
+of the west pins. Up to placement both are ideal. The clock tree stage
+builds a tree for each with LVT buffers (BUFx4, BUFx8 and BUFx12f, with a
+BUFx16f root), leaf clusters of at most 24 sinks within 40 um, and a skew
+bound of 40 ps. Clock wires are estimated on M5, where they are routed, since
+the platform's average value is more than twice M5's resistance. The clock
+gates are sinks of the root tree, and each gated clock has a tree of its own
+below its gate. The root tree spans the core, so a gate of ``clk`` hangs one
+to four buffers below the root buffer, most of them two or three. The stage
+log gives the count of buffers from the port to the gates, root included.
+
+The macros' clock pins are taken off ``clk`` before the tree is built,
+because the tree builder would give them a tree of their own, clocked well
+ahead of the registers. Once the trees stand, each macro gets a buffer of its
+own beside its clock pin, fed from a net of the ungated part of the ``clk``
+tree. The net is the one whose arrival at SS, plus one buffer delay, comes
+nearest the registers' mean arrival, with 0.3 ps charged for each um of
+distance. A macro that still arrives more than half the skew bound away from
+that mean is moved to another net by what it missed, in up to four rounds.
+The stage fails unless every macro clock arrives within the skew bound of the
+registers' mean at both corners (``cts_macro_clocks.txt``).
+
+After the tree the flow SDC is read again with ``clock_tree_built`` set, so
+that the port budgets count from the mean arrival of the built tree, and the
+clocks are propagated. Setup is then repaired at SS, hold at SS and FF with a
+margin of 10 ps, and the cells are legalized. The stage fails unless
+``scan_en`` reaches every SE pin through a buffer tree whose nets drive at
+most 64 loads.
+
+Timing from the clock tree stage on is run at two corners in one session,
+SS and FF, each with its own cell libraries. The macro has a typical view
+only, which stands in at both corners with the 10% derate of
+``environment.sdc``. After routing, the extracted parasitics are read once
+for each corner, because a single read leaves the FF corner without them.
 
 Scan
 ----
@@ -283,9 +341,107 @@ global placement the flops are ordered and stitched into 16 chains:
    through the port's buffer, in place of the tie cell.
 
 The SDFH cells have only QN, so each flop inverts the shifted data. With the
-present netlist the 13,877 flops form 16 chains of 867 or 868 flops (0.1%
-apart) with one lockup latch, and repair builds a tree of 846 buffers and
-inverters on ``scan_en``.
+present netlist (W = 5) the 11,922 flops form 16 chains of 745 or 746 flops
+(0.13% apart) with one lockup latch, and repair builds a tree of 636 buffers
+and inverters on ``scan_en``.
+
+Routing
+-------
+
+Signals are routed on M2 to M7 and clocks on M4 to M7. M8 and M9 carry
+only the power grid. Global routing takes a share of each layer's capacity
+off for the detailed router (``ROUTE_ADJUSTMENT``: 0.3 on M2, 0.25 on M3 and
+M4, 0.2 above) and stops with an error on any overflow. The congestion
+report lists the gcells over the adjusted capacity, which still have free
+tracks. Timing is then repaired on the global routes and the changed nets are
+routed again incrementally.
+
+Antennas are repaired after global routing with metal bridges alone, because
+the kit has no diode cell, and checked after global and after detailed
+routing. The ASAP7 technology LEF has no antenna rules, so both checks find
+nothing. The stage still stops if either reports a violation.
+
+Detailed routing runs on ``THREADS`` threads. The stage fails unless the
+router ends with no violation. It then writes the database and DEF, and only
+after that extracts parasitics, because extraction drops the router's
+patches. The SPEF (``8_route.spef``) is read by the ECO stage.
+
+ECO
+---
+
+The ECO stage repairs what is left after routing, on the routed database and
+its extracted parasitics. It repairs hold at both corners when an end misses
+it, to a margin of 2 ps (``ECO_HOLD_MARGIN``), and setup where it misses by
+at most 30 ps (``ECO_SETUP_REACH``). A larger setup miss is left to the RTL,
+because a repair of that size is no ECO. Only new and resized cells move in
+legalization, since every unchanged cell is locked around it. The wires of
+every net whose pins changed or moved are removed, and those nets are routed
+again by an incremental global route and a detailed route, which must end
+with no violation. When nothing needs repair the routed database is passed
+on as it is.
+
+Note that hold repair pads generously, so it runs only on a miss. On the
+present netlist, where no end misses hold after routing, a repair to the 2 ps
+margin inserted 754 buffers and raised the worst hold slack at FF from 0.2 to
+0.9 ps.
+
+Final layout
+------------
+
+The final stage fills every gap in the rows with FILLER and FILLERxp5 cells
+of all three flavours, since a gap takes the implant of its neighbours,
+joins every supply pin to VDD or VSS and fails if any is left open, and
+writes ``10_final.odb`` and ``10_final.def``. ``flow/gds.py`` then merges the
+cells' layouts from the kit's GDS into ``10_final.gds``, with the kit's layer
+map. The macro is kept as an empty cell of its own name, a black box, because
+the kit ships no layout for ``fakeram7_64x28``. Sign-off reads
+``build/hylia_drn/results/10_final.def`` and ``10_final.gds``.
+
+For the IR drop analysis each rail is fed at bumps on a square grid with a
+50 um pitch, the VSS grid offset by half a pitch from the VDD grid. Each
+bump is moved across the M9 straps onto the nearest strap of its rail, and
+feeds that strap at points every 2 um over the width of a 16 um pad. The
+points are written to ``reports/power_sources.toml`` in the form of the
+sign-off configuration's ``[power]`` sources.
+
+Hand-off views
+--------------
+
+``make views`` writes the views into ``build/hylia_drn/results/views``. The
+layout views come from one session, and the Liberty of each corner from a
+session of its own with only that corner's libraries loaded, because a
+session with several corners gives a fast view the slow clock-to-output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``hylia_drn.lef``
+     - abstract, signal pins edge by edge in the order of the pin list
+   * - ``hylia_drn_pins.txt``
+     - every pin with its edge, order along the edge, layer and place
+   * - ``hylia_drn.v``
+     - routed netlist without the cells of ``PHYSICAL_CELLS`` (fill and taps)
+   * - ``hylia_drn.spef``
+     - extracted parasitics of the final layout
+   * - ``hylia_drn.sdc``
+     - func mode constraints of the built tree, written flat
+   * - ``hylia_drn_ss.lib``, ``hylia_drn_ff.lib``
+     - timing model at SS and FF in func mode
+
+The Liberty models are written from ``hylia_drn_func.sdc`` read without its
+``set_driving_cell`` line, since the model would otherwise count the driver
+of the clock port into every arc and hide hold at the parent.
+
+Sign-off
+--------
+
+``make signoff`` builds every stage that is out of date, to the final GDS,
+the views and the routed picture, and then runs the sign-off command on
+``signoff/hylia_drn.toml``. The project's own checks follow, as the make
+targets listed in ``OWN_CHECKS``.
 
 Checks
 ------
@@ -296,14 +452,15 @@ Checks
 - utilization at the floorplan is 62% within 0.5 points (or the fixed outline
   is kept), and the core is 3:2 with its long edges north and south
 - both macro columns are flush with their core edges, in MY on the west and
-  R0 on the east, each with 13 checkpoint and W/2 log macros
+  R0 on the east, each with 13 checkpoint macros and half of the log macros,
+  the west column taking the odd one
 - no row lies in a macro halo, and each pin face has its keep-out
 - every pin is on its interface edge, ``clk`` is within 1 um of the centre of
   the north edge, and the south pins alternate between M5 and M7
 - no signal pin, wire or layer setting is above M7
 - 16 chains, traced from ``scan_out`` back to ``scan_in``, hold every scan
   flop and are balanced within 5%, and ``scan_en`` reaches every SE pin
-  through buffers and inverter pairs alone
+  through buffers and pairs of inverters (clock inverters among them) alone
 
 It does not trace clock domains along the chains or find synchronizers. The
 placement stage stops with an error when it cannot place a lockup latch or
