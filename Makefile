@@ -2,7 +2,6 @@
 
 include tools/tools.mk
 include flow/settings.mk
-include sim.mk
 
 DESIGN = hylia_drn
 BUILD ?= build/$(DESIGN)
@@ -23,7 +22,7 @@ export FLOW_HOME THREADS RESULTS REPORTS NETLIST
 export $(SYNTH_SETTINGS) $(FLOORPLAN_SETTINGS) $(MACRO_SETTINGS) $(PIN_SETTINGS) $(PDN_SETTINGS) $(SCAN_SETTINGS) $(PLACE_SETTINGS)
 export $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(ECO_SETTINGS) $(FINAL_SETTINGS) $(VIEW_SETTINGS)
 
-.PHONY: all synth cells floorplan place timing picture early check-floorplan cts route eco final views route-picture signoff clean FORCE
+.PHONY: all synth cells floorplan place timing picture early check-floorplan check-slack cts route eco final views route-picture signoff clean FORCE
 all: place timing picture check-floorplan
 
 # Hash the files and settings that a stage reads, and rewrite its stamp only when the hash changes, so that a
@@ -151,13 +150,18 @@ $(REPORTS)/$(DESIGN)_route.png: $(STAMPS)/route_picture
 
 # Sign-off on the final layout, then the project's own checks. OWN_CHECKS names their make targets, and
 # SIGNOFF_ARGS can add options such as --out.
-OWN_CHECKS ?=
+OWN_CHECKS ?= checks
 SIGNOFF_ARGS ?=
 signoff: final views route-picture
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_ARGS)
 ifneq ($(strip $(OWN_CHECKS)),)
-	$(MAKE) $(OWN_CHECKS)
+	$(MAKE) $(OWN_CHECKS) CHECK_DEF=$(RESULTS)/10_final.def CHECK_NETLIST=$(VIEWS)/$(DESIGN).v \
+	  CHECK_SPEF=$(VIEWS)/$(DESIGN).spef
 endif
+
+# Routed slack against the pending list
+check-slack: $(RESULTS)/9_eco.odb
+	python3 scripts/check_slack.py $(REPORTS)/eco_slack.txt
 
 # Placed timing at SS in func and bist
 timing: $(REPORTS)/timing_func.rpt $(REPORTS)/timing_bist.rpt
@@ -193,4 +197,5 @@ clean:
 .PRECIOUS: $(STAMPS)/timing_%
 FORCE:
 
+include sim.mk
 include scripts/checks.mk

@@ -28,4 +28,4 @@ signoff-function:
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff_function
 
 # What CI runs on every landing
-ci: model-test bench signoff-function place timing check-floorplan early
+ci: model-test lint bench unit-benches signoff-function place timing check-floorplan early final check-slack
