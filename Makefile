@@ -199,3 +199,4 @@ FORCE:
 
 include sim.mk
 include scripts/checks.mk
+include tools/equiv.mk

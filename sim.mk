@@ -1,6 +1,6 @@
 # Simulation, model and CI targets
 
-.PHONY: bench bench-two-state unit-benches model-test lint ci
+.PHONY: bench bench-two-state unit-benches model-test lint equiv-routed ci
 
 # Top-level bench on the RTL, in four states
 bench:
@@ -25,7 +25,11 @@ lint:
 
 # Function checks of the sign-off command
 signoff-function:
-	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff_function
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_function
 
 # What CI runs on every landing
-ci: model-test lint bench unit-benches signoff-function place timing check-floorplan early final check-slack
+# Equivalence of the routed netlist
+equiv-routed: views
+	$(MAKE) equiv EQUIV_NETLIST=$(RESULTS)/views/$(DESIGN).v
+
+ci: model-test lint bench unit-benches signoff-function place timing check-floorplan early final check-slack equiv-routed
