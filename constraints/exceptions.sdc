@@ -21,5 +21,8 @@ if {$hy_mode ne "flow"} {
 # Bound the resets to one core period, because each enters only its own two-flop synchronizer
 set_max_delay 851.0 -ignore_clock_latency -from [get_ports {rst_n rp_rst_n}]
 
-# Skip hold on the resets, because they are asynchronous to both clocks outside shift
-set_false_path -hold -from [get_ports {rst_n rp_rst_n}]
+# Skip hold on the resets, because they are asynchronous to both clocks outside shift. The layout keeps
+# the check, because shift times the resets against the clock trees and only hold repair can pad them.
+if {$hy_mode ne "flow"} {
+  set_false_path -hold -from [get_ports {rst_n rp_rst_n}]
+}

@@ -27,3 +27,10 @@ if {$hy_mode eq "shift"} {
   set_input_delay {*}$port_arrival -max 2000.0 [get_ports rp_rst_n]
   set_input_delay {*}$port_arrival -min 0.0 [get_ports rp_rst_n]
 }
+
+# Give the layout the resets' early arrival, so that hold repair pads them for shift, where they are timed
+# against the clock trees. Setup stays bounded by the crossing limit alone.
+if {$hy_mode eq "flow"} {
+  set_input_delay {*}$core_arrival -min 0.0 [get_ports rst_n]
+  set_input_delay {*}$port_arrival -min 0.0 [get_ports rp_rst_n]
+}
