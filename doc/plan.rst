@@ -437,3 +437,13 @@ until it is met.
 .. include:: plan/model.rst
 
 .. include:: plan/verification.rst
+
+RTL freeze
+==========
+
+The RTL is frozen as of the commit that runs the top-level testbench in four
+states. Synthesis then gives 109,088 cells (18.6% SLVT) with 13,891.8 um2 of
+standard-cell area and 2,721.2 um2 for the 31 macros. At 62% utilization and
+an aspect ratio of 3:2 the core is 200.502 x 133.650 um, and the flow's
+settings fix that outline. A later RTL change needs a reason from a report, a
+review or a failing test, named in its commit.

@@ -7,9 +7,9 @@ SYNTH_SETTINGS = SYNTH_VT
 # Floorplan
 CORE_UTILIZATION ?= 62
 CORE_ASPECT ?= 1.5
-# Set the core outline in um at RTL freeze. Left empty, it follows from the utilization.
-CORE_WIDTH ?=
-CORE_HEIGHT ?=
+# Core outline in um, fixed at RTL freeze from 62% utilization at 3:2
+CORE_WIDTH ?= 200.502
+CORE_HEIGHT ?= 133.650
 CORE_MARGIN ?= 2.16
 FLOORPLAN_SETTINGS = CORE_UTILIZATION CORE_ASPECT CORE_WIDTH CORE_HEIGHT CORE_MARGIN
 
