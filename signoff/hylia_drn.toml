@@ -33,6 +33,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched after synthesis; the RTL ties scan_out low"
 
+# Registers that synthesis rebuilt from their equal copies
+[[retimed]]
+registers = ["u_frontend.u_iq.*", "u_frontend.u_fetch_in.ready_q"]
+reason = "the instruction queue keeps its occupancy, read position and counts in several equal codes (binary, one-hot and thermometer, and a window copy of the counts), and synthesis forms each register's next state from whichever copy is nearer; they agree only from reset, which the equivalence check of the netlist against the RTL proves (make equiv) and a comparison from arbitrary start states cannot"
+
 # Lockup latches
 [[allow]]
 what = "latch"
