@@ -109,7 +109,7 @@ run checks it yet.
      - Elimination tags come from RD, so the loop is only the map write from
        known tags. The read path into the output register is about 670 ps in
        RVT. RN uses RVT and LVT, and SLVT only where still needed.
-     - planned (placed timing at SS, ``slvt_share``)
+     - runs 2026-12-23-placed-closed and 2026-12-23-routed (setup met at SS), ``make check-slvt`` (26.0% on the routed layout)
    * - R9
      - Eight commit frees per cycle over 896 tags, up to three decrements per
        count, the walk decode, increments and flops come to about 34,000
@@ -119,7 +119,7 @@ run checks it yet.
      - The unit is budgeted at 28,000 cells and the block at 110,000 at
        W = 8. Commit frees and the walk share the tag decoders, and W is set
        at first synthesis by the sizing rule.
-     - planned (cell count by unit at first synthesis)
+     - run 2026-12-23-width (cell count by unit, W = 5 chosen)
    * - S1
      - With 8 predicate and flag banks of 16 tags, the 17 architectural
        predicate and flag registers can hold all 16 tags of one bank (PTRUE
