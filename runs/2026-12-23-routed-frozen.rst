@@ -46,3 +46,17 @@ extracted parasitics:
 
 The idle ratio rose from 3.10% on the placed netlist with ideal clocks to
 8.88%, because the clock tree's own power (1.9 mW) runs in the idle window too.
+
+Sign-off's slack group on this layout
+-------------------------------------
+
+``signoff run signoff/hylia_drn.toml --only slack -j 4`` (18 minutes):
+
+.. code-block:: text
+
+   FAIL  slack        54 of 55 items passed, 1074 s
+           fail pending/hold/shift/*: nothing fails under the pending row hylia_drn:slack:hold/shift/*: remove the row
+   figures: period_ns=0.851 setup_slack_ns=0.002017 hold_slack_ns=0.007819
+
+Every timing item passed, the reset's shift-mode hold among them, and the only
+failure was the pending row that the fix made stale, which was then removed.
