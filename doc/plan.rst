@@ -45,6 +45,12 @@ at W = 5, so W = 5 was taken. Its count lies about 20% above the estimate of
 moved it to about 101,000 cells (100,966 at the placed trial). The counts and
 their split by unit are recorded with the runs.
 
+The sign-off limits set the cell ceiling of the size check at 160,000 cells.
+That ceiling is twice the estimate of about 80,000, because synthesis settings
+alone move the count by about half. The estimate and the planned size at
+W = 5 above are the sizes that the design is judged by, and the ceiling only
+bounds the check.
+
 The budget below includes the review's recount of the free lists, reference
 counts and move-elimination ports. It puts W = 8 near 110,000 cells, so you
 should expect W below 8 unless synthesis comes in lower. The commit side (eight frees per cycle over 96 bits)

@@ -99,3 +99,16 @@ min = 1.0
 [[goal]]
 figure = "bench_max_march_cycles"
 max = 1000
+
+# Outline fixed at RTL freeze: 62% utilization at 3:2, core 200.502 x 133.650 um with a 2.16 um margin
+[[goal]]
+figure = "die_area_um2"
+min = 28250
+max = 28265
+
+# Long edges north and south, 3:2
+[[goal]]
+figure = "core_aspect"
+value = "core_width_um / core_height_um"
+min = 1.49
+max = 1.51
