@@ -22,7 +22,7 @@ export FLOW_HOME THREADS RESULTS REPORTS NETLIST
 export $(SYNTH_SETTINGS) $(FLOORPLAN_SETTINGS) $(MACRO_SETTINGS) $(PIN_SETTINGS) $(PDN_SETTINGS) $(SCAN_SETTINGS) $(PLACE_SETTINGS)
 export $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(ECO_SETTINGS) $(FINAL_SETTINGS) $(VIEW_SETTINGS)
 
-.PHONY: all synth cells floorplan place timing picture early check-floorplan check-slack cts route eco final views route-picture signoff clean FORCE
+.PHONY: all synth cells floorplan place timing picture early check-floorplan check-slack cts route eco final views route-picture signoff power-sources check-power-sources ir-estimate clean FORCE
 all: place timing picture check-floorplan
 
 # Hash the files and settings that a stage reads, and rewrite its stamp only when the hash changes, so that a
@@ -75,7 +75,7 @@ $(STAMPS)/pins: $(RESULTS)/2_macros.odb FORCE
 $(RESULTS)/3_pins.odb: $(STAMPS)/pins
 	$(call stage,pins)
 $(STAMPS)/pdn: $(RESULTS)/3_pins.odb FORCE
-	$(call stamp,$(RESULTS)/3_pins.odb flow/pdn.tcl,$(PDN_SETTINGS) MACRO_MASTER)
+	$(call stamp,$(RESULTS)/3_pins.odb flow/pdn.tcl flow/grid.tcl,$(PDN_SETTINGS) MACRO_MASTER)
 $(RESULTS)/4_pdn.odb: $(STAMPS)/pdn
 	$(call stage,pdn)
 
@@ -114,7 +114,7 @@ $(RESULTS)/9_eco.odb: $(STAMPS)/eco
 # Fill, final database and GDS, with the feed points for IR
 final: $(RESULTS)/10_final.gds
 $(STAMPS)/final: $(RESULTS)/9_eco.odb FORCE
-	$(call stamp,$(RESULTS)/9_eco.odb flow/kit.tcl flow/final.tcl,$(FINAL_SETTINGS))
+	$(call stamp,$(RESULTS)/9_eco.odb flow/kit.tcl flow/final.tcl flow/bumps.tcl,$(FINAL_SETTINGS))
 $(RESULTS)/10_final.odb $(RESULTS)/10_final.def &: $(STAMPS)/final
 	$(call stage,final)
 $(STAMPS)/gds: $(RESULTS)/10_final.def FORCE
@@ -152,12 +152,36 @@ $(REPORTS)/$(DESIGN)_route.png: $(STAMPS)/route_picture
 # SIGNOFF_ARGS can add options such as --out.
 OWN_CHECKS ?= checks
 SIGNOFF_ARGS ?=
-signoff: final views route-picture
+signoff: final views route-picture check-power-sources
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_ARGS)
 ifneq ($(strip $(OWN_CHECKS)),)
 	$(MAKE) $(OWN_CHECKS) CHECK_DEF=$(RESULTS)/10_final.def CHECK_NETLIST=$(VIEWS)/$(DESIGN).v \
 	  CHECK_SPEF=$(VIEWS)/$(DESIGN).spef
 endif
+
+# Copy the layout's feed points into the sign-off configuration
+power-sources: $(RESULTS)/10_final.odb
+	python3 scripts/power_sources.py $(REPORTS)/power_sources.toml signoff/$(DESIGN).toml --write
+
+# Static IR estimate of each rail by the router's grid analysis, from the instance power of a sign-off run
+IR_POWER ?= build/signoff/$(DESIGN)/power/instances.tsv
+IR_MACRO_MW ?= 1.0
+IR_DB ?= $(RESULTS)/10_final.odb
+ir-estimate: $(RESULTS)/10_final.odb
+	@test -f $(IR_POWER) || { echo "ir_grid: FAIL, no instance power in $(IR_POWER)"; exit 1; }
+	@mkdir -p $(BUILD)/ir $(LOGS)
+	@for net in VDD VSS; do \
+	  IR_DB=$(IR_DB) IR_NET=$$net IR_VOLTS=0.7 IR_POWER=$(IR_POWER) IR_MACRO_MW=$(IR_MACRO_MW) IR_SOURCE_SIZE=1.6 \
+	    IR_SOURCES=$(REPORTS)/power_sources.toml IR_OUT=$(BUILD)/ir/$$net $(PNR) scripts/ir_grid.tcl \
+	    > $(LOGS)/ir_$$net.log 2>&1 || { tail -20 $(LOGS)/ir_$$net.log; echo "ir_grid: FAIL, see $(LOGS)/ir_$$net.log"; exit 1; }; \
+	  grep "^ir_grid:" $(LOGS)/ir_$$net.log; \
+	  grep -q "Percentage drop" $(LOGS)/ir_$$net.log || { echo "ir_grid: FAIL, no drop reported for $$net"; exit 1; }; \
+	  echo "ir_grid: $$net $$(grep 'Percentage drop' $(LOGS)/ir_$$net.log | sed 's/.*: *//') worst drop"; \
+	done
+
+# See that the sign-off configuration holds the layout's feed points
+check-power-sources: $(RESULTS)/10_final.odb
+	python3 scripts/power_sources.py $(REPORTS)/power_sources.toml signoff/$(DESIGN).toml
 
 # Routed slack against the pending list
 check-slack: $(RESULTS)/9_eco.odb

@@ -32,4 +32,4 @@ signoff-function:
 equiv-routed: views
 	$(MAKE) equiv EQUIV_NETLIST=$(RESULTS)/views/$(DESIGN).v
 
-ci: model-test lint bench unit-benches signoff-function place timing check-floorplan early final check-slack equiv-routed
+ci: model-test lint bench unit-benches signoff-function place timing check-floorplan early final check-power-sources check-slack equiv-routed

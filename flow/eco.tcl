@@ -74,7 +74,10 @@ puts "eco: $touched nets changed"
 if {$touched == 0} {
   puts "eco: nothing to repair, the routed database stands"
   report_stage eco
-  file copy -force $results/8_route.odb $results/9_eco.odb
+  foreach suffix {odb spef} {
+    file copy -force $results/8_route.$suffix $results/9_eco.$suffix
+    file mtime $results/9_eco.$suffix [clock seconds]
+  }
   exit
 }
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt

@@ -36,13 +36,20 @@ PIN_CORNER ?= 4.32
 PIN_SETTINGS = NORTH_PIN_LAYERS SOUTH_PIN_LAYERS SIDE_PIN_LAYERS PIN_CORNER
 
 # Power grid
-# Each strap pair gives width, spacing, pitch and offset from the core edge, in um
+# Each strap pair gives width, spacing, pitch and offset from the core edge, in um. M8 and M9 carry nothing but
+# supply, so their straps are as wide and as close as the rules for wide metal allow.
 PDN_M5 ?= 0.12 0.072 5.4 0.3
 PDN_M6 ?= 0.288 0.096 5.4 0.513
 PDN_M7 ?= 0.544 0.32 10.8 1.0
-PDN_M8 ?= 1.6 1.6 21.6 2.0
-PDN_M9 ?= 1.6 1.6 21.6 2.0
-PDN_SETTINGS = PDN_M5 PDN_M6 PDN_M7 PDN_M8 PDN_M9
+PDN_M8 ?= 1.6 1.0 5.2 0.5
+PDN_M9 ?= 1.6 1.0 5.2 0.5
+# Straps over each macro, from its M4 supply pins to M8, with the halo that the macro grid covers in um (west,
+# south, east, north). The halo meets the next macro's in the gap of a column.
+PDN_MACRO_M5 ?= 0.504 0.4 2.0 0.2
+PDN_MACRO_M6 ?= 0.544 0.2 2.0 0.2
+PDN_MACRO_M7 ?= 0.544 0.32 2.16 0.3
+PDN_MACRO_HALO ?= 0.5 0.096 0.5 0.096
+PDN_SETTINGS = PDN_M5 PDN_M6 PDN_M7 PDN_M8 PDN_M9 PDN_MACRO_M5 PDN_MACRO_M6 PDN_MACRO_M7 PDN_MACRO_HALO
 
 # Scan
 SCAN_CHAINS ?= 16
@@ -90,8 +97,9 @@ ECO_SETTINGS = ECO_REPAIR ECO_SETUP_REACH ECO_HOLD_MARGIN
 # Fill of every flavour, since a gap takes the implant of its neighbours
 FILL_CELLS ?= FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L \
   FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
-# Bumps of each rail on a square grid, with pitch, pad size and the spacing of feed points along a strap in um
-BUMP_PITCH ?= 50
+# Bumps of each rail on a square grid, the VSS grid shifted by half a pitch, with pitch, pad size and the
+# spacing of feed points along a strap in um
+BUMP_PITCH ?= 35
 BUMP_SIZE ?= 16
 BUMP_POINT_STEP ?= 2
 FINAL_SETTINGS = FILL_CELLS BUMP_PITCH BUMP_SIZE BUMP_POINT_STEP
