@@ -15,11 +15,11 @@ CELL_MODELS = $(addprefix $(KIT_MODELS)/asap7sc7p5t_,AO_RVT_TT_201020.v INVBUF_R
   SEQ_RVT_TT_220101.v SIMPLE_RVT_TT_201020.v)
 NETLIST_MODELS = $(CHECKS)/cells.v tb/hy_bench_pkg.sv tb/fakeram7_64x28.sv
 
-.PHONY: checks check-slvt check-restore check-scan check-four-state check-four-state-netlist check-idle-power \
-  clock-report
+.PHONY: checks check-slvt check-restore check-scan check-four-state check-four-state-netlist check-march-netlist \
+  check-idle-power clock-report
 
 checks: check-floorplan check-slvt check-restore check-scan check-four-state check-four-state-netlist \
-  check-idle-power
+  check-march-netlist check-idle-power
 
 # Stop where tools/tools.mk gives no simulator command
 define need_simulator
@@ -80,6 +80,36 @@ check-four-state-netlist: $(CHECK_NETLIST) $(CHECKS)/cells.v
 	  status=$$?; grep -E "^(FIGURE|four_state: )" $(CHECKS)/four_state_netlist.log | grep -v "cycle [0-9]*,"; \
 	  grep -q "^four_state: PASS" $(CHECKS)/four_state_netlist.log && test $$status -eq 0 \
 	  || { echo "four_state: FAIL, see $(CHECKS)/four_state_netlist.log"; exit 1; }
+
+# March test through the register port on the netlist, once clean and once with a stuck bit in one macro's
+# model. MARCH_CLEAN_FAULT gives the clean run a fault of the same form, to see the check fail.
+MARCH_BENCH = tb/hy_bench_pkg.sv tb/fakeram7_64x28.sv tests/march/march_tb.sv
+MARCH_STUCK_MACRO ?= 28
+MARCH_STUCK_BIT ?= 13
+MARCH_STUCK_VALUE ?= 1
+MARCH_STUCK_FAULT = +stuck_macro=$(MARCH_STUCK_MACRO) +stuck_bit=$(MARCH_STUCK_BIT) +stuck_value=$(MARCH_STUCK_VALUE)
+MARCH_CLEAN_FAULT ?=
+
+define march_run
+	@echo "march_netlist: $(1) run on $(CHECK_NETLIST), log in $(CHECKS)/march_$(1).log"
+	@start=$$(date +%s); \
+	  $(SIM_RUN) march_tb $(SIM_GATES) $(CHECKS)/cells.v rtl/hy_pkg.sv $(CHECK_NETLIST) $(MARCH_BENCH) +run=$(1) $(2) \
+	  > $(CHECKS)/march_$(1).log 2>&1; status=$$?; \
+	  grep -E "^(FIGURE|march_netlist: )" $(CHECKS)/march_$(1).log; \
+	  echo "march_netlist: $(1) run took $$(( $$(date +%s) - start )) s"; \
+	  grep -q "^march_netlist: PASS $(1)$$" $(CHECKS)/march_$(1).log && test $$status -eq 0 \
+	  || { echo "march_netlist: FAIL, the $(1) run failed, see $(CHECKS)/march_$(1).log"; exit 1; }
+endef
+
+check-march-netlist: $(CHECK_NETLIST) $(CHECKS)/cells.v
+	$(call need_simulator,march_netlist)
+	@mkdir -p $(CHECKS)
+	$(call march_run,clean,+expect_fail=-1 $(MARCH_CLEAN_FAULT))
+	$(call march_run,stuck,$(MARCH_STUCK_FAULT) +expect_fail=$(MARCH_STUCK_MACRO))
+	@cycles=$$(sed -n 's/^FIGURE march_cycles //p' $(CHECKS)/march_clean.log); \
+	  macros=$$(sed -n 's/^march_netlist: clean run, \([0-9]* of [0-9]*\) macros pass.*/\1/p' $(CHECKS)/march_clean.log); \
+	  echo "march_netlist: PASS, $$macros macros pass clean in $$cycles core cycles (limit 1000)," \
+	    "macro $(MARCH_STUCK_MACRO) alone fails with bit $(MARCH_STUCK_BIT) stuck at $(MARCH_STUCK_VALUE)"
 
 # Idle over workload power of the standard cells, from the bench's windows on the netlist
 check-idle-power: $(CHECK_NETLIST) $(CHECKS)/cells.v
