@@ -114,13 +114,18 @@ check-march-netlist: $(CHECK_NETLIST) $(CHECKS)/cells.v
 # Idle over workload power of the standard cells, from the bench's windows on the netlist
 check-idle-power: $(CHECK_NETLIST) $(CHECKS)/cells.v
 	$(call need_simulator,idle_power)
+	@for file in $(CHECK_DEF) $(CHECK_SPEF); do \
+	  test -f $$file || { echo "idle_power: FAIL, no file $$file"; exit 1; }; \
+	done
 	python3 tests/power/activity.py --netlist $(CHECK_NETLIST) --models $(NETLIST_MODELS) rtl/hy_pkg.sv \
 	  --simulator "$(SIM_RUN)" --options "$(SIM_GATES) $(SIM_RANDOM_START)" --activity "$(SIM_ACTIVITY)" \
 	  --period-ns $(CHECK_PERIOD_NS) --build $(CHECKS)/power
 	@CHECK_DEF=$(CHECK_DEF) CHECK_SPEF="$(CHECK_SPEF)" CHECK_SDC=$(CHECK_SDC) POWER_SCOPE=power_tb/bench/dut \
 	  POWER_WORKLOAD_SAIF=$(CHECKS)/power/workload.saif POWER_IDLE_SAIF=$(CHECKS)/power/idle.saif \
 	  POWER_REPORTS=$(CHECKS)/power $(OPENROAD) -threads $(THREADS) scripts/idle_power.tcl > $(CHECKS)/power/power.log 2>&1; \
-	  status=$$?; grep -E "^(FIGURE|idle_power: )" $(CHECKS)/power/power.log; exit $$status
+	  status=$$?; grep -E "^(FIGURE|idle_power: )" $(CHECKS)/power/power.log; \
+	  grep -q "^idle_power: PASS" $(CHECKS)/power/power.log && test $$status -eq 0 \
+	  || { echo "idle_power: FAIL, see $(CHECKS)/power/power.log"; exit 1; }
 
 # Clock arrival at the port registers and macros of a layout with a built tree
 clock-report:
