@@ -109,7 +109,6 @@ module march_tb;
     if (rp_low_edges >= ACTED_EDGES) rp_armed = 1'b1;
     if (rp_armed) begin
       pin_samples++;
-      if (rp_ack === 1'b1) ack_edge_ns = $realtime - RP_HALF;
       if (started && !done_seen && bist_done === 1'b1) begin
         done_edge_ns = $realtime - RP_HALF;
         done_seen = 1'b1;
@@ -121,7 +120,8 @@ module march_tb;
     end
   end
 
-  // One register access, presented for one cycle and taken back with its acknowledge
+  // One register access, presented for one cycle and taken back with its acknowledge. The acknowledge edge
+  // is kept here rather than by the pin watcher, which runs at the same falling edge in no fixed order.
   task automatic rp_access(input logic we, input logic [11:0] addr, input logic [31:0] wdata,
                            output logic [31:0] rdata);
     @(negedge rp_clk);
@@ -135,6 +135,7 @@ module march_tb;
     rp_addr = '0;
     rp_wdata = '0;
     if (rp_ack !== 1'b1) error($sformatf("no acknowledge for %s of address %h", we ? "a write" : "a read", addr));
+    ack_edge_ns = $realtime - RP_HALF;
     rdata = rp_rdata;
   endtask
 
