@@ -218,13 +218,13 @@ module march_tb;
     disable fork;
     if (!done_seen) begin
       error($sformatf("bist_done did not rise within %0d core cycles", MARCH_TIMEOUT));
-      march = MARCH_TIMEOUT;
+      march = longint'(MARCH_TIMEOUT);
     end else begin
       march = clk_edges_until(done_edge_ns) - clk_edges_until(start_ns) + 1;
       $display("march_netlist: bist_done rose at %0.3f ns with bist_fail %b", done_edge_ns, fail_at_done);
     end
     $display("FIGURE march_cycles %0d", march);
-    if (march > MARCH_LIMIT) error($sformatf("the march took %0d core cycles, over the limit of %0d", march, MARCH_LIMIT));
+    if (march > longint'(MARCH_LIMIT)) error($sformatf("the march took %0d core cycles, over the limit of %0d", march, MARCH_LIMIT));
 
     // Read back the status and the flag of every macro
     repeat (2) @(posedge rp_clk);
