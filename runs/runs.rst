@@ -14,3 +14,4 @@ clocks before. Area is the standard-cell area at the stage reached.
    2026-12-23, 67fc2bf, routed and signed off, +12.9, 0, +8.4 (FF), 0, 0, , 2026-12-23-routed and 2026-12-23-signoff
    2026-12-23, cfe7c95, routed, +0.1, 0, +5.4 (FF), 0, 0, , 2026-12-23-routed-frozen
    2026-12-23, 6d3b41f, march test and idle power on the routed netlist, +0.1, 0, +5.4 (FF), 0, 0, , 2026-12-23-march-netlist
+   2026-12-23, 086034b, routed with the macro grid, +10.8, 0, +9.3 (FF), 50 gcells over adjusted capacity, 0, , 2026-12-23-ir
