@@ -1,6 +1,6 @@
 # Simulation, model and CI targets
 
-.PHONY: bench bench-two-state unit-benches model-test lint equiv-routed ci
+.PHONY: bench bench-two-state unit-benches model-test lint equiv-routed march-routed ci
 
 # Top-level bench on the RTL, in four states
 bench:
@@ -32,4 +32,9 @@ signoff-function:
 equiv-routed: views
 	$(MAKE) equiv EQUIV_NETLIST=$(RESULTS)/views/$(DESIGN).v
 
-ci: model-test lint bench unit-benches signoff-function place timing check-floorplan early final check-power-sources check-slack equiv-routed
+# March test through the register port on the routed netlist
+march-routed: views
+	$(MAKE) check-march-netlist CHECK_DEF=$(RESULTS)/10_final.def CHECK_NETLIST=$(RESULTS)/views/$(DESIGN).v
+
+ci: model-test lint bench unit-benches signoff-function place timing check-floorplan early final check-power-sources check-slack \
+  equiv-routed march-routed
