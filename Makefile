@@ -124,18 +124,40 @@ $(RESULTS)/10_final.gds: $(STAMPS)/gds
 	@python3 flow/gds.py $(RESULTS)/10_final.def $@ $(MACRO_MASTER) > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
 	@grep "gds:" $(LOGS)/gds.log
 
-# Hand-off views: abstract, netlist, parasitics and constraints, then Liberty at each corner in a session of its own
+# Hand-off views: GDS, abstract, pin list, netlist and parasitics, then constraints of each mode and Liberty, each
+# corner in a session of its own
 VIEWS = $(RESULTS)/views
-views: $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib
+VIEW_CORNERS = ss ff
+VIEW_MODES = func shift bist
+VIEW_SDC = $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN)_$(mode)_$(corner).sdc))
+VIEW_FILES = $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_pins.csv $(VIEWS)/$(DESIGN).v \
+  $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.spef) $(VIEW_SDC) $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.lib)
+views: $(VIEW_FILES)
+
+# Run one session of the view script with its log, and print its summary lines and run time
+define view
+	@mkdir -p $(LOGS)
+	@echo "views: $(2)"
+	@start=$$(date +%s); $(1) $(PNR) flow/views.tcl > $(LOGS)/views_$(2).log 2>&1 \
+	  || { tail -20 $(LOGS)/views_$(2).log; echo "views: $(2) failed, see $(LOGS)/views_$(2).log"; exit 1; }; \
+	  grep "^views: " $(LOGS)/views_$(2).log; echo "views: $(2) took $$(( $$(date +%s) - start )) s"
+endef
+
 $(STAMPS)/views: $(RESULTS)/10_final.odb FORCE
 	$(call stamp,$(RESULTS)/10_final.odb flow/corners.tcl flow/views.tcl $(SDC_FILES),$(VIEW_SETTINGS))
-$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_pins.txt $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef $(VIEWS)/$(DESIGN).sdc &: $(STAMPS)/views
-	@mkdir -p $(LOGS)
-	@echo "views: layout"
-	@VIEW=layout $(PNR) flow/views.tcl > $(LOGS)/views_layout.log 2>&1 || { tail -20 $(LOGS)/views_layout.log; exit 1; }
-$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN).spef
-	@echo "views: $*"
-	@VIEW=$* $(PNR) flow/views.tcl > $(LOGS)/views_$*.log 2>&1 || { tail -20 $(LOGS)/views_$*.log; exit 1; }
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_pins.csv $(VIEWS)/$(DESIGN).v $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.spef) &: \
+  $(STAMPS)/views
+	$(call view,VIEW=layout,layout)
+$(VIEWS)/$(DESIGN)_%_ss.sdc: $(VIEWS)/$(DESIGN)_ss.spef
+	$(call view,VIEW=sdc MODE=$* CORNER=ss,$*_ss)
+$(VIEWS)/$(DESIGN)_%_ff.sdc: $(VIEWS)/$(DESIGN)_ff.spef
+	$(call view,VIEW=sdc MODE=$* CORNER=ff,$*_ff)
+$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_%.spef
+	$(call view,VIEW=lib CORNER=$*,lib_$*)
+$(VIEWS)/$(DESIGN).gds: $(RESULTS)/10_final.gds
+	@mkdir -p $(@D)
+	@cp $< $@
+	@echo "views: GDS in $@"
 
 # Routed layout picture
 ROUTE_PICTURE_RESOLUTION ?= 0.4
@@ -156,7 +178,7 @@ signoff: final views route-picture
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_ARGS)
 ifneq ($(strip $(OWN_CHECKS)),)
 	$(MAKE) $(OWN_CHECKS) CHECK_DEF=$(RESULTS)/10_final.def CHECK_NETLIST=$(VIEWS)/$(DESIGN).v \
-	  CHECK_SPEF=$(VIEWS)/$(DESIGN).spef
+	  CHECK_SPEF=$(VIEWS)/$(DESIGN)_ss.spef
 endif
 
 # Routed slack against the pending list

@@ -1,14 +1,14 @@
 # Hand-off views
 
 set view $::env(VIEW)
-set corners [expr {$view eq "layout" ? "ss" : $view}]
+set corners [expr {$view eq "layout" ? "ss" : $::env(CORNER)}]
 source flow/corners.tcl
 read_db $results/10_final.odb
 set views $results/views
 file mkdir $views
 set ::clock_tree_built 1
 
-# Layout views: abstract, netlist, parasitics and constraints, at SS for the constraints' reference pins
+# Layout views: abstract, pin list, netlist and parasitics
 if {$view eq "layout"} {
   write_abstract_lef -bloat_occupied_layers $views/hylia_drn.lef
 
@@ -25,17 +25,17 @@ if {$view eq "layout"} {
     set gaps [list [expr {$y - [$die yMin]}] [expr {[$die yMax] - $y}] [expr {$x - [$die xMin]}] [expr {[$die xMax] - $x}]]
     set edge [lindex {south north west east} [lsearch $gaps [tcl::mathfunc::min {*}$gaps]]]
     set along [expr {$edge in {south north} ? $x : $y}]
-    lappend pins [list $edge $along [$bterm getName] [[$box getTechLayer] getName] \
+    lappend pins [list $edge $along [$bterm getName] [string tolower [$bterm getIoType]] [[$box getTechLayer] getName] \
                     [format %.3f [expr {double($x) / $dbu}]] [format %.3f [expr {double($y) / $dbu}]]]
   }
-  set order [open $views/hylia_drn_pins.txt w]
-  puts $order [format "%-6s %5s %-20s %-5s %10s %10s" edge order pin layer x_um y_um]
+  set order [open $views/hylia_drn_pins.csv w]
+  puts $order "edge,order,pin,direction,layer,x_um,y_um"
   set names {}
-  foreach edge {north south east west} {
+  foreach edge {north east south west} {
     set rank 0
     foreach pin [lsort -integer -index 1 [lsearch -all -inline -index 0 $pins $edge]] {
-      lassign $pin - - name layer x y
-      puts $order [format "%-6s %5d %-20s %-5s %10s %10s" $edge $rank $name $layer $x $y]
+      lassign $pin - - name direction layer x y
+      puts $order [join [list $edge $rank $name $direction $layer $x $y] ,]
       lappend names $name
       incr rank
     }
@@ -84,26 +84,86 @@ if {$view eq "layout"} {
   }
   write_verilog -remove_cells [lsort -unique $physical] $views/hylia_drn.v
 
-  # Extract, and write the constraints as timed on the extracted parasitics
+  # Extract once and write the parasitics of each corner. The kit has one set of extraction rules, so both
+  # corners carry the same parasitics.
   source $platform/setRC.tcl
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $views/hylia_drn.spef
-  read_spef $views/hylia_drn.spef
-  read_sdc constraints/hylia_drn_func.sdc
+  foreach corner {ss ff} { write_spef $views/hylia_drn_$corner.spef }
+  puts "views: LEF, [llength $names] pins in order, netlist and SPEF at SS and FF in $views"
+  exit
+}
+
+set corner $::env(CORNER)
+read_spef $views/hylia_drn_$corner.spef
+
+# Constraints of one mode at one corner, with the mean clock arrival written as a number. The constraints give
+# each port budget against a reference register, whose clock arrival the timer takes late for an input's
+# -max and an output's -min, and early for the other two. Each such delay is written against the ideal clock
+# edge instead, so the file needs neither the helper nor the register.
+if {$view eq "sdc"} {
+  set mode $::env(MODE)
+  read_sdc constraints/hylia_drn_$mode.sdc
   set_propagated_clock [all_clocks]
-  write_sdc $views/hylia_drn.sdc
-  puts "views: LEF, pin order, netlist, SPEF and SDC in $views"
+  set written $views/hylia_drn_${mode}_$corner.sdc
+  write_sdc $written.raw
+
+  # Find the clock arrival at each reference register, early and late
+  proc arrival {clock pin} {
+    with_output_to_variable text { report_arrival -digits 4 [get_pins $pin] }
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+      error "views: no rising arrival of $clock at $pin:\n$text"
+    }
+    return [list $early $late]
+  }
+
+  set file [open $written.raw]
+  set lines [split [read -nonewline $file] \n]
+  close $file
+  set plain {}
+  set references {}
+  foreach line $lines {
+    if {![regexp {^(set_(input|output)_delay) ([-0-9.]+) (.*) -reference_pin \[get_pins \{([^\}]+)\}\] (.*)$} $line \
+            -> command direction delay middle pin ports]} {
+      if {[string match "*-reference_pin*" $line]} { error "views: unread reference pin in: $line" }
+      lappend plain $line
+      continue
+    }
+    if {![regexp {\-clock \[get_clocks \{(\S+)\}\]} $middle -> clock]} { error "views: no clock in: $line" }
+    if {[regexp {\-(rise|fall|clock_fall)\M} $middle]} { error "views: edge option not handled in: $line" }
+    if {![dict exists $references $clock,$pin]} { dict set references $clock,$pin [list $clock $pin {*}[arrival $clock $pin]] }
+    lassign [dict get $references $clock,$pin] - - early late
+    set side [expr {[string match "*-max*" $middle] ? "max" : [string match "*-min*" $middle] ? "min" : ""}]
+    if {$side eq ""} { error "views: neither -min nor -max in: $line" }
+    set clock_at [expr {($direction eq "input") == ($side eq "max") ? $late : $early}]
+    set number [expr {$direction eq "input" ? $delay + $clock_at : $delay - $clock_at}]
+    lappend plain [format "%s %.4f %s %s" $command $number $middle $ports]
+  }
+
+  # Write the file with a note of each arrival that its numbers hold
+  set file [open $written w]
+  puts $file "# Hylia-DRN $mode mode at [string toupper $corner], port delays against the ideal clock edge"
+  dict for {key reference} $references {
+    lassign $reference clock pin early late
+    puts $file [format "# %s arrives at %s at %.2f ps early and %.2f ps late" $clock $pin $early $late]
+    puts [format "views: %s %s %s arrival %.2f to %.2f ps at %s" $mode $corner $clock $early $late $pin]
+  }
+  puts $file [join $plain \n]
+  close $file
+  file delete $written.raw
+  puts "views: $mode constraints at $corner in $written"
   exit
 }
 
 # Timing view of one corner. The SDC is read without its driving cells, because the model would count the
 # driver of the clock port into every arc and so hide hold at the parent.
-read_spef $views/hylia_drn.spef
 rename set_driving_cell views_set_driving_cell
 proc set_driving_cell {args} {}
 read_sdc constraints/hylia_drn_func.sdc
 rename set_driving_cell {}
 rename views_set_driving_cell set_driving_cell
 set_propagated_clock [all_clocks]
-write_timing_model -library_name hylia_drn_$view -cell_name hylia_drn $views/hylia_drn_$view.lib
-puts "views: Liberty at $view in $views/hylia_drn_$view.lib"
+foreach clock {clk rp_clk} {
+  puts [format "views: %s %s insertion %.1f ps on average from its pin" $corner $clock [mean_clock_arrival $clock]]
+}
+write_timing_model -library_name hylia_drn_$corner -cell_name hylia_drn $views/hylia_drn_$corner.lib
+puts "views: Liberty at $corner in $views/hylia_drn_$corner.lib"

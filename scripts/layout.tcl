@@ -4,7 +4,7 @@
 # where the stage has none, and its parasitics are then estimated from placement.
 proc latest_layout {results stages} {
   set spef_of {
-    10_final views/hylia_drn.spef
+    10_final views/hylia_drn_ss.spef
     8_route 8_route.spef
   }
   foreach stage $stages {

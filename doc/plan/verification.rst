@@ -391,7 +391,7 @@ for sign-off, for example:
 
    make checks CHECK_DEF=build/hylia_drn/results/10_final.def \
      CHECK_NETLIST=build/hylia_drn/results/views/hylia_drn.v \
-     CHECK_SPEF=build/hylia_drn/results/views/hylia_drn.spef
+     CHECK_SPEF=build/hylia_drn/results/views/hylia_drn_ss.spef
 
 The PDK has Verilog models of its RVT cells only. The netlist runs use copies
 renamed for the LVT and SLVT cells, which have the same function.
