@@ -11,6 +11,7 @@ LOGS = $(BUILD)/logs
 STAMPS = $(BUILD)/stamps
 THREADS ?= 4
 OPENROAD ?= openroad -exit -no_init
+STA ?= sta -no_init -exit
 SIGNOFF ?= signoff
 NETLIST ?= $(BUILD)/synth/$(DESIGN).v
 RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null || \
@@ -22,7 +23,8 @@ export FLOW_HOME THREADS RESULTS REPORTS NETLIST
 export $(SYNTH_SETTINGS) $(FLOORPLAN_SETTINGS) $(MACRO_SETTINGS) $(PIN_SETTINGS) $(PDN_SETTINGS) $(SCAN_SETTINGS) $(PLACE_SETTINGS)
 export $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(ECO_SETTINGS) $(FINAL_SETTINGS) $(VIEW_SETTINGS)
 
-.PHONY: all synth cells floorplan place timing picture early check-floorplan check-slack cts route eco final views route-picture signoff clean FORCE
+.PHONY: all synth cells floorplan place timing picture early check-floorplan check-slack cts route eco final views check-views \
+  route-picture signoff clean FORCE
 all: place timing picture check-floorplan
 
 # Hash the files and settings that a stage reads, and rewrite its stamp only when the hash changes, so that a
@@ -158,6 +160,12 @@ $(VIEWS)/$(DESIGN).gds: $(RESULTS)/10_final.gds
 	@mkdir -p $(@D)
 	@cp $< $@
 	@echo "views: GDS in $@"
+
+# Hand-off views against the block's own timing at its ports, and the constraints read by a bare timer
+VIEW_BOUND_PS ?= 5
+check-views: views
+	python3 scripts/check_views.py --views $(VIEWS) --results $(RESULTS) --platform $(FLOW_HOME)/platforms/asap7 \
+	  --work $(BUILD)/checks/views --pnr "$(PNR)" --sta "$(STA)" --jobs $(THREADS) --bound-ps $(VIEW_BOUND_PS)
 
 # Routed layout picture
 ROUTE_PICTURE_RESOLUTION ?= 0.4
