@@ -180,7 +180,7 @@ $(REPORTS)/$(DESIGN)_route.png: $(STAMPS)/route_picture
 
 # Sign-off on the final layout, then the project's own checks. OWN_CHECKS names their make targets, and
 # SIGNOFF_ARGS can add options such as --out.
-OWN_CHECKS ?= checks
+OWN_CHECKS ?= checks check-views
 SIGNOFF_ARGS ?=
 signoff: final views route-picture
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_ARGS)

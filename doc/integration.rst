@@ -4,54 +4,87 @@ Integrating Hylia-DRN
 
 Hylia-DRN is a hard block of one flat level, ``hylia_drn``, which every core
 instantiates once between instruction fetch, dispatch, commit and the branch
-unit. You connect it by edge as below, supply two clocks and two resets, and
-place it with its long edges north and south. The interface document gives
-every port's width, budget and protocol, and these notes cover what you need
-around it.
+unit. You place it with its long edges north and south, connect it by edge,
+supply two clocks and two resets, and join its M9 straps to the core's grid.
+The interface document gives every port's width, budget and protocol. These
+notes cover what you need around the block, with the figures of the current
+layout.
 
-Ports by edge
-=============
+Unless a row says otherwise, the layout figures below come from the routed
+layout of commit cfe7c95 (run record ``2026-12-23-routed-frozen``), with the
+views written and checked by ``make views check-views`` at commit b4996c5
+(run record ``2026-12-23-views``). Each figure stands in one place only.
+Figures marked *(estimate)* rest on the macro's model, which has a typical
+view only and stands in at SS and FF.
 
-The pins are placed in the order of the table along each edge, with the bits
-of a bus from the lowest index up. North and south pins run from west to east,
-and east and west pins from south to north.
-The pin counts are for W = 8. The south edge changes with W (100 + 113 W
-pins), and the ``ID`` register reports W.
+Outline and pins
+================
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 52 10 28
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - block outline (the abstract's size)
+     - 204.822 x 137.970 um
+   * - core, inside a 2.16 um margin
+     - 200.502 x 133.650 um
+   * - signal pins
+     - 1,168 at W = 5, on the edges only, on M5 to M7
+   * - routing inside the block
+     - signals on M2 to M7, clocks on M4 to M7, M8 and M9 for power only
+   * - supply pins
+     - VDD and VSS, vertical straps on M9 (see Power)
+
+The pins lie along each edge in the order below. North and south pins run
+from west to east, and east and west pins from south to north. The exact
+order, layer and centre of every pin are in the pin list
+(``hylia_drn_pins.csv``), and the abstract lists its pins in the same order.
+Take the order from that file, because on the south edge the M5 and M7 pins
+stand on tracks of their own. There a bit can lie up to 1.24 um west of the
+bit below it, and 186 of the 559 steps from one ``disp_uop`` bit to the next
+go west.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 54 9 27
 
    * - Edge
      - Ports, in pin order
      - Pins
-     - Layers
+     - Layers and span
    * - north
-     - ``fe_group`` bits 0 to 182, ``fe_valid``, ``fe_ready``, ``fe_group``
-       bits 183 to 365, and ``clk`` on the free track nearest the centre
+     - ``fe_group`` bits 0 to 182, ``fe_valid``, ``clk``, ``fe_ready``,
+       ``fe_group`` bits 183 to 365
      - 369
-     - M5
-   * - south
-     - for each lane l from 0 to W - 1, ``disp_valid[l]`` then its 112
-       ``disp_uop`` bits from the lowest. ``disp_credit`` and ``cmt_free``
-       stand before lane W / 2
-     - 1,004
-     - M5 and M7, alternating
+     - M5, x from 4.524 to 200.268 um
    * - east
-     - ``rdr_valid``, ``rdr_target``, centred on the edge
+     - ``rdr_valid``, ``rdr_target`` bits 0 to 15
      - 17
-     - M6
+     - M6, y from 59.472 to 77.712 um
+   * - south
+     - lanes 0 and 1 (``disp_valid[l]``, then its 112 ``disp_uop`` bits from
+       the lowest), ``disp_credit``, ``cmt_free``, then lanes 2 to 4
+     - 665
+     - M5 and M7, x from 4.572 to 200.272 um
    * - west
      - ``scan_in``, ``scan_out``, ``scan_en``, ``bist_fail``, ``bist_done``,
        ``rp_rdata``, ``rp_ack``, ``rp_wdata``, ``rp_addr``, ``rp_we``,
        ``rp_req``, ``rp_rst_n``, ``rp_clk``, ``rst_n``
      - 117
-     - M6
+     - M6, y from 4.816 to 133.200 um
+   * - south, by W
+     - 100 + 113 W pins, so the south edge changes with W and the ``ID``
+       register reports W
+     -
+     -
 
-Every input is captured in a register beside its edge and every output is
-driven from one. Your side of each port therefore has the whole budget of the
-interface document, measured at the block's pin with a BUFx4_ASAP7_75t_R
-driver and a 10 fF load.
+The core clock ``clk`` enters at x = 102.396 um on the north edge (M5), on
+the free track nearest the centre. Every input is captured in a register
+beside its edge and every output is driven from one, so your side of each
+port has the whole budget of the interface document, measured at the
+block's pin with a BUFx4_ASAP7_75t_R driver and a 10 fF load.
 
 Clocks
 ======
@@ -63,20 +96,189 @@ Clocks
    * - Clock
      - Func and bist
      - Shift
-     - Notes
+     - Pin
    * - ``clk``
      - 851 ps (1.175 GHz)
      - 10 ns
-     - the core clock, at the centre of the north edge
+     - north edge, centre
    * - ``rp_clk``
-     - 5 ns (200 MHz)
-     - 10 ns
-     - asynchronous to ``clk`` outside shift
+     - 5 ns (200 MHz), asynchronous to ``clk``
+     - 10 ns, same source and edges as ``clk``
+     - west edge
 
 The block is timed with 25 ps of setup and 8 ps of hold uncertainty on both
-clocks. In shift mode both clocks must come from one source with the same
+clocks, and with 5% early and late derates on cells and nets (10% on the
+macros). In shift mode both clocks must come from one source with the same
 edges, because the scan chains cross between the domains through lockup
 latches.
+
+The insertion delay is the clock's arrival at the block's registers, counted
+from the clock pin with an ideal edge there. The mean is over the registers
+that the clock tree reaches (macros and clock gates left out), midway between
+early and late. The earliest and latest arrivals are those of the Liberty
+view's clock tree arcs at zero input slew, with the derates.
+
+.. list-table:: Insertion delay
+   :header-rows: 1
+   :widths: 16 12 24 24 24
+
+   * - Clock
+     - Corner
+     - Mean
+     - Earliest
+     - Latest
+   * - ``clk``
+     - SS
+     - 228.9 ps
+     - 199.3 ps
+     - 276.5 ps
+   * - ``clk``
+     - FF
+     - 136.1 ps
+     - 120.9 ps
+     - 164.3 ps
+   * - ``rp_clk``
+     - SS
+     - 117.9 ps
+     - 109.6 ps
+     - 125.9 ps
+   * - ``rp_clk``
+     - FF
+     - 70.1 ps
+     - 65.2 ps
+     - 74.4 ps
+
+Balance your clock tree so that the core's registers at the block's ports see
+the core clock at the block's mean register arrival, because the port budgets
+count from it.
+
+Port budgets
+============
+
+Each budget is the delay outside the block, counted from the mean clock
+arrival at the block's registers. The interface document gives them port by
+port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 18 34
+
+   * - Ports
+     - Func and bist
+     - Shift
+     - Clock
+   * - ``fe_valid``, ``fe_group``, ``fe_ready``
+     - 340 ps
+     - 2 ns
+     - ``clk``
+   * - ``disp_valid``, ``disp_uop``, ``disp_credit``
+     - 380 ps
+     - 2 ns
+     - ``clk``
+   * - ``cmt_free``
+     - 465 ps
+     - 2 ns
+     - ``clk``
+   * - ``rdr_valid``, ``rdr_target``
+     - 425 ps
+     - 2 ns
+     - ``clk``
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - 170.2 ps (20% of the period), ``scan_en`` held low
+     - 2 ns
+     - ``clk``
+   * - register port, ``bist_done``, ``bist_fail``
+     - 2 ns
+     - 2 ns
+     - ``rp_clk``
+   * - ``rst_n``, ``rp_rst_n``
+     - asynchronous, 851 ps from the pin to the first synchronizer stage
+     - 2 ns
+     - none, or their own clock in shift
+
+Every minimum delay is 0. An input must hold its value until the mean clock
+arrival, and the block holds each output until then.
+
+The SDC views hold these budgets as plain numbers against the ideal clock
+edge at the block's pin, so you can read them without the sign-off command's
+helper. The constraints give each budget against one reference register near
+the mean arrival, and the view adds that register's late arrival to an
+input's maximum delay and its early arrival to an input's minimum, and takes
+them off the output delays the other way round. The arrivals below include
+the BUFx4_ASAP7_75t_R driver at the clock pin.
+
+.. list-table:: Reference arrivals in the SDC views
+   :header-rows: 1
+   :widths: 16 12 36 36
+
+   * - Clock
+     - Corner
+     - Early
+     - Late
+   * - ``clk``
+     - SS
+     - 237.97 ps
+     - 281.12 ps
+   * - ``clk``
+     - FF
+     - 135.46 ps
+     - 159.51 ps
+   * - ``rp_clk``
+     - SS
+     - 136.41 ps
+     - 159.96 ps
+   * - ``rp_clk``
+     - FF
+     - 74.87 ps
+     - 88.32 ps
+
+Sign-off times each output against the reference register and takes the
+credit for the clock path that the launching register shares with it, up to
+31.1 ps at SS and 13.4 ps at FF. Your core's capturing registers share none
+of the block's tree, so the views carry no such credit and show that much
+less slack at the outputs than the block's own report. Without the credit
+the block still meets every output budget (worst +25.1 ps setup at SS, at
+``disp_uop[246]``).
+
+Timing views
+============
+
+The Liberty views describe func mode at SS and FF, each written in a session
+of its own with only that corner's cell libraries loaded, from the routed
+block and its parasitics, with no driver on any input. Read them as follows.
+
+- Keep the block's 5% early and late cell derates on the ``hylia_drn`` cell at
+  your top, as on your own cells. Its clock-to-output arcs are written without
+  derates, and its setup and hold arcs already hold them. A derate of 1.0 on
+  the cell makes the outputs look up to 34 ps better at SS than they are.
+- Put no check derate on the cell, because that would count the derates of
+  its setup and hold arcs twice.
+- Put your own driver on ``clk``, because the views count none.
+- Treat ``rst_n`` and ``rp_rst_n`` as asynchronous. Their setup arcs hold the
+  capture register's insertion delay, which the block's own bound from the
+  pin ignores. The same holds for ``scan_in[0]``, whose first flop is in the
+  register port.
+
+With the views read that way, ``make check-views`` times a top level that holds
+the Liberty view with the SDC view's budgets, and compares it port by port
+with the routed block's own timing.
+
+.. list-table:: Liberty view against the routed block, worst difference of one port
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Corner
+     - Inputs
+     - Outputs
+     - Worst slack at the top
+   * - SS
+     - -1.8 to +1.4 ps
+     - -2.5 to +1.4 ps
+     - +0.6 ps setup at ``rdr_valid``
+   * - FF
+     - -1.9 to +1.5 ps
+     - -2.4 to +1.5 ps
+     - +8.9 ps hold at ``rp_req``
 
 Resets
 ======
@@ -108,8 +310,8 @@ first edge that samples the pin high.
 At power-up, run both clocks, pull both resets low in any order, hold each for
 at least its minimum and release them in any order. After both have ended
 ``CONTROL`` reads 0x3, the core domain uses it, and ``fe_ready`` rises on its
-own. Either reset can also be used alone, and the test section gives what it
-does to the other domain.
+own. Either reset can also be used alone, and the test section of the
+specification gives what it does to the other domain.
 
 A core reset empties the block and returns its 64 credits, so dispatch, commit
 and the branch unit must be reset with it. After a core reset, dispatch must
@@ -128,14 +330,33 @@ interface document.
 Memory test
 ===========
 
-The March C- covers all 26 + W macros in parallel at the core clock. To run
-it, you drain the core first, because the test starts only with no micro-op
-between rename and commit, no live checkpoint and no group in flight. Then
-write 1 to ``BIST_CTRL`` bit 0 and wait for ``bist_done`` or poll
-``BIST_STATUS``. A passing or failing test reports within 1,000 core cycles,
-with one fail flag per macro in ``BIST_FAIL0`` and ``BIST_FAIL1``. A start that
-finds the core busy is refused, and ``BIST_STATUS.refused`` says so.
+The March C- covers all 26 + W macros (31 at W = 5) in parallel at the core
+clock. To run it, you drain the core first, because the test starts only with
+no micro-op between rename and commit, no live checkpoint and no group in
+flight. Then proceed as follows:
 
+#. Write 1 to ``BIST_CTRL`` (address 0x002) bit 0.
+#. Wait for ``bist_done`` to rise, or poll ``BIST_STATUS`` (0x003) until
+   ``busy`` (bit 0) is clear.
+#. If ``refused`` (bit 3) is set, the core was not empty or was reset, and
+   nothing was tested.
+#. If ``done`` (bit 1) is set, read ``fail`` (bit 2) and the per-macro flags.
+
+.. list-table:: Fail flags at W = 5
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Register and bits
+     - Macro
+   * - ``BIST_FAIL0`` (0x004) bits 0 to 25
+     - checkpoint macros 0 to 25 (checkpoint bit b is in macro b / 28)
+   * - ``BIST_FAIL0`` bits 26 to 30
+     - rename-log macros of lanes 0 to 4
+   * - ``BIST_FAIL0`` bit 31, ``BIST_FAIL1`` (0x005)
+     - unused, read as zero
+
+A passing or failing test reports within 1,000 core cycles of ``rp_ack`` of
+the starting write. The sign-off bench measured 671 cycles at commit 67fc2bf.
 While the test runs, ``fe_ready`` is low, and the core must send no redirect
 and no commit report. When it ends, traffic can resume at once, with or
 without a core reset. The macros then hold zeros, which are never read as
@@ -144,45 +365,117 @@ state.
 Scan
 ====
 
-Every flop outside the macros is a scan flop in one of 16 chains, balanced
-within 5% (about 750 flops each at W = 8). Chain c runs from ``scan_in[c]``
-to ``scan_out[c]``. ``scan_en`` high selects shift in every scan flop and
-holds every clock gate open. In func and bist mode ``scan_en`` must be low,
-and the scan ports then have 20% of the core period as their budget. The
-macros are not on any chain, and their contents are undefined after shift.
-The stitching rules are given in the test section.
+Every flop outside the macros is a scan flop in one of 16 chains. Chain c runs
+from ``scan_in[c]`` to ``scan_out[c]``. ``scan_en`` high selects shift in every
+scan flop and holds every clock gate open. In func and bist mode ``scan_en``
+must be low. The macros are not on any chain, and their contents are
+undefined after shift.
 
-Hand-off views
-==============
+To shift, you hold ``rst_n`` and ``rp_rst_n`` high, set ``scan_en`` high, run
+``clk`` and ``rp_clk`` from one source at 10 ns with the same edges, and give
+768 clock cycles to load or unload every chain. The scan flops have only an
+inverting output, so a chain of odd length delivers the complement of what
+entered it.
 
-The Makefile builds every view from a clean checkout into the build folder.
-
-.. list-table::
+.. list-table:: Chains of the routed layout (``make check-scan``, commit cfe7c95)
    :header-rows: 1
-   :widths: 18 82
+   :widths: 20 20 20 40
 
-   * - View
-     - Contents
-   * - GDS
-     - the routed block with the macros merged
-   * - LEF
-     - the abstract with the outline, every signal pin's shape, layer and
-       place in the order above, the power pins on M9, and the obstructions
-   * - Liberty
-     - timing views at the SS, TT and FF corners, one per corner
-   * - netlist
-     - the routed Verilog netlist with scan, macros as instances
-   * - SPEF
-     - parasitics of the routed block, one per corner
-   * - SDC
-     - the block's constraints for the func, shift and bist modes
+   * - Chains
+     - Flops
+     - Output
+     - Notes
+   * - 0
+     - 768
+     - true
+     - starts in the ``rp_clk`` domain and enters ``clk`` through the one
+       lockup latch
+   * - 1 to 5
+     - 768
+     - true
+     -
+   * - 6 to 15
+     - 767
+     - inverted
+     -
+
+The 16 chains hold 12,278 flops and are balanced within 0.13%. Every chain
+was shifted through on the routed netlist.
 
 Power
 =====
 
-The block uses M8 and M9 only for power, as part of the core's grid, and
-takes its supply from feed points on M9. Its static IR drop is at most 3% of
-the supply on VDD and on VSS, counted from those feed points with 1.0 mW
-added for each macro at full access rate. That 3% is the block's share of the
-drop. The drops of the levels above it (core grid, package and bumps) add to
-it, so your budget for those levels must leave the block its 3%.
+The block uses M8 and M9 only for power. Its grid ends in vertical straps on
+M9, VDD and VSS in pairs, whose width, spacing, pitch and offset from the
+core's west edge are given by ``PDN_M9`` in ``flow/settings.mk``. These straps
+are the block's supply pins in the abstract. Your core's grid must join every
+one of them from above, or at the straps' ends, with vias of the pitch that
+the rules allow on M9.
+
+The static IR figure assumes bumps of each rail on a square grid of pitch
+``BUMP_PITCH`` with pads of ``BUMP_SIZE``, the VSS grid offset by half a pitch
+from the VDD grid. Each bump lands on the nearest M9 strap of its rail and
+feeds it at points ``BUMP_POINT_STEP`` apart across the pad
+(``flow/final.tcl``). Each macro is counted at 1.0 mW at full access rate
+*(estimate)*.
+
+The block's share of the IR limit is 3% of the supply on VDD and on VSS,
+counted from those feed points. The drops of the levels above it (core grid,
+package and bumps) add to it, so your budget for those levels must leave the
+block its 3%.
+
+.. list-table:: Power figures, to be filled from the final run
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Value
+   * - M9 strap width, spacing and pitch
+     - to be filled from the final run
+   * - bump pitch and pad size
+     - to be filled from the final run
+   * - static IR drop on VDD and VSS *(estimate)*
+     - to be filled from the final run
+
+Hand-off files
+==============
+
+``make views`` builds every view from the routed database into
+``build/hylia_drn/results/views``, and ``make check-views`` checks them. None
+of these files is committed. ``make signoff`` builds them too and runs the
+check among its own checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 52 20
+
+   * - File
+     - Contents
+     - Make target
+   * - ``hylia_drn.gds``
+     - the routed block, the macros as empty cells named
+       ``fakeram7_64x28``, into which you merge the memory's own layout
+     - ``make views`` (``make final`` writes it)
+   * - ``hylia_drn.lef``
+     - abstract: outline, every signal pin's shape and layer in pin order,
+       VDD and VSS on M9, obstructions
+     - ``make views``
+   * - ``hylia_drn_pins.csv``
+     - every pin by edge, order along the edge, direction, layer and centre
+     - ``make views``
+   * - ``hylia_drn.v``
+     - routed netlist with scan, clock tree and macro instances, without
+       fill and tap cells
+     - ``make views``
+   * - ``hylia_drn_ss.spef``, ``hylia_drn_ff.spef``
+     - parasitics of the routed block at each corner. The kit has one set of
+       extraction rules, so both hold the same parasitics
+     - ``make views``
+   * - ``hylia_drn_func_ss.sdc``, ``hylia_drn_shift_ss.sdc``,
+       ``hylia_drn_bist_ss.sdc`` and the same at ``ff``
+     - constraints of each mode at each corner, with plain numbers and
+       nothing sourced
+     - ``make views``
+   * - ``hylia_drn_ss.lib``, ``hylia_drn_ff.lib``
+     - timing views of func mode at SS and FF
+     - ``make views``

@@ -407,10 +407,13 @@ sign-off configuration's ``[power]`` sources.
 Hand-off views
 --------------
 
-``make views`` writes the views into ``build/hylia_drn/results/views``. The
-layout views come from one session, and the Liberty of each corner from a
-session of its own with only that corner's libraries loaded, because a
-session with several corners gives a fast view the slow clock-to-output.
+``make views`` writes the views into ``build/hylia_drn/results/views``, each
+session of ``flow/views.tcl`` reading ``10_final.odb``. The layout views come
+from one session. The constraints of each mode and the Liberty come from a
+session for each mode and corner, with only that corner's libraries loaded.
+A Liberty view written with both corners loaded got the slow corner's
+minimum period in its fast view (850.96 ps for 571.00 ps), though its arcs
+were the same.
 
 .. list-table::
    :header-rows: 1
@@ -418,22 +421,65 @@ session with several corners gives a fast view the slow clock-to-output.
 
    * - File
      - Contents
+   * - ``hylia_drn.gds``
+     - copy of ``10_final.gds``
    * - ``hylia_drn.lef``
      - abstract, signal pins edge by edge in the order of the pin list
-   * - ``hylia_drn_pins.txt``
-     - every pin with its edge, order along the edge, layer and place
+   * - ``hylia_drn_pins.csv``
+     - every pin with its edge, order along the edge, direction, layer and centre
    * - ``hylia_drn.v``
      - routed netlist without the cells of ``PHYSICAL_CELLS`` (fill and taps)
-   * - ``hylia_drn.spef``
-     - extracted parasitics of the final layout
-   * - ``hylia_drn.sdc``
-     - func mode constraints of the built tree, written flat
+   * - ``hylia_drn_ss.spef``, ``hylia_drn_ff.spef``
+     - extracted parasitics of the final layout, one extraction written for
+       each corner, because the kit has one set of extraction rules
+   * - ``hylia_drn_MODE_CORNER.sdc``
+     - constraints of func, shift and bist at SS and FF, with plain numbers
    * - ``hylia_drn_ss.lib``, ``hylia_drn_ff.lib``
      - timing model at SS and FF in func mode
 
+The constraints give each port budget against the reference register that
+the sign-off command's helper picks near the mean clock arrival. The view
+session reads the mode's constraints on the routed block, writes them out,
+and replaces each reference with the register's clock arrival at that
+corner: the late arrival for an input's maximum and an output's minimum
+delay, and the early arrival for the other two. The file then holds numbers
+against the ideal clock edge and sources nothing. Each view begins with a
+comment that gives the arrivals it holds.
+
 The Liberty models are written from ``hylia_drn_func.sdc`` read without its
-``set_driving_cell`` line, since the model would otherwise count the driver
-of the clock port into every arc and hide hold at the parent.
+``set_driving_cell`` lines, so that a model cannot count the driver of the
+clock port into its arcs. On the present layout a model written with the
+drivers came out the same, byte for byte.
+
+``make check-views`` (``scripts/check_views.py``) checks the views against the
+routed block:
+
+- The pin list must hold the abstract's signal pins in the abstract's order,
+  each on the layer of its shape, on an edge that its shape reaches, and in
+  rising position along the edge. VDD and VSS must be on M9.
+- Every SDC view must hold SDC commands alone, with no variable, no query but
+  those of objects, and no reference pin, and a bare OpenSTA session with no
+  environment, in an empty folder, must read it on the netlist view without a
+  warning.
+- The routed block is timed in the layout tool with the committed
+  constraints and with each SDC view, one corner a session, and the slack of
+  every port must agree within 5 ps (``VIEW_BOUND_PS``).
+- A top level that holds the Liberty view is timed in OpenSTA with the func
+  SDC view, less the case analysis on the block's inside, and must agree
+  with the block within the same bound.
+- The netlist view with its SDC and SPEF is timed in OpenSTA in func mode,
+  and its difference from the block is reported but not judged, since the
+  two timers differ.
+
+The block's figures are taken without the credit for clock reconvergence,
+because plain numbers cannot hold the credit that the reference register
+earns, and the credit is reported by itself. Ports held by case analysis
+and the clock ports are left out. Three ports, the two resets and
+``scan_in[0]``, have a bound of their own (300 ps, listed in the script),
+because their paths end under a maximum delay that ignores clock latency,
+and the model's setup arc holds the capture register's insertion delay. The
+check writes its sessions, logs and port tables into
+``build/hylia_drn/checks/views``.
 
 Sign-off
 --------
