@@ -11,6 +11,7 @@ LOGS = $(BUILD)/logs
 STAMPS = $(BUILD)/stamps
 THREADS ?= 4
 OPENROAD ?= openroad -exit -no_init
+STA ?= sta -no_init -exit
 SIGNOFF ?= signoff
 NETLIST ?= $(BUILD)/synth/$(DESIGN).v
 RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null || \
@@ -22,7 +23,8 @@ export FLOW_HOME THREADS RESULTS REPORTS NETLIST
 export $(SYNTH_SETTINGS) $(FLOORPLAN_SETTINGS) $(MACRO_SETTINGS) $(PIN_SETTINGS) $(PDN_SETTINGS) $(SCAN_SETTINGS) $(PLACE_SETTINGS)
 export $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(ECO_SETTINGS) $(FINAL_SETTINGS) $(VIEW_SETTINGS)
 
-.PHONY: all synth cells floorplan place timing picture early check-floorplan check-slack cts route eco final views route-picture signoff power-sources check-power-sources ir-estimate clean FORCE
+.PHONY: all synth cells floorplan place timing picture early check-floorplan check-slack cts route eco final views check-views \
+  route-picture signoff power-sources check-power-sources ir-estimate clean FORCE
 all: place timing picture check-floorplan
 
 # Hash the files and settings that a stage reads, and rewrite its stamp only when the hash changes, so that a
@@ -124,18 +126,46 @@ $(RESULTS)/10_final.gds: $(STAMPS)/gds
 	@python3 flow/gds.py $(RESULTS)/10_final.def $@ $(MACRO_MASTER) > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
 	@grep "gds:" $(LOGS)/gds.log
 
-# Hand-off views: abstract, netlist, parasitics and constraints, then Liberty at each corner in a session of its own
+# Hand-off views: GDS, abstract, pin list, netlist and parasitics, then constraints of each mode and Liberty, each
+# corner in a session of its own
 VIEWS = $(RESULTS)/views
-views: $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib
+VIEW_CORNERS = ss ff
+VIEW_MODES = func shift bist
+VIEW_SDC = $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN)_$(mode)_$(corner).sdc))
+VIEW_FILES = $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_pins.csv $(VIEWS)/$(DESIGN).v \
+  $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.spef) $(VIEW_SDC) $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.lib)
+views: $(VIEW_FILES)
+
+# Run one session of the view script with its log, and print its summary lines and run time
+define view
+	@mkdir -p $(LOGS)
+	@echo "views: $(2)"
+	@start=$$(date +%s); $(1) $(PNR) flow/views.tcl > $(LOGS)/views_$(2).log 2>&1 \
+	  || { tail -20 $(LOGS)/views_$(2).log; echo "views: $(2) failed, see $(LOGS)/views_$(2).log"; exit 1; }; \
+	  grep "^views: " $(LOGS)/views_$(2).log; echo "views: $(2) took $$(( $$(date +%s) - start )) s"
+endef
+
 $(STAMPS)/views: $(RESULTS)/10_final.odb FORCE
 	$(call stamp,$(RESULTS)/10_final.odb flow/corners.tcl flow/views.tcl $(SDC_FILES),$(VIEW_SETTINGS))
-$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_pins.txt $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef $(VIEWS)/$(DESIGN).sdc &: $(STAMPS)/views
-	@mkdir -p $(LOGS)
-	@echo "views: layout"
-	@VIEW=layout $(PNR) flow/views.tcl > $(LOGS)/views_layout.log 2>&1 || { tail -20 $(LOGS)/views_layout.log; exit 1; }
-$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN).spef
-	@echo "views: $*"
-	@VIEW=$* $(PNR) flow/views.tcl > $(LOGS)/views_$*.log 2>&1 || { tail -20 $(LOGS)/views_$*.log; exit 1; }
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_pins.csv $(VIEWS)/$(DESIGN).v $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.spef) &: \
+  $(STAMPS)/views
+	$(call view,VIEW=layout,layout)
+$(VIEWS)/$(DESIGN)_%_ss.sdc: $(VIEWS)/$(DESIGN)_ss.spef
+	$(call view,VIEW=sdc MODE=$* CORNER=ss,$*_ss)
+$(VIEWS)/$(DESIGN)_%_ff.sdc: $(VIEWS)/$(DESIGN)_ff.spef
+	$(call view,VIEW=sdc MODE=$* CORNER=ff,$*_ff)
+$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_%.spef
+	$(call view,VIEW=lib CORNER=$*,lib_$*)
+$(VIEWS)/$(DESIGN).gds: $(RESULTS)/10_final.gds
+	@mkdir -p $(@D)
+	@cp $< $@
+	@echo "views: GDS in $@"
+
+# Hand-off views against the block's own timing at its ports, and the constraints read by a bare timer
+VIEW_BOUND_PS ?= 5
+check-views: views
+	python3 scripts/check_views.py --views $(VIEWS) --results $(RESULTS) --platform $(FLOW_HOME)/platforms/asap7 \
+	  --work $(BUILD)/checks/views --pnr "$(PNR)" --sta "$(STA)" --jobs $(THREADS) --bound-ps $(VIEW_BOUND_PS)
 
 # Routed layout picture
 ROUTE_PICTURE_RESOLUTION ?= 0.4
@@ -150,13 +180,13 @@ $(REPORTS)/$(DESIGN)_route.png: $(STAMPS)/route_picture
 
 # Sign-off on the final layout, then the project's own checks. OWN_CHECKS names their make targets, and
 # SIGNOFF_ARGS can add options such as --out.
-OWN_CHECKS ?= checks
+OWN_CHECKS ?= checks check-views
 SIGNOFF_ARGS ?=
 signoff: final views route-picture check-power-sources
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_ARGS)
 ifneq ($(strip $(OWN_CHECKS)),)
 	$(MAKE) $(OWN_CHECKS) CHECK_DEF=$(RESULTS)/10_final.def CHECK_NETLIST=$(VIEWS)/$(DESIGN).v \
-	  CHECK_SPEF=$(VIEWS)/$(DESIGN).spef
+	  CHECK_SPEF=$(VIEWS)/$(DESIGN)_ss.spef
 endif
 
 # Copy the layout's feed points into the sign-off configuration
