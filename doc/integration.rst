@@ -412,30 +412,42 @@ are the block's supply pins in the abstract. Your core's grid must join every
 one of them from above, or at the straps' ends, with vias of the pitch that
 the rules allow on M9.
 
-The static IR figure assumes bumps of each rail on a square grid of pitch
-``BUMP_PITCH`` with pads of ``BUMP_SIZE``, the VSS grid offset by half a pitch
-from the VDD grid. Each bump lands on the nearest M9 strap of its rail and
-feeds it at points ``BUMP_POINT_STEP`` apart across the pad
-(``flow/final.tcl``). Each macro is counted at 1.0 mW at full access rate
-*(estimate)*.
+The static IR figure assumes a bump array over the block. The bumps of each
+rail stand on a square grid of 35 um pitch (``BUMP_PITCH``), the VSS grid
+shifted by half a pitch in both directions, and the array is centred on the
+die, so that each rail has 24 bumps and neighbouring bumps of the two rails
+are 24.7 um apart. Each 16 um pad (``BUMP_SIZE``) feeds every M9 strap of its
+rail that lies under it, at points 2 um apart (``flow/bumps.tcl``). If your
+bumps lie farther apart, or off these places, the block's drop will be
+larger.
+
+Sign-off counts each macro at the power of its Liberty view under the
+workload's activity, plus the specified 1.0 mW at full access rate. The
+Liberty view charges the clock pin's energy on every edge, so each macro
+counts 4.3 mW *(estimate)*.
 
 The block's share of the IR limit is 3% of the supply on VDD and on VSS,
 counted from those feed points. The drops of the levels above it (core grid,
 package and bumps) add to it, so your budget for those levels must leave the
 block its 3%.
 
-.. list-table:: Power figures, to be filled from the final run
+.. list-table:: Power figures
    :header-rows: 1
    :widths: 40 60
 
    * - Figure
      - Value
-   * - M9 strap width, spacing and pitch
-     - to be filled from the final run
-   * - bump pitch and pad size
-     - to be filled from the final run
-   * - static IR drop on VDD and VSS *(estimate)*
-     - to be filled from the final run
+   * - M9 straps
+     - 1.6 um wide, 1.0 um apart, a VDD and VSS pair every 5.2 um, the first
+       0.5 um from the core's west edge
+   * - bump array
+     - 35 um pitch for each rail, VSS shifted by 17.5 um in x and y, 16 um
+       pads, 24 bumps a rail
+   * - power for IR at TT *(estimate)*
+     - 176.3 mW (standard cells 42.8 mW, macros 133.4 mW)
+   * - static IR drop *(estimate)*
+     - VDD 1.75% (12.2 mV), VSS 1.34% (9.4 mV), sign-off ir on the layout of
+       commit 086034b
 
 Hand-off files
 ==============
