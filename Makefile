@@ -22,7 +22,7 @@ export FLOW_HOME THREADS RESULTS REPORTS NETLIST
 export $(SYNTH_SETTINGS) $(FLOORPLAN_SETTINGS) $(MACRO_SETTINGS) $(PIN_SETTINGS) $(PDN_SETTINGS) $(SCAN_SETTINGS) $(PLACE_SETTINGS)
 export $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(ECO_SETTINGS) $(FINAL_SETTINGS) $(VIEW_SETTINGS)
 
-.PHONY: all synth cells floorplan place timing picture early check-floorplan check-slack cts route eco final views route-picture signoff power-sources check-power-sources ir-estimate clean FORCE
+.PHONY: all synth cells floorplan place timing picture early check-floorplan check-slack cts route eco final views route-picture unit-picture doc-picture signoff power-sources check-power-sources ir-estimate clean FORCE
 all: place timing picture check-floorplan
 
 # Hash the files and settings that a stage reads, and rewrite its stamp only when the hash changes, so that a
@@ -147,6 +147,17 @@ $(REPORTS)/$(DESIGN)_route.png: $(STAMPS)/route_picture
 	@PICTURE_DEF=$(RESULTS)/10_final.def PICTURE=$@ PICTURE_RESOLUTION=$(ROUTE_PICTURE_RESOLUTION) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) flow/picture.tcl > $(LOGS)/route_picture.log 2>&1 || { tail -20 $(LOGS)/route_picture.log; exit 1; }
 	@echo "picture: $@"
+
+# Routed layout picture with the cells coloured by unit, and its copy for the README
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+UNIT_PICTURE_DEF ?= $(RESULTS)/10_final.def
+unit-picture: $(REPORTS)/$(DESIGN)_units.png
+$(STAMPS)/unit_picture: $(UNIT_PICTURE_DEF) FORCE
+	$(call stamp,$(UNIT_PICTURE_DEF) scripts/unit_picture.py,)
+$(REPORTS)/$(DESIGN)_units.png: $(STAMPS)/unit_picture
+	$(KLAYOUT_PYTHON) scripts/unit_picture.py $(UNIT_PICTURE_DEF) $@ || { rm -f $@; exit 1; }
+doc-picture: $(REPORTS)/$(DESIGN)_units.png
+	cp $< doc/images/$(DESIGN)_layout.png
 
 # Sign-off on the final layout, then the project's own checks. OWN_CHECKS names their make targets, and
 # SIGNOFF_ARGS can add options such as --out.
