@@ -290,6 +290,7 @@ package hy_tb_pkg;
     int first_squashed;
     int target;
     bit survive;
+    bit kind;
     longint cycle;
     longint apply_at;
   } rollback_t;
@@ -331,6 +332,7 @@ package hy_tb_pkg;
     ckpt_used = 0;
     ckpt_full_cycle = cycle;
     rollbacks.delete();
+    restart_open = 1'b0;
     previous_group_cycle = -10;
     start_resync(cycle, 0);
   endfunction
@@ -672,6 +674,7 @@ package hy_tb_pkg;
     if (int'(u.log_pos) != log_head) begin
       fail($sformatf("%s: log position %0d, expected %0d", where, u.log_pos, log_head));
     end
+    dest_at[u.log_pos] = cls != 0;
     log_head = (log_head + 1) % LOG_DEPTH;
     if (rob_tail - rob_head >= LOG_DEPTH) begin
       fail($sformatf("%s: more than %0d micro-ops between rename and commit", where, LOG_DEPTH));
@@ -773,6 +776,7 @@ package hy_tb_pkg;
         fail("bench: rollback below committed micro-ops");
         continue;
       end
+      restart_redirect(r);
       for (int seq = rob_tail - 1; seq >= r.first_squashed; seq--) begin
         undo(seq);
       end
@@ -853,6 +857,7 @@ package hy_tb_pkg;
     index = target % ROB_SIZE;
     r.target = target;
     r.survive = kind == RDR_CHECKPOINT ? 1'b1 : survive;
+    r.kind = kind;
     r.first_squashed = r.survive ? target + 1 : target;
     r.cycle = now;
     r.apply_at = now + delay;
@@ -905,6 +910,377 @@ package hy_tb_pkg;
       end
     end
     return "";
+  endfunction
+
+  // Restart after a redirect
+  // Each recovery is timed as the recovery section of the specification gives it, and the first
+  // micro-op of the new path must reach dispatch in the cycle that follows from it. The group that
+  // rename takes in cycle 0 of a redirect never reaches the port, so every group that it could have
+  // been is tried, and the dispatch cycle must match one of them.
+  localparam int HISTORY = 4096;
+  localparam int CHAIN_MAX = 16;
+  localparam int GUESS_MAX = 64;
+  localparam int RESTART_FRONT_END = 7;
+
+  typedef struct {
+    longint cycle;
+    bit     kind;
+    int     squashed;
+    int     trimmed;
+  } restart_redirect_t;
+
+  bit                commit_frees [HISTORY];
+  int                credit_use [HISTORY];
+  bit                dest_at [LOG_DEPTH];
+  restart_redirect_t chain [CHAIN_MAX];
+  int                chain_count = 0;
+  bit                restart_open = 1'b0;
+  bit                restart_judged = 1'b1;
+  int                restart_head = 0;
+  int                guess_count = 0;
+  int                guess_size [GUESS_MAX];
+  int                guess_dest [GUESS_MAX];
+  longint            restart_exact = 0;
+  longint            restart_choice = 0;
+  longint            restart_stalled = 0;
+  longint            restart_unjudged = 0;
+
+  // Record the commit frees and credits of this cycle, after they are driven
+  function automatic void restart_record(logic [CMT_SLOTS*CMT_SLOT_BITS-1:0] report, int in_use);
+    cmt_slot_t entry;
+    bit frees;
+    frees = 1'b0;
+    for (int s = 0; s < CMT_SLOTS; s++) begin
+      entry = cmt_slot_t'(report[s * CMT_SLOT_BITS +: CMT_SLOT_BITS]);
+      frees = frees | (entry.valid && entry.cls != CLS_NONE);
+    end
+    commit_frees[now % HISTORY] = frees;
+    credit_use[now % HISTORY] = in_use;
+  endfunction
+
+  // Add one guessed group, unless it is there already
+  function automatic void add_guess(int size, int dest);
+    for (int g = 0; g < guess_count; g++) begin
+      if (guess_size[g] == size && guess_dest[g] == dest) begin
+        return;
+      end
+    end
+    if (guess_count < GUESS_MAX) begin
+      guess_size[guess_count] = size;
+      guess_dest[guess_count] = dest;
+      guess_count++;
+    end
+  endfunction
+
+  // List the groups that rename may have taken in cycle 0: whole instructions that follow the last
+  // micro-op presented, from fetch groups taken early enough, with each fusible pair fused or not
+  function automatic void guess_hidden_group(longint redirect_cycle);
+    int send;
+    int slot;
+    int line;
+    int size;
+    int dest;
+    int pair;
+    bit fuse;
+    guess_count = 0;
+    add_guess(0, 0);
+    for (int choice = 0; choice < (1 << W); choice++) begin
+      send = expect_send;
+      slot = expect_slot;
+      size = 0;
+      dest = 0;
+      pair = 0;
+      forever begin
+        while (send < send_count && !slot_valid(send, slot)) begin
+          slot++;
+          if (slot >= 8) begin
+            slot = 0;
+            send++;
+          end
+        end
+        if (send >= send_count || send_cycle[send] + RESTART_FRONT_END > redirect_cycle) begin
+          break;
+        end
+        line = send_group[send] * 8 + slot;
+        fuse = 1'b0;
+        if (fused_entry[line] >= 0 && fusion_state != 0 && slot < 7 && slot_valid(send, slot + 1)
+            && inst_count[line] == 1 && inst_count[line + 1] == 1 && pair < W) begin
+          fuse = choice[pair];
+          pair++;
+        end
+        if (fuse) begin
+          if (size + 1 > W) begin
+            break;
+          end
+          dest = dest | (int'(expected_fused(fused_entry[line]).uop.dst_cls != CLS_NONE) << size);
+          size++;
+          slot += 2;
+        end else begin
+          if (size + inst_count[line] > W) begin
+            break;
+          end
+          for (int k = 0; k < inst_count[line]; k++) begin
+            dest = dest | (int'(expected_uop(inst_first[line] + k).uop.dst_cls != CLS_NONE) << (size + k));
+          end
+          size += inst_count[line];
+          slot++;
+        end
+        if (slot >= 8) begin
+          slot -= 8;
+          send++;
+        end
+        add_guess(size, dest);
+      end
+    end
+  endfunction
+
+  // Walk, trim and hold of the recovery, for one guess of the hidden group. Returns the first cycle
+  // with rn_hold low. Commit frees after the cycle known count as none, which can only make it early.
+  function automatic longint hold_low_cycle(int guess, longint known);
+    int position;
+    int left;
+    int lane;
+    int below;
+    int take;
+    int apply_index;
+    int trim_left;
+    int size;
+    int offset;
+    longint cycle;
+    longint arrival;
+    longint trim_from;
+    longint restore_at;
+    longint last_busy;
+    longint last_apply;
+    bit holding;
+    bit trim_on;
+    bit east;
+    bit busy;
+    bit refused;
+    bit accept;
+    bit room;
+    bit found;
+    bit valid;
+
+    size = guess_size[guess];
+    position = (restart_head + size) % LOG_DEPTH;
+    left = 0;
+    arrival = -1;
+    holding = 1'b0;
+    trim_on = 1'b0;
+    trim_left = 0;
+    trim_from = 0;
+    restore_at = -1;
+    cycle = chain[0].cycle;
+    last_busy = cycle;
+    last_apply = chain[chain_count - 1].cycle + 2;
+    forever begin
+      east = 1'b0;
+      apply_index = -1;
+      for (int i = 0; i < chain_count; i++) begin
+        east = east | (chain[i].cycle + 1 == cycle);
+        if (chain[i].cycle + 2 == cycle) begin
+          apply_index = i;
+        end
+      end
+      busy = east || apply_index >= 0 || restore_at == cycle || left > 0 || holding || trim_on;
+
+      // Accept the walk register, then capture the row that arrives
+      refused = cycle <= known && commit_frees[(cycle - 1) % HISTORY];
+      accept = holding && !refused;
+      room = !holding || !refused;
+      found = 1'b0;
+      valid = 1'b0;
+      if (apply_index < 0 && left > 0 && arrival == cycle) begin
+        if (room) begin
+          lane = position % W;
+          below = lane == 0 ? W : lane;
+          take = left < below ? left : below;
+          for (int n = 0; n < take; n++) begin
+            offset = (position - 1 - n + LOG_DEPTH - restart_head) % LOG_DEPTH;
+            if (offset < size) begin
+              valid = valid | guess_dest[guess][offset];
+            end else begin
+              valid = valid | dest_at[(position - 1 - n + LOG_DEPTH) % LOG_DEPTH];
+            end
+          end
+          position = (position - take + LOG_DEPTH) % LOG_DEPTH;
+          left -= take;
+          arrival = left > 0 ? cycle + 1 : -1;
+          found = 1'b1;
+        end else begin
+          arrival = cycle + 2;
+        end
+      end
+      if (found) begin
+        holding = valid;
+      end else if (accept) begin
+        holding = 1'b0;
+      end
+
+      // Trim one checkpoint per cycle, never in the squash or apply cycle of a redirect
+      if (trim_on && cycle >= trim_from && !east && apply_index < 0) begin
+        if (trim_left > 0) begin
+          trim_left--;
+        end else begin
+          trim_on = 1'b0;
+        end
+      end
+
+      // Apply a redirect, and read the top row again two cycles later
+      if (apply_index >= 0) begin
+        if (left == 0 || arrival < 0 || arrival == cycle) begin
+          arrival = cycle + 2;
+        end
+        left += chain[apply_index].squashed + (apply_index == 0 ? size : 0);
+        if (left == 0) begin
+          arrival = -1;
+        end
+        if (chain[apply_index].kind == RDR_CHECKPOINT) begin
+          restore_at = cycle + 1;
+          trim_on = 1'b0;
+          trim_left = 0;
+        end else begin
+          trim_on = 1'b1;
+          trim_left += chain[apply_index].trimmed;
+          trim_from = cycle + 3;
+        end
+      end
+
+      if (busy) begin
+        last_busy = cycle;
+      end else if (cycle > last_apply + 1) begin
+        break;
+      end
+      cycle++;
+    end
+    return last_busy + 2;
+  endfunction
+
+  // Earliest cycle in which rename may take the first group of any guess, as far as known now
+  function automatic longint restart_earliest(longint known);
+    longint earliest;
+    longint cycle;
+    earliest = -1;
+    for (int g = 0; g < guess_count; g++) begin
+      cycle = hold_low_cycle(g, known) + 1;
+      if (earliest < 0 || cycle < earliest) begin
+        earliest = cycle;
+      end
+    end
+    return earliest;
+  endfunction
+
+  // Add a redirect to the recovery in progress, or start one, when its rollback is applied
+  function automatic void restart_redirect(rollback_t r);
+    restart_redirect_t entry;
+    entry.cycle = r.cycle;
+    entry.kind = r.kind;
+    entry.squashed = rob_tail - r.first_squashed;
+    entry.trimmed = 0;
+    if (r.kind == RDR_LOG) begin
+      for (int seq = r.first_squashed; seq < rob_tail; seq++) begin
+        if (rob[seq % ROB_SIZE].ckpt_valid && ckpt_live[rob[seq % ROB_SIZE].ckpt_idx] && rob[seq % ROB_SIZE].cycle <= r.cycle) begin
+          entry.trimmed++;
+        end
+      end
+    end
+    if (restart_open && restart_judged && restart_earliest(now) <= r.cycle) begin
+      restart_judged = 1'b0;
+      note_restart($sformatf("redirect in cycle %0d may meet the first group of the last recovery", r.cycle));
+    end
+    if (!restart_open) begin
+      chain_count = 0;
+      restart_head = log_head;
+      restart_judged = !resync;
+      if (resync) begin
+        note_restart($sformatf("redirect in cycle %0d before the stream restarted", r.cycle));
+      end
+      guess_hidden_group(r.cycle);
+      restart_open = 1'b1;
+    end
+    if (chain_count >= CHAIN_MAX) begin
+      restart_judged = 1'b0;
+      return;
+    end
+    chain[chain_count] = entry;
+    chain_count++;
+  endfunction
+
+  function automatic void note_restart(string message);
+    if (trace) begin
+      $display("trace %0d: restart not judged: %s", now, message);
+    end
+  endfunction
+
+  // Judge the first dispatch after a recovery
+  function automatic void restart_dispatch(int lanes, int group_send);
+    longint taken;
+    longint rename_cycle;
+    longint cycle;
+    longint earliest;
+    bit match;
+    bit single;
+    bit stall;
+    string cycles;
+    if (!restart_open || lanes == 0 || now < chain[chain_count - 1].cycle + 2) begin
+      return;
+    end
+    restart_open = 1'b0;
+    if (!restart_judged) begin
+      restart_unjudged++;
+      return;
+    end
+    taken = group_send >= 0 ? send_cycle[group_send] : -1;
+    rename_cycle = now - 2;
+    match = 1'b0;
+    single = 1'b1;
+    earliest = -1;
+    cycles = "";
+    for (int g = 0; g < guess_count; g++) begin
+      cycle = hold_low_cycle(g, now) + 1;
+      if (taken >= 0 && taken + RESTART_FRONT_END > cycle) begin
+        cycle = taken + RESTART_FRONT_END;
+      end
+      single = single && (earliest < 0 || cycle == earliest);
+      if (earliest < 0 || cycle < earliest) begin
+        earliest = cycle;
+      end
+      match = match | (cycle == rename_cycle);
+      cycles = {cycles, $sformatf(" %0d", cycle + 2)};
+    end
+
+    // A stall that the bench can see excuses a late restart
+    stall = CREDITS_AFTER_RESET - credit_use[(earliest - 2) % HISTORY] < lanes
+            || LOG_DEPTH - in_flight() < 2 * W;
+    for (int c = 1; c < 4; c++) begin
+      for (int b = 0; b < class_banks(c); b++) begin
+        stall = stall | (free_in_bank(c, b) < (c == 3 ? 3 : 2));
+      end
+    end
+    if (trace) begin
+      $display("trace %0d: restart after %0d redirects from cycle %0d, dispatch expected in cycle%s",
+               now, chain_count, chain[0].cycle, cycles);
+      for (int i = 0; i < chain_count; i++) begin
+        $display("trace %0d: redirect %0d in cycle %0d kind %0d squashes %0d trims %0d, head %0d", now, i,
+                 chain[i].cycle, chain[i].kind, chain[i].squashed, chain[i].trimmed, restart_head);
+      end
+      for (int g = 0; g < guess_count; g++) begin
+        $display("trace %0d: guess %0d of %0d entries, destinations %b", now, g, guess_size[g], guess_dest[g][W-1:0]);
+      end
+    end
+    if (match) begin
+      if (single) begin
+        restart_exact++;
+      end else begin
+        restart_choice++;
+      end
+    end else if (stall && rename_cycle > earliest) begin
+      restart_stalled++;
+    end else begin
+      fail($sformatf("first dispatch after the redirect of cycle %0d in cycle %0d, expected in cycle%s",
+                     chain[chain_count - 1].cycle, now, cycles));
+    end
   endfunction
 
 endpackage

@@ -219,6 +219,7 @@ module hylia_drn_tb;
     int target;
     int jitter;
     logic [15:0] value;
+    uop_t first_uop;
 
     now = cycle;
     cycle++;
@@ -310,6 +311,8 @@ module hylia_drn_tb;
     if (lanes > 0 && arm_mode != ARM_NONE && fire_cycle < 0) begin
       trigger_seq = rob_tail;
     end
+    first_uop = uop_t'(disp_uop[0 +: UOP_BITS]);
+    restart_dispatch(lanes, lanes > 0 ? send_of_tag[first_uop.fetch_tag] : -1);
     check_group(disp_valid, disp_uop);
     if (lanes > 0 && arm_mode != ARM_NONE && fire_cycle < 0) begin
       fire_cycle = now + arm_offset;
@@ -341,6 +344,7 @@ module hylia_drn_tb;
     if (commit_on) begin
       cmt_free = commit_step(commit_slots, commit_latency);
     end
+    restart_record(cmt_free, credits_in_use);
 
     // Redirects
     rdr_valid = 1'b0;
@@ -719,6 +723,11 @@ module hylia_drn_tb;
 
   task automatic finish_run();
     check_end_state();
+    if (restart_open) begin
+      restart_unjudged++;
+    end
+    $display("restart: %0d recoveries restarted in the one cycle expected, %0d in one of the cycles that the guesses of the group renamed in cycle 0 give, %0d late after a stall, %0d not judged",
+             restart_exact, restart_choice, restart_stalled, restart_unjudged);
     $display("summary: %0d groups, %0d micro-ops dispatched, %0d committed, %0d fused, %0d moves eliminated, %0d checkpoints, %0d redirects",
              groups_dispatched, uops_dispatched, uops_committed, fused_seen, elim_seen, ckpt_taken, redirects);
     if (errors == 0) begin
