@@ -912,6 +912,36 @@ package hy_tb_pkg;
     return "";
   endfunction
 
+  // Free tags of a bank, up to two, that were freed early enough to be pre-selected for a group
+  // renamed two cycles ago
+  function automatic int settled_in_bank(int cls, int bank);
+    int size;
+    int count;
+    size = class_tags(cls) / class_banks(cls);
+    count = 0;
+    for (int t = bank * size; t < (bank + 1) * size; t++) begin
+      if (refs[cls][t] == 0 && now - touched[cls][t] > 4) begin
+        count++;
+        if (count >= 2) begin
+          break;
+        end
+      end
+    end
+    return count;
+  endfunction
+
+  // A group takes one tag from an integer or vector bank and two from a predicate and flag bank at most
+  function automatic bit tags_short();
+    for (int c = 1; c < 4; c++) begin
+      for (int b = 0; b < class_banks(c); b++) begin
+        if (settled_in_bank(c, b) < (c == 3 ? 2 : 1)) begin
+          return 1'b1;
+        end
+      end
+    end
+    return 1'b0;
+  endfunction
+
   // Restart after a redirect
   // Each recovery is timed as the recovery section of the specification gives it, and the first
   // micro-op of the new path must reach dispatch in the cycle that follows from it. The group that
@@ -931,6 +961,7 @@ package hy_tb_pkg;
 
   bit                commit_frees [HISTORY];
   int                credit_use [HISTORY];
+  bit                short_at [HISTORY];
   bit                dest_at [LOG_DEPTH];
   restart_redirect_t chain [CHAIN_MAX];
   int                chain_count = 0;
@@ -956,6 +987,12 @@ package hy_tb_pkg;
     end
     commit_frees[now % HISTORY] = frees;
     credit_use[now % HISTORY] = in_use;
+    short_at[now % HISTORY] = tags_short() || LOG_DEPTH - in_flight() < 2 * W;
+  endfunction
+
+  // Whether rename may have been held in a cycle by credits, log entries or tags
+  function automatic bit held_at(longint cycle, int lanes);
+    return CREDITS_AFTER_RESET - credit_use[(cycle - 2) % HISTORY] < lanes || short_at[(cycle + 2) % HISTORY];
   endfunction
 
   // Add one guessed group, unless it is there already
@@ -1227,6 +1264,7 @@ package hy_tb_pkg;
       return;
     end
     restart_open = 1'b0;
+    restart_closed_cycle = now;
     if (!restart_judged) begin
       restart_unjudged++;
       return;
@@ -1251,13 +1289,7 @@ package hy_tb_pkg;
     end
 
     // A stall that the bench can see excuses a late restart
-    stall = CREDITS_AFTER_RESET - credit_use[(earliest - 2) % HISTORY] < lanes
-            || LOG_DEPTH - in_flight() < 2 * W;
-    for (int c = 1; c < 4; c++) begin
-      for (int b = 0; b < class_banks(c); b++) begin
-        stall = stall | (free_in_bank(c, b) < (c == 3 ? 3 : 2));
-      end
-    end
+    stall = held_at(earliest, lanes);
     if (trace) begin
       $display("trace %0d: restart after %0d redirects from cycle %0d, dispatch expected in cycle%s",
                now, chain_count, chain[0].cycle, cycles);
@@ -1278,8 +1310,49 @@ package hy_tb_pkg;
     end else if (stall && rename_cycle > earliest) begin
       restart_stalled++;
     end else begin
-      fail($sformatf("first dispatch after the redirect of cycle %0d in cycle %0d, expected in cycle%s",
-                     chain[chain_count - 1].cycle, now, cycles));
+      fail($sformatf("first dispatch after the redirect of cycle %0d in cycle %0d, expected in cycle%s (group taken in cycle %0d)",
+                     chain[chain_count - 1].cycle, now, cycles, taken));
+    end
+  endfunction
+
+
+  // Through an empty block
+  // A group that fetch hands to an empty front end, with nothing in rename or recovery to hold it,
+  // reaches dispatch in a fixed number of cycles.
+  localparam int EMPTY_LATENCY = RESTART_FRONT_END + 2;
+
+  longint empty_exact = 0;
+  longint empty_stalled = 0;
+  longint restart_closed_cycle = -1000;
+  longint ready_low_cycle = -1000;
+
+
+  // Judge the cycle of a dispatch that starts a fetch group taken while the block was empty. A memory
+  // test start holds the front end with fe_ready low, so a group that meets one is not judged.
+  function automatic void empty_dispatch(int lanes, uop_t first, longint quiet_from);
+    int send;
+    longint taken;
+    bit stall;
+    if (lanes == 0 || resync || restart_open) begin
+      return;
+    end
+    send = send_of_tag[first.fetch_tag];
+    if (send < 0 || send != expect_send || int'(first.slot) != first_valid_slot(send) || expect_k != 0) begin
+      return;
+    end
+    taken = send_cycle[send];
+    if (taken <= quiet_from || taken <= restart_closed_cycle || taken <= last_redirect_cycle + 1
+        || last_dispatch_cycle > taken + 1 || ready_low_cycle >= taken) begin
+      return;
+    end
+    stall = held_at(taken + RESTART_FRONT_END, lanes);
+    if (now == taken + EMPTY_LATENCY) begin
+      empty_exact++;
+    end else if (stall && now > taken + EMPTY_LATENCY) begin
+      empty_stalled++;
+    end else begin
+      fail($sformatf("group taken at the north port in cycle %0d reached dispatch in cycle %0d, expected cycle %0d",
+                     taken, now, taken + EMPTY_LATENCY));
     end
   endfunction
 

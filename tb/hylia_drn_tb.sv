@@ -312,6 +312,11 @@ module hylia_drn_tb;
       trigger_seq = rob_tail;
     end
     first_uop = uop_t'(disp_uop[0 +: UOP_BITS]);
+    if (fe_ready !== 1'b1) begin
+      ready_low_cycle = now;
+    end
+    skip_invalid();
+    empty_dispatch(lanes, first_uop, core_release_cycle + 2);
     restart_dispatch(lanes, lanes > 0 ? send_of_tag[first_uop.fetch_tag] : -1);
     check_group(disp_valid, disp_uop);
     if (lanes > 0 && arm_mode != ARM_NONE && fire_cycle < 0) begin
@@ -726,6 +731,7 @@ module hylia_drn_tb;
     if (restart_open) begin
       restart_unjudged++;
     end
+    $display("empty block: %0d groups dispatched in the cycle expected, %0d late after a stall", empty_exact, empty_stalled);
     $display("restart: %0d recoveries restarted in the one cycle expected, %0d in one of the cycles that the guesses of the group renamed in cycle 0 give, %0d late after a stall, %0d not judged",
              restart_exact, restart_choice, restart_stalled, restart_unjudged);
     $display("summary: %0d groups, %0d micro-ops dispatched, %0d committed, %0d fused, %0d moves eliminated, %0d checkpoints, %0d redirects",
@@ -1253,9 +1259,50 @@ module hylia_drn_tb;
     for (int bank = 0; bank < VEC_BANKS; bank++) begin
       bank_probe(2, bank, EX_VEC_BANKS + 16 * bank, EX_VEC_WRITERS, EX_END);
     end
+    for (int bank = 0; bank < INT_BANKS; bank++) begin
+      refill_probe(1, bank, EX_INT_BANKS + 16 * bank, EX_INT_WRITERS, EX_VEC_WRITERS);
+    end
   endtask
 
   // From a core reset, map 16 registers into one bank, then run it empty with commits withheld, twice
+  // After a bank ran empty, a tag that commit returns to it while rename is idle must be pre-selected
+  // before the next group arrives, so that the group reaches dispatch in the usual number of cycles
+  task automatic refill_probe(int cls, int bank, int first, int writers, int writers_end);
+    string what;
+    int waited;
+    what = $sformatf("exhaust refill class %0d bank %0d", cls, bank);
+    note(what);
+    drain(1000, what);
+    core_reset(CORE_RESET_CYCLES);
+    wait_cycles(4);
+    feed(first, first + 16, 400, what);
+    drain(1000, what);
+    trickle_steps = 0;
+    exhaust_probe(writers, writers_end, what, 1'b0);
+    trickle_steps = 40;
+    fetch_on = 1'b0;
+    redirect_now(ARM_LOG_KEEP, rob_tail - 1, {what, ", squash the waiting group"});
+    wait_cycles(20);
+    for (int step = 0; step < 8 && next_file_group < writers_end; step++) begin
+      commit_slots = 1;
+      waited = 0;
+      while (free_in_bank(cls, bank) == 0 && in_flight() > 0 && waited < 100) begin
+        commit_on = 1'b1;
+        wait_cycles(1);
+        commit_on = 1'b0;
+        wait_cycles(5);
+        waited++;
+      end
+      wait_cycles(12);
+      fetch_end = next_file_group + 1;
+      fetch_on = 1'b1;
+      wait_cycles(20);
+      fetch_on = 1'b0;
+    end
+    commit_slots = CMT_SLOTS;
+    drain(1000, what);
+  endtask
+
   task automatic bank_probe(int cls, int bank, int first, int writers, int writers_end);
     string what;
     string expected;
