@@ -468,6 +468,12 @@ following.
      - For a checkpoint redirect, a group renamed in this cycle sees the
        restored map tables. A log redirect holds rename until the log has been
        walked down to the named point
+   * - 11 on
+     - The first micro-op of the new path is presented in the cycle that the
+       specification gives (Recovery, restart of rename). It depends on the
+       redirect kind, the log rows walked, the commit reports that carry a
+       destination during the walk, the checkpoints released and the edge
+       that took the first surviving group, and is never before cycle 11
 
 Micro-op fit
 ============

@@ -151,7 +151,9 @@ beside its edge, and every output port is driven from a register.
        and the checkpoint
 
 You can therefore count on at least eight cycles from the north port to the
-south port. RD decides a stall from registered state only: the pre-selected
+south port. Through an empty block with nothing to stall it, a group taken at
+the edge that ends cycle s is taken by rename in cycle s + 7 and presented to
+dispatch in cycle s + 9. RD decides a stall from registered state only: the pre-selected
 free tags, the log occupancy, the credits and whether recovery is running.
 
 An instruction with more than one destination is cracked into one micro-op per

@@ -13,3 +13,4 @@ clocks before. Area is the standard-cell area at the stage reached.
    2026-12-23, de56bad, placement, +25.7, 0, -6.8, , , 15839, 2026-12-23-placed-closed
    2026-12-23, 67fc2bf, routed and signed off, +12.9, 0, +8.4 (FF), 0, 0, , 2026-12-23-routed and 2026-12-23-signoff
    2026-12-23, cfe7c95, routed, +0.1, 0, +5.4 (FF), 0, 0, , 2026-12-23-routed-frozen
+   2026-12-23, cf0ec65, function checks (bench, coverage, mutants), , , , , , , 2026-12-23-mutants

@@ -7,7 +7,8 @@ micro-ops that leave the front end, forms the groups that the instruction
 queue reads, fuses and compacts them, renames each group, and applies commit
 reports, credits and redirects to the rename state. It has no notion of
 cycles, so it can't tell you when something happens, only what the result
-must be. The model also writes the test vectors that the testbench reads, and
+must be. The one exception is the restart of rename after a redirect, which
+``restart`` times cycle by cycle. The model also writes the test vectors that the testbench reads, and
 its own tests hold it to the specification.
 
 .. list-table::
@@ -34,6 +35,9 @@ its own tests hold it to the specification.
      - map tables, dependencies inside a group, move elimination, bank rank,
        credits, the rename log, checkpoints, commit, both redirect kinds and
        the walk
+   * - ``restart``
+     - the walk, trim and hold of a recovery cycle by cycle, and the cycle in
+       which rename takes the first group after it
    * - ``checker``
      - a rename consistency check of a dispatched micro-op stream
    * - ``pipeline``
@@ -58,8 +62,8 @@ The model needs Python 3.11 and pytest. From the top of the repository:
 The tests take about 20 seconds. They check each row of the decoded-forms
 table on hand-assembled words (and the assembler against well-known words),
 cracking, the fusion rules and their near misses, the rename rules of design
-review findings R2, R4, R5, R7 and S1 to S5, the register map and the memory
-test. They also regenerate every vector file and fail if a committed file
+review findings R2, R4, R5, R7 and S1 to S5, the restart cycles of the
+recovery chapter, the register map and the memory test. They also regenerate every vector file and fail if a committed file
 differs, so a change to the model or the generator must be committed
 together with the files that it writes.
 
@@ -89,6 +93,18 @@ model refills a bank's pre-selected tags as soon as a tag is taken or freed,
 while the hardware refills them one cycle later. The tag numbers that the
 model picks therefore match the hardware only when frees reach both at the
 same point of the stream.
+
+``restart.recover`` times one recovery. You give it the width, the log head
+when the first redirect is applied, each redirect as a ``Redirect`` (its
+cycle, kind, squashed entries and the checkpoints that its trim releases), a
+function that tells whether the log entry at a position has a destination and
+one that tells whether the walk is refused in a cycle. The ``Timeline`` that
+it returns holds the cycles of every row captured and accepted, every trim
+release and the first cycle with ``rn_hold`` low. ``rename_cycle(taken)``
+gives the cycle in which rename takes the first group, with ``taken`` the
+cycle whose ending edge took that group at the north port, and
+``dispatch_cycle`` the cycle in which dispatch sees it. The testbench follows
+the same rules.
 
 For that reason ``StreamChecker`` checks the rules of the interface rather
 than tag numbers. You give it each dispatched group with the micro-ops that
@@ -289,8 +305,9 @@ Limits
 - The model has no cycles. Stall decisions that need the hardware's timing
   (the pre-selected tag refill, the stale count of the group in RN) are
   approximated or passed in, as described above.
-- The walk is modelled row by row, but the cycle on which the walk may run
-  (it yields to commit frees and to map writes of the group in RN) is not.
+- ``Renamer`` walks row by row without cycles. ``restart`` gives the cycles of
+  the walk from the refusals that you pass in, and covers the map writes of
+  the group in RN only in that rename is held for the whole walk.
 - The register port model covers the register map and the memory test
   outcomes. It does not model clock crossings, the reset lengths or the
   number of cycles that the test takes.

@@ -253,6 +253,93 @@ count alone, because all of its newly squashed entries need undo. The trim
 restarts from the youngest checkpoint with the new head, and a checkpoint
 redirect ends it.
 
+Restart of rename
+-----------------
+
+Rename takes the first group of the new path in the cycle after ``rn_hold``
+falls, or later when the front end brings the group later. RD loads a group
+in the first cycle with ``rn_hold`` low, and rename takes it in the next.
+Dispatch sees it two cycles after that. With cycle 0 the cycle of
+``rdr_valid``, the cycles are as follows for a walk of N log rows without
+refusals, whose last row has a destination, and for K checkpoints released by
+the trim. A last row without destination ends the hold one cycle earlier.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Redirect
+     - ``rn_hold`` low from
+     - Rename takes the first group
+     - Dispatch sees it
+   * - checkpoint, nothing squashed
+     - 5
+     - 6
+     - 8
+   * - checkpoint, N rows walked
+     - 6 + N
+     - 7 + N
+     - 9 + N
+   * - log, nothing squashed
+     - 7 + K
+     - 8 + K
+     - 10 + K
+   * - log, N rows walked
+     - the later of 6 + N and 7 + K
+     - one cycle later
+     - three cycles later
+   * - second redirect in cycle c
+     - as above from cycle c, with the rows still to walk
+     -
+     -
+
+The front end adds its own bound. A group taken at the edge that ends cycle
+s is taken by rename in cycle s + 7 at the earliest and seen by dispatch in
+s + 9. The first group that survives a redirect is taken at the edge that
+ends cycle 2 at the earliest, so rename never restarts before cycle 9 and
+dispatch never sees the new path before cycle 11. Credits, log entries and
+free tags hold the group as at any other time. The rules behind the table
+follow.
+
+- The walk reads the rows of the squashed entries from the head down. A row
+  counts once for every read, so the number of rows N depends on the lane of
+  the head as well as on the squashed count. The first redirect's squashed
+  entries include the group that rename took in cycle 0, which never reaches
+  the port.
+- The first row is captured in cycle 4 and presented in cycle 5. One row is
+  captured per cycle after that, and each is presented in the cycle after
+  its capture. A row whose entries have no destination is captured but not
+  presented.
+- The datapath refuses the walk (``walk_ready`` low) in every cycle after a
+  cycle in which ``cmt_free`` reports a micro-op with a destination. A
+  presented row is accepted in the first cycle in which the walk is not
+  refused. The row after it arrives in the cycle of the first refusal, is
+  lost, and arrives again every other cycle until the walk register has room
+  for it. A single refusal therefore costs two cycles, and a longer one costs
+  its length rounded up to an even number. A row that is not presented is
+  never refused.
+- The trim of a log redirect acts on its first checkpoint in cycle 5 and
+  releases one checkpoint per cycle while their pointers lie after the new
+  head, so it ends in cycle 5 + K. The checkpoints of the groups that rename
+  took in cycles -1 and 0 are still pending and are released in cycle 2, so
+  K does not count them.
+- Recovery is busy from cycle 1 to the last of cycle 3 for a checkpoint
+  redirect, the cycle in which the last presented row is accepted or the
+  last row without destination is captured, and the last cycle of the trim.
+  ``rn_hold`` is low from the second cycle after it.
+- A second redirect in cycle c squashes in c + 1 and is applied in c + 2,
+  where no row is captured. The row that was due is read again and arrives
+  in c + 4, or in c + 3 when it was already being read again. The trim acts
+  in no squash or apply cycle. A log redirect starts it again with its first
+  act in c + 5, and the checkpoints that the first trim had still to release
+  are released by the new one. A checkpoint redirect ends the trim.
+
+As an example, a checkpoint redirect that squashes 24 entries from a head at
+lane 1 of row 35 walks six rows (35 to 30). The rows are captured in cycles
+4 to 7, the walk is refused in every cycle from 8 to 38, the fifth row is
+captured in cycle 40 and the sixth, without destinations, in cycle 41.
+``rn_hold`` falls in cycle 43, and rename takes the first group in cycle 44.
+
 Special cases
 -------------
 

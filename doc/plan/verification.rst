@@ -109,6 +109,21 @@ checks below apply in every cycle of every run.
        a free-list bank is empty (holds fewer than two tags for predicate and
        flag banks), or a redirect, reset or memory test came within 200, 40
        or 0 cycles
+   * - restart after a redirect
+     - the first micro-op of the new path is dispatched in the cycle that
+       the recovery gives (restart of rename in the recovery chapter), from
+       the bench's own record of the squashed entries, their destinations,
+       the commit frees, the trimmed checkpoints and the edge that took the
+       group. Every group that rename may have taken in cycle 0 is tried,
+       and the cycle must match one of them. It may come later only when the
+       bench's record shows too few credits, log entries or tags in the
+       expected cycle
+   * - through an empty block
+     - a fetch group taken at the edge that ends cycle s, when every earlier
+       instruction was dispatched by cycle s + 1 and no redirect, reset or
+       restart came after cycle s - 2, starts to dispatch in cycle s + 9, or
+       later only for the stalls above or when ``fe_ready`` fell meanwhile
+       (a memory test start)
    * - ``fe_ready``
      - low in reset and while the memory test runs, high in the first cycle
        after the core reset ends
@@ -199,12 +214,17 @@ Runs
        Then, for each integer and vector bank, a core reset, 16 registers
        mapped into that bank and two fills with commits withheld. The first
        rename group after each reset eliminates ``mov x24, x19`` (x19 still
-       on its reset tag) or a vector move in lane 0
+       on its reset tag) or a vector move in lane 0. Last, for each integer
+       bank, the bank is emptied with commits withheld, the waiting group is
+       squashed by a log redirect that undoes nothing, and eight times commit
+       returns one tag to the bank while rename is idle before one fetch group
+       follows
      - every stop explained by a full structure, exactly 64 x W log entries
        and 64 checkpoints, none released by a redirect to the youngest and all
        by one that undoes the oldest, more than 64 - W credits in use, W
        micro-ops per cycle with one flag writer per group, no deadlock in the
-       bank loop, each bank fill stopped by exactly that bank
+       bank loop, each bank fill stopped by exactly that bank, and each
+       group after an idle refill dispatched nine cycles after its fetch
      - R3, R7, second review cases 1 and 4
    * - ``bist``
      - register accesses (back to back, read-only and unused bits, addresses
@@ -323,9 +343,16 @@ Note the following limits when you read a pass.
   and vector bank the emptiest in turn, right after a core reset, when the
   rotation starts at bank 0. The predicate and flag banks are not drained
   one by one.
-- The timing of the walk is not checked. A walk that reads a row a cycle late
-  shows only as a later restart of rename, which the refill of the front end
-  usually hides.
+- The group that rename takes in cycle 0 of a redirect never reaches the
+  port, so its size and destinations are guessed from the instructions that
+  follow, and the restart must match one guess. Where the guesses give
+  different cycles, a restart one row late can pass. The bench prints how
+  many recoveries had a single expected cycle. A redirect that may meet the
+  first rename of the last recovery, and a recovery followed by no group,
+  are not judged and are counted.
+- A late restart or a late group through an empty block is excused by a
+  shortage in the bench's record of credits, log entries or tags, without
+  checking the cycle in which it ends.
 
 Own checks
 ----------
