@@ -120,5 +120,13 @@ a restart one row late can pass there. Five recoveries were not judged (a
 redirect that may meet the first rename of the last recovery, or no group
 after it). A late restart after a stall of credits, log entries or tags (8
 in the exhaust run) is excused without checking the cycle in which it ends.
-The timeline tables were derived at W = 5 only. The full sign-off run, the
-gate-level runs and the layout were not run for this record.
+The timeline tables were derived at W = 5 only. The full sign-off run and the
+layout were not run for this record.
+
+The new bench was also run on the synthesized netlist of the frozen RTL and on
+the netlist of the frozen layout, from copies of the project's own build, with
+``--only gatesim``.
+
+.. code-block:: text
+
+   PASS  gatesim      20 of 20 items passed, 411 s
