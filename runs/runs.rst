@@ -17,3 +17,5 @@ clocks before. Area is the standard-cell area at the stage reached.
    2026-12-23, 086034b, routed with the macro grid, +10.8, 0, +9.3 (FF), 50 gcells over adjusted capacity, 0, , 2026-12-23-ir
    2026-12-23, b4996c5, hand-off views of the cfe7c95 layout, , , , , , , 2026-12-23-views
    2026-12-23, cf0ec65, function checks (bench, coverage, mutants), , , , , , , 2026-12-23-mutants
+   2026-12-23, 8570946, make signoff from a clean checkout: SIGNOFF PASS, +19.7 (sign-off), 0, +8.3 (FF sign-off), 50 gcells over adjusted capacity, 0, 16807, 2026-12-24-release
+   2026-12-24, 43db00a, make signoff --release from a clean checkout: SIGNOFF PASS, +19.7 (sign-off), 0, +8.3 (FF sign-off), 50 gcells over adjusted capacity, 0, 16807, 2026-12-24-release
