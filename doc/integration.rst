@@ -11,9 +11,11 @@ notes cover what you need around the block, with the figures of the current
 layout.
 
 Unless a row says otherwise, the layout figures below come from the routed
-layout of commit cfe7c95 (run record ``2026-12-23-routed-frozen``), with the
-views written and checked by ``make views check-views`` at commit b4996c5
-(run record ``2026-12-23-views``). Each figure stands in one place only.
+layout that ``make signoff`` built from a clean checkout of commit 43db00a for
+release 1.0 (run record ``2026-12-24-release``). Its flow inputs are those of
+commit 086034b, so it is the layout that sign-off passed at commit 8570946.
+The views were written and checked by ``make views check-views`` in that same
+run. Each figure stands in one place only.
 Figures marked *(estimate)* rest on the macro's model, which has a typical
 view only and stands in at SS and FF.
 
@@ -129,24 +131,24 @@ view's clock tree arcs at zero input slew, with the derates.
      - Latest
    * - ``clk``
      - SS
-     - 228.9 ps
-     - 199.3 ps
-     - 276.5 ps
+     - 245.4 ps
+     - 218.8 ps
+     - 297.1 ps
    * - ``clk``
      - FF
-     - 136.1 ps
-     - 120.9 ps
-     - 164.3 ps
+     - 145.1 ps
+     - 128.0 ps
+     - 173.9 ps
    * - ``rp_clk``
      - SS
-     - 117.9 ps
-     - 109.6 ps
-     - 125.9 ps
+     - 113.0 ps
+     - 105.3 ps
+     - 120.4 ps
    * - ``rp_clk``
      - FF
-     - 70.1 ps
-     - 65.2 ps
-     - 74.4 ps
+     - 67.5 ps
+     - 62.6 ps
+     - 73.3 ps
 
 Balance your clock tree so that the core's registers at the block's ports see
 the core clock at the block's mean register arrival, because the port budgets
@@ -217,28 +219,28 @@ the BUFx4_ASAP7_75t_R driver at the clock pin.
      - Late
    * - ``clk``
      - SS
-     - 237.97 ps
-     - 281.12 ps
+     - 247.06 ps
+     - 292.27 ps
    * - ``clk``
      - FF
-     - 135.46 ps
-     - 159.51 ps
+     - 143.09 ps
+     - 166.52 ps
    * - ``rp_clk``
      - SS
-     - 136.41 ps
-     - 159.96 ps
+     - 128.61 ps
+     - 155.24 ps
    * - ``rp_clk``
      - FF
-     - 74.87 ps
-     - 88.32 ps
+     - 71.69 ps
+     - 85.17 ps
 
 Sign-off times each output against the reference register and takes the
 credit for the clock path that the launching register shares with it, up to
-31.1 ps at SS and 13.4 ps at FF. Your core's capturing registers share none
-of the block's tree, so the views carry no such credit and show that much
-less slack at the outputs than the block's own report. Without the credit
-the block still meets every output budget (worst +25.1 ps setup at SS, at
-``disp_uop[246]``).
+45.2 ps at SS (at ``disp_uop[237]``) and 10.8 ps at FF (at ``bist_fail``).
+Your core's capturing registers share none of the block's tree, so the views
+carry no such credit and show that much less slack at the outputs than the
+block's own report. Without the credit the block still meets every output
+budget (worst +25.1 ps setup at SS, in the dispatch outputs).
 
 Timing views
 ============
@@ -272,13 +274,13 @@ with the routed block's own timing.
      - Outputs
      - Worst slack at the top
    * - SS
-     - -1.8 to +1.4 ps
-     - -2.5 to +1.4 ps
-     - +0.6 ps setup at ``rdr_valid``
+     - -1.3 to +1.0 ps
+     - -1.9 to +1.1 ps
+     - +23.8 ps setup, dispatch outputs
    * - FF
-     - -1.9 to +1.5 ps
-     - -2.4 to +1.5 ps
-     - +8.9 ps hold at ``rp_req``
+     - -1.4 to +1.1 ps
+     - -1.6 to +1.1 ps
+     - +8.9 ps hold, fetch inputs
 
 Resets
 ======
@@ -356,7 +358,8 @@ flight. Then proceed as follows:
      - unused, read as zero
 
 A passing or failing test reports within 1,000 core cycles of ``rp_ack`` of
-the starting write. The sign-off bench measured 671 cycles at commit 67fc2bf.
+the starting write. The sign-off bench and ``make check-march-netlist`` on
+the routed netlist measured 671 cycles in the release run.
 While the test runs, ``fe_ready`` is low, and the core must send no redirect
 and no commit report. When it ends, traffic can resume at once, with or
 without a core reset. The macros then hold zeros, which are never read as
@@ -377,7 +380,7 @@ To shift, you hold ``rst_n`` and ``rp_rst_n`` high, set ``scan_en`` high, run
 inverting output, so a chain of odd length delivers the complement of what
 entered it.
 
-.. list-table:: Chains of the routed layout (``make check-scan``, commit cfe7c95)
+.. list-table:: Chains of the routed layout (``make check-scan``, release run)
    :header-rows: 1
    :widths: 20 20 20 40
 
@@ -444,10 +447,10 @@ block its 3%.
      - 35 um pitch for each rail, VSS shifted by 17.5 um in x and y, 16 um
        pads, 24 bumps a rail
    * - power for IR at TT *(estimate)*
-     - 176.3 mW (standard cells 42.8 mW, macros 133.4 mW)
+     - 176.3 mW (standard cells 43.0 mW, macros 133.4 mW)
    * - static IR drop *(estimate)*
-     - VDD 1.75% (12.2 mV), VSS 1.34% (9.4 mV), sign-off ir on the layout of
-       commit 086034b
+     - VDD 1.75% (12.2 mV), VSS 1.34% (9.4 mV), sign-off ir in the release
+       run
 
 Hand-off files
 ==============
