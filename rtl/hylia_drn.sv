@@ -154,6 +154,7 @@ module hylia_drn
   for (genvar i = 0; i < CKPT_MACROS; i++) begin : g_ckpt_ram
     hy_sram_64x28 u_ram (
       .clk(clk),
+      .scan_en(scan_en),
       .ce(ckpt_ce[i]),
       .we(ckpt_we[i]),
       .addr(ckpt_addr[i]),
@@ -174,6 +175,7 @@ module hylia_drn
   for (genvar l = 0; l < W; l++) begin : g_log_ram
     hy_sram_64x28 u_ram (
       .clk(clk),
+      .scan_en(scan_en),
       .ce(log_ce[l]),
       .we(log_we),
       .addr(log_addr[l]),
