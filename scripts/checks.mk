@@ -16,10 +16,10 @@ CELL_MODELS = $(addprefix $(KIT_MODELS)/asap7sc7p5t_,AO_RVT_TT_201020.v INVBUF_R
 NETLIST_MODELS = $(CHECKS)/cells.v tb/hy_bench_pkg.sv tb/fakeram7_64x28.sv
 
 .PHONY: checks check-slvt check-restore check-scan check-four-state check-four-state-netlist check-march-netlist \
-  check-idle-power clock-report
+  check-idle-power clock-report check-macro-clocks
 
 checks: check-floorplan check-slvt check-restore check-scan check-four-state check-four-state-netlist \
-  check-march-netlist check-idle-power
+  check-march-netlist check-idle-power check-macro-clocks
 
 # Stop where tools/tools.mk gives no simulator command
 define need_simulator
@@ -127,9 +127,25 @@ check-idle-power: $(CHECK_NETLIST) $(CHECKS)/cells.v
 	  grep -q "^idle_power: PASS" $(CHECKS)/power/power.log && test $$status -eq 0 \
 	  || { echo "idle_power: FAIL, see $(CHECKS)/power/power.log"; exit 1; }
 
-# Clock arrival at the port registers and macros of a layout with a built tree
+# Clock arrival at the port registers and macros of a layout with a built tree, at one corner
+CHECK_CORNER ?= SS
 clock-report:
 	@mkdir -p $(CHECKS)
-	@CHECK_DEF=$(CHECK_DEF) CHECK_SPEF="$(CHECK_SPEF)" CHECK_SDC=$(CHECK_SDC) \
-	  $(OPENROAD) -threads $(THREADS) scripts/clock_report.tcl > $(CHECKS)/clock_report.log 2>&1; \
-	  status=$$?; grep -E "^(FIGURE|clock_report: )" $(CHECKS)/clock_report.log; exit $$status
+	@CHECK_DEF=$(CHECK_DEF) CHECK_SPEF="$(CHECK_SPEF)" CHECK_SDC=$(CHECK_SDC) CHECK_CORNER=$(CHECK_CORNER) \
+	  CHECK_MACRO_RECORD=$(CHECKS)/macro_clocks_$(CHECK_CORNER).txt CHECK_MACRO_BOUND_PS=$(CHECK_MACRO_BOUND_PS) \
+	  $(OPENROAD) -threads $(THREADS) scripts/clock_report.tcl > $(CHECKS)/clock_report_$(CHECK_CORNER).log 2>&1; \
+	  status=$$?; grep -E "^(FIGURE|clock_report: )" $(CHECKS)/clock_report_$(CHECK_CORNER).log; exit $$status
+
+# Each macro's clock pin within the tree's skew bound of the registers' mean arrival at SS and FF, on the
+# parasitics of each corner, and its slew at TT recorded
+CHECK_SPEF_DIR ?= $(RESULTS)/views
+check-macro-clocks: $(CHECK_DEF)
+	@for corner in SS FF; do \
+	  spef=$(CHECK_SPEF_DIR)/$(DESIGN)_$$(echo $$corner | tr A-Z a-z).spef; \
+	  test -f $$spef || { echo "macro_clocks: FAIL, no parasitics $$spef"; exit 1; }; \
+	  $(MAKE) --no-print-directory clock-report CHECK_CORNER=$$corner CHECK_SPEF=$$spef CHECK_MACRO_BOUND_PS=$(CTS_MAX_SKEW) \
+	    || { echo "macro_clocks: FAIL at $$corner"; exit 1; }; \
+	done
+	@$(MAKE) --no-print-directory clock-report CHECK_CORNER=TT CHECK_SPEF=$(CHECK_SPEF_DIR)/$(DESIGN)_ss.spef \
+	  CHECK_MACRO_BOUND_PS= || { echo "macro_clocks: FAIL at TT"; exit 1; }
+	@echo "macro_clocks: PASS, records in $(CHECKS)/macro_clocks_SS.txt, _FF.txt and _TT.txt"

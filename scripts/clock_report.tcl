@@ -40,6 +40,9 @@ set root_loads [llength [[[$block findBTerm clk] getNet] getITerms]]
 if {$root_loads > 64} { fail "the clk port drives $root_loads pins directly, so the layout has no clock tree" }
 set_propagated_clock [all_clocks]
 
+# Build the timing graph before reading arrivals from it
+report_worst_slack -max > /dev/null
+
 proc is_register {inst} {
   regexp {^(SDF|DFF|DHL|DLL|ICG|fakeram)} [[$inst getMaster] getName]
 }
@@ -129,3 +132,65 @@ puts [format "FIGURE clock_port_skew_%s_ps %.1f" $label [expr {$port_high - $por
 puts [format "FIGURE clock_port_insertion_%s_ps %.1f" $label $port_mean]
 puts [format "FIGURE clock_macro_skew_%s_ps %.1f" $label [expr {$macro_high - $macro_low}]]
 puts [format "FIGURE clock_macro_offset_%s_ps %.1f" $label $macro_offset]
+
+# Record each macro's clock pin, midway between its early and late arrival, against the registers' mean
+# arrival, with its slew and its clock gate's depth below the root, and hold it to the clock tree's skew bound
+set bound [expr {[info exists ::env(CHECK_MACRO_BOUND_PS)] ? $::env(CHECK_MACRO_BOUND_PS) : ""}]
+set mean [mean_clock_arrival clk]
+puts [format "clock_report: registers' mean arrival %.1f ps" $mean]
+proc depth_below_root {net} {
+  set depth 0
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set from ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set from $iterm }
+    }
+    if {$from eq ""} { return -1 }
+    set inst [$from getInst]
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} { set input [$inst findITerm CLK] }
+    if {$input eq "NULL"} { return -1 }
+    incr depth
+    set net [$input getNet]
+  }
+  return $depth
+}
+set record [open $::env(CHECK_MACRO_RECORD) w]
+puts $record "macro arrival_ps offset_ps slew_ps gate gate_depth"
+set missed {}
+set worst 0.0
+set worst_slew 0.0
+foreach inst $macros {
+  set name [$inst getName]
+  set pin [get_pins "$name/clk"]
+  set arrival [expr {([get_property $pin arrival_min_rise] + [lindex [clock_arrivals [list $inst] clk] 0]) / 2}]
+  set offset [expr {$arrival - $mean}]
+  set slew [get_property $pin slew_max_rise]
+  set gate "none"
+  set depth [depth_below_root [[$inst findITerm clk] getNet]]
+  set driver [[$inst findITerm clk] getNet]
+  foreach hop {1 2} {
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isOutputSignal]} { set from [$iterm getInst] }
+    }
+    if {[string match ICG* [[$from getMaster] getName]]} {
+      set gate [$from getName]
+      set depth [expr {[depth_below_root [[$from findITerm CLK] getNet]] + 1}]
+      break
+    }
+    set next [$from findITerm A]
+    if {$next eq "NULL"} break
+    set driver [$next getNet]
+  }
+  puts $record [format "%s %.1f %.1f %.1f %s %d" $name $arrival $offset $slew $gate $depth]
+  set worst [expr {max($worst, abs($offset))}]
+  set worst_slew [expr {max($worst_slew, $slew)}]
+  if {$bound ne "" && abs($offset) > $bound} { lappend missed [format "%s (%+.1f ps)" $name $offset] }
+}
+close $record
+puts [format "clock_report: macro clock pins within %.1f ps of the registers' mean, slew at most %.1f ps, record in %s" \
+  $worst $worst_slew $::env(CHECK_MACRO_RECORD)]
+puts [format "FIGURE clock_macro_mean_offset_%s_ps %.1f" $label $worst]
+puts [format "FIGURE clock_macro_slew_%s_ps %.1f" $label $worst_slew]
+if {[llength $missed]} { fail "macro clock pins beyond $bound ps of the registers' mean: [join $missed {, }]" }
+if {$bound ne ""} { puts "clock_report: PASS" }
