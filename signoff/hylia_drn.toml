@@ -67,6 +67,12 @@ scheme = "qualified"
 from = ["u_cdc_control.hold_q", "u_bist.refused_q", "g_ckpt_ram*.u_ram.fail_q", "g_log_ram*.u_ram.fail_q"]
 reason = "held data, sampled only after the synchronized toggle that follows it"
 
+# Release 1.1: power at TT over the workload window with the macros' clocks gated, at most 135 mW (176.3 mW at
+# release 1.0, whose macro clocks ran free)
+[[goal]]
+figure = "power_mw"
+max = 135.0
+
 # Power window
 [power]
 workload = "test=workload"
