@@ -204,20 +204,25 @@ endif
 power-sources: $(RESULTS)/10_final.odb
 	python3 scripts/power_sources.py $(REPORTS)/power_sources.toml signoff/$(DESIGN).toml --write
 
-# Static IR estimate of each rail by the router's grid analysis, from the instance power of a sign-off run
+# Static IR estimate of each rail by the router's grid analysis, from the instance power of a sign-off run.
+# IR_BUMP_PITCH places a bump array of another pitch in um in place of the layout's feed points.
 IR_POWER ?= build/signoff/$(DESIGN)/power/instances.tsv
 IR_MACRO_MW ?= 1.0
 IR_DB ?= $(RESULTS)/10_final.odb
+IR_BUMP_PITCH ?=
+IR_RUN = $(if $(IR_BUMP_PITCH),pitch_$(IR_BUMP_PITCH),layout)
 ir-estimate: $(RESULTS)/10_final.odb
 	@test -f $(IR_POWER) || { echo "ir_grid: FAIL, no instance power in $(IR_POWER)"; exit 1; }
-	@mkdir -p $(BUILD)/ir $(LOGS)
+	@mkdir -p $(BUILD)/ir/$(IR_RUN) $(LOGS)
 	@for net in VDD VSS; do \
+	  log=$(LOGS)/ir_$(IR_RUN)_$$net.log; \
 	  IR_DB=$(IR_DB) IR_NET=$$net IR_VOLTS=0.7 IR_POWER=$(IR_POWER) IR_MACRO_MW=$(IR_MACRO_MW) IR_SOURCE_SIZE=1.6 \
-	    IR_SOURCES=$(REPORTS)/power_sources.toml IR_OUT=$(BUILD)/ir/$$net $(PNR) scripts/ir_grid.tcl \
-	    > $(LOGS)/ir_$$net.log 2>&1 || { tail -20 $(LOGS)/ir_$$net.log; echo "ir_grid: FAIL, see $(LOGS)/ir_$$net.log"; exit 1; }; \
-	  grep "^ir_grid:" $(LOGS)/ir_$$net.log; \
-	  grep -q "Percentage drop" $(LOGS)/ir_$$net.log || { echo "ir_grid: FAIL, no drop reported for $$net"; exit 1; }; \
-	  echo "ir_grid: $$net $$(grep 'Percentage drop' $(LOGS)/ir_$$net.log | sed 's/.*: *//') worst drop"; \
+	    IR_SOURCES=$(if $(IR_BUMP_PITCH),,$(REPORTS)/power_sources.toml) $(if $(IR_BUMP_PITCH),BUMP_PITCH=$(IR_BUMP_PITCH) \
+	    REPORTS=$(BUILD)/ir/$(IR_RUN)) IR_OUT=$(BUILD)/ir/$(IR_RUN)/$$net $(PNR) scripts/ir_grid.tcl \
+	    > $$log 2>&1 || { tail -20 $$log; echo "ir_grid: FAIL, see $$log"; exit 1; }; \
+	  grep "^ir_grid:" $$log; \
+	  grep -q "Percentage drop" $$log || { echo "ir_grid: FAIL, no drop reported for $$net"; exit 1; }; \
+	  echo "ir_grid: $$net $$(grep 'Percentage drop' $$log | sed 's/.*: *//') worst drop ($(IR_RUN))"; \
 	done
 
 # See that the sign-off configuration holds the layout's feed points

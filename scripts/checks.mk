@@ -16,7 +16,7 @@ CELL_MODELS = $(addprefix $(KIT_MODELS)/asap7sc7p5t_,AO_RVT_TT_201020.v INVBUF_R
 NETLIST_MODELS = $(CHECKS)/cells.v tb/hy_bench_pkg.sv tb/fakeram7_64x28.sv
 
 .PHONY: checks check-slvt check-restore check-scan check-four-state check-four-state-netlist check-march-netlist \
-  check-idle-power clock-report check-macro-clocks
+  check-idle-power clock-report check-macro-clocks macro-paths
 
 checks: check-floorplan check-slvt check-restore check-scan check-four-state check-four-state-netlist \
   check-march-netlist check-idle-power check-macro-clocks
@@ -135,6 +135,18 @@ clock-report:
 	  CHECK_MACRO_RECORD=$(CHECKS)/macro_clocks_$(CHECK_CORNER).txt CHECK_MACRO_BOUND_PS=$(CHECK_MACRO_BOUND_PS) \
 	  $(OPENROAD) -threads $(THREADS) scripts/clock_report.tcl > $(CHECKS)/clock_report_$(CHECK_CORNER).log 2>&1; \
 	  status=$$?; grep -E "^(FIGURE|clock_report: )" $(CHECKS)/clock_report_$(CHECK_CORNER).log; exit $$status
+
+# Worst paths at the macros' clock gates, read data and inputs, at SS and FF
+macro-paths: $(CHECK_DEF)
+	@mkdir -p $(CHECKS)
+	@for corner in SS FF; do \
+	  spef=$(CHECK_SPEF_DIR)/$(DESIGN)_$$(echo $$corner | tr A-Z a-z).spef; \
+	  CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$$spef CHECK_SDC=$(CHECK_SDC) CHECK_CORNER=$$corner \
+	    CHECK_PATHS=$(CHECKS)/macro_paths_$$corner.txt $(OPENROAD) -threads $(THREADS) scripts/macro_paths.tcl \
+	    > $(CHECKS)/macro_paths_$$corner.log 2>&1; status=$$?; \
+	  grep -E "^macro_paths: " $(CHECKS)/macro_paths_$$corner.log; \
+	  test $$status -eq 0 || { echo "macro_paths: FAIL, see $(CHECKS)/macro_paths_$$corner.log"; exit 1; }; \
+	done
 
 # Each macro's clock pin within the tree's skew bound of the registers' mean arrival at SS and FF, on the
 # parasitics of each corner, and its slew at TT recorded
