@@ -6,7 +6,8 @@ The plan was reviewed against the requirements before design work started.
 Each finding below was shown with a concrete failing case, and the plan was
 then fixed. Rows R1 to R9 come from the first review. Rows S1 to S5 come from
 a second review of the fixed plan, and their fixes are part of the
-specification as well. The last column names the testbench runs that check
+specification as well. Rows R10 and R11 come from the review of release 1.1,
+which gates each macro's clock by its chip enable. The last column names the testbench runs that check
 the case (the verification section describes them), and says planned where no
 run checks it yet.
 
@@ -168,3 +169,36 @@ run checks it yet.
        in the crack table.
      - crack (``ld4 {v0.4s-v3.4s}, [x0], #64``, LD4 without writeback, LD3
        with writeback and the four-register LD1)
+   * - R10
+     - The macro's clock gate is an ICGx1, which synthesis keeps and the
+       layout may not resize. Driving the macro's 25 fF clock pin directly
+       it gives about 364 ps of slew at SS and 224 ps at TT, over the 320 ps
+       transition limit and the 60 ps clock-pin slew bound at TT. To land the
+       pin on the registers' mean arrival its CLK pin would have to be fed
+       near the root, 120 to 215 um away, and a pin set on the mean at SS
+       lands about 30 ps early at FF, because the gate's delay scales
+       differently from the tree's.
+     - high
+     - A BUFx4 stands between each gate and its macro pin, both placed at
+       the pin by the clock-tree stage. The gate is hung on the tree net
+       that brings the pin nearest the registers' mean at SS and at FF with
+       the gate's and buffer's delay counted at each corner, and the stage
+       stops and names any macro whose pin lies beyond the 40 ps skew bound.
+     - ``make check-macro-clocks`` (every macro pin at SS and FF, slew at
+       TT, gate depth), sign-off clocks and electrical
+   * - R11
+     - Hold at a macro input falls as the macro clock comes later (a log
+       macro pin 20 ps late at FF loses 20 ps of hold on ``addr_in``). The
+       enable is timed at the gate's CLK pin, which is earlier than the
+       macro pin by the gate's and buffer's delay. One checkpoint
+       ``macro_ce_q`` drives the 26 checkpoint gates in both columns, about
+       170 um apart.
+     - low
+     - A late macro clock is budgeted against the restore read and hold at
+       the macro inputs, an early one against the snapshot write. The enable
+       path is budgeted against the macro pin's arrival less the gate's and
+       buffer's delay, and the restore register and the gates keep their
+       cycle with the macro pins inside the skew bound.
+     - sign-off slack in func, shift and bist at SS and FF, with the worst
+       enable, restore read and macro-input hold paths in the release 1.1
+       run record

@@ -708,7 +708,7 @@ Every input bit reaches the function in some case.
      - register accesses. All 12 address bits are decoded, and ``SCRATCH``
        holds all 32 data bits
    * - ``scan_en``, ``scan_in``
-     - scan shift and clock-gate test enable
+     - scan shift and clock-gate test enable, the macros' gates included
    * - ``rst_n``, ``rp_rst_n``
      - resets of the two domains
 

@@ -201,9 +201,21 @@ macro p mod W at row p div W, so a group writes each of its log entries to a
 different macro in one cycle.
 
 Every macro stands in a ``hy_sram_64x28`` wrapper, which holds the memory
-test's input multiplexer and the macro's comparator. The kit ships a typical
-Liberty view only for this macro. Every macro path therefore takes a 10%
-derate, and every figure that depends on the macro is an estimate.
+test's input multiplexer, the macro's clock gate and the macro's comparator.
+The kit ships a typical Liberty view only for this macro. Every macro path
+therefore takes a 10% derate, and every figure that depends on the macro is
+an estimate.
+
+The wrapper's clock gate (``hy_clock_gate``) is enabled by the macro's chip
+enable after the test multiplexer, the same signal that drives ``ce_in``, and
+``scan_en`` is its test enable. The macro is clocked only in the cycles in
+which it is read or written, in func and in bist mode. Both sources of that
+enable are registers (the checkpoint unit's and each log lane's
+``macro_ce_q``, and the memory test controller's chip enable), so the enable
+path is a register, the test multiplexer and the enable net. The comparator's
+sticky fail flag stays on the free-running ``clk``. The macro's clock pin
+draws 1.345 pJ a transition in its view, so an ungated macro would draw about
+3.2 mW at TT whether it is accessed or not.
 
 Clocks and modes
 ================
@@ -262,9 +274,15 @@ as test enable) stand one level below the clock root. There is one for each
 stage and lane, the instruction queue banks, the map tables, the free lists
 and reference counts, the checkpoint and log control, and the memory test.
 A gate's enable is the load condition of the registers behind it, so a
-stalled stage and an empty one both stop their clock. A macro's ``ce`` is low in every cycle in which it
-is neither read nor written. The ratio is measured from the testbench's idle
+stalled stage and an empty one both stop their clock. A macro's ``ce`` is low
+in every cycle in which it is neither read nor written, and its own clock
+gate then stops its clock. The ratio is measured from the testbench's idle
 and sustained runs.
+
+Release 1.1 adds two goals of its own. Power at TT over the workload window
+must stay at or below 135 mW, and the whole block's idle power, macros
+included by their typical view, at or below 15% of its workload power at TT.
+Both are estimates, because the macro view is typical only.
 
 Sizes and margins
 =================
@@ -386,8 +404,10 @@ The south edge carries 1,004 pins at W = 8 on about 190 um, one for every 3.9
 M5 tracks, so its pins alternate between M5 and M7. No signal is routed above
 M7. M8 and M9 carry the core's power grid, which rails on M1 and M2 and straps
 on M5, M6 and M7 join. ``clk`` enters at the centre of the north edge and is
-buffered to the centre of the core, where the clock gates hang. The macros'
-clock pins are on the register tree, and ``rp_clk`` has a small tree of its
+buffered to the centre of the core, where the clock gates hang. Each macro's
+clock gate hangs on the register tree through a buffer beside the macro's
+clock pin, so that the pin lies within the tree's 40 ps skew bound of the
+registers' mean arrival at SS and at FF. ``rp_clk`` has a small tree of its
 own at the west.
 
 Targets

@@ -263,6 +263,14 @@ After a test every macro holds zeros. This is never read as core state,
 because the start condition guarantees that no checkpoint or log entry is
 live.
 
+Each macro is clocked through a clock gate of its own, enabled by the chip
+enable that reaches the macro after the test multiplexer. A macro therefore
+sees a clock edge exactly in the cycles in which it is read or written, in
+normal operation and during the test, and every access is the same as with a
+free-running macro clock. ``scan_en`` opens every macro's gate, so scan shift
+clocks the macros in every cycle, with their chip enables as the shifted
+registers drive them. The macros' contents are undefined after a shift.
+
 Requests that meet
 ------------------
 

@@ -297,16 +297,23 @@ below its gate. The root tree spans the core, so a gate of ``clk`` hangs one
 to four buffers below the root buffer, most of them two or three. The stage
 log gives the count of buffers from the port to the gates, root included.
 
-The macros' clock pins are taken off ``clk`` before the tree is built,
-because the tree builder would give them a tree of their own, clocked well
-ahead of the registers. Once the trees stand, each macro gets a buffer of its
-own beside its clock pin, fed from a net of the ungated part of the ``clk``
-tree. The net is the one whose arrival at SS, plus one buffer delay, comes
-nearest the registers' mean arrival, with 0.3 ps charged for each um of
-distance. A macro that still arrives more than half the skew bound away from
-that mean is moved to another net by what it missed, in up to four rounds.
-The stage fails unless every macro clock arrives within the skew bound of the
-registers' mean at both corners (``cts_macro_clocks.txt``).
+Each macro's clock gate is taken off ``clk`` before the tree is built,
+because the tree builder would give the gates a tree of their own, clocked
+well ahead of the registers. The gate (ICGx1, which the layout does not
+resize) can't drive the macro's 25 fF clock pin within the slew limits, so
+the stage puts a BUFx4 between gate and pin and places the buffer 3 um
+inward of the pin with the gate beside it. Once the trees stand, each gate's
+CLK pin is joined to a net of the ungated part of the ``clk`` tree. The net
+is the one that brings the macro pin nearest the registers' mean arrival at
+SS and at FF, counting the delay of gate and buffer at each corner, with
+0.3 ps charged for each um between the net's driver and the gate. A first
+guess of that delay (80 ps at SS, 45 ps at FF) places every gate. The delay
+is then measured, and a macro pin more than a quarter of the skew bound from
+the mean at either corner moves its gate to the net that makes up the miss,
+in up to four rounds. The stage fails, naming the macros, unless every macro
+clock arrives within the skew bound of the registers' mean at both corners.
+``cts_macro_clocks.txt`` records each gate's tree net, its depth below the
+root, the delay of gate and buffer and the pin's offset at each corner.
 
 After the tree the flow SDC is read again with ``clock_tree_built`` set, so
 that the port budgets count from the mean arrival of the built tree, and the
