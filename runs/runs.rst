@@ -19,3 +19,4 @@ clocks before. Area is the standard-cell area at the stage reached.
    2026-12-23, cf0ec65, function checks (bench, coverage, mutants), , , , , , , 2026-12-23-mutants
    2026-12-23, 8570946, make signoff from a clean checkout: SIGNOFF PASS, +19.7 (sign-off), 0, +8.3 (FF sign-off), 50 gcells over adjusted capacity, 0, 16807, 2026-12-24-release
    2026-12-24, 43db00a, make signoff --release from a clean checkout: SIGNOFF PASS, +19.7 (sign-off), 0, +8.3 (FF sign-off), 50 gcells over adjusted capacity, 0, 16807, 2026-12-24-release
+   2026-12-24, a824fa9, release 1.1 layout with gated macro clocks: partial sign-off (power, slack, electrical, clocks) passed, +17.5 (sign-off), 0, +8.5 (FF sign-off), 21 gcells over adjusted capacity, 0, , 2026-12-24-gated-macro-clocks

@@ -50,9 +50,8 @@ foreach {label delay option pins} [list \
   if {![llength $paths]} { fail "no $label path" }
   set slack [get_property [lindex $paths 0] slack]
   puts [format "macro_paths: %s %s worst slack %.1f ps" $corner $label $slack]
-  with_output_to_variable text { report_checks -path_delay $delay $option $pins -digits 1 -fields {cap slew} }
   set file [open $out a]
   puts $file "# $corner $label"
-  puts $file $text
   close $file
+  report_checks -path_delay $delay $option $pins -digits 1 -fields {cap slew} >> $out
 }
