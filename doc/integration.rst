@@ -370,9 +370,10 @@ Scan
 
 Every flop outside the macros is a scan flop in one of 16 chains. Chain c runs
 from ``scan_in[c]`` to ``scan_out[c]``. ``scan_en`` high selects shift in every
-scan flop and holds every clock gate open. In func and bist mode ``scan_en``
-must be low. The macros are not on any chain, and their contents are
-undefined after shift.
+scan flop and holds every clock gate open, the macros' own gates included,
+so the macros are clocked in every shift cycle. In func and bist mode
+``scan_en`` must be low. The macros are not on any chain, and their contents
+are undefined after shift.
 
 To shift, you hold ``rst_n`` and ``rp_rst_n`` high, set ``scan_en`` high, run
 ``clk`` and ``rp_clk`` from one source at 10 ns with the same edges, and give
@@ -426,8 +427,11 @@ larger.
 
 Sign-off counts each macro at the power of its Liberty view under the
 workload's activity, plus the specified 1.0 mW at full access rate. The
-Liberty view charges the clock pin's energy on every edge, so each macro
-counts 4.3 mW *(estimate)*.
+Liberty view charges the clock pin's energy on every edge that reaches the
+pin. In release 1.0 every macro's clock ran free, so each macro counted
+4.3 mW *(estimate)*. From release 1.1 each macro is clocked through a gate of
+its own, enabled by its chip enable, so an idle macro draws almost nothing.
+The figures below are those of release 1.0 until release 1.1 is signed off.
 
 The block's share of the IR limit is 3% of the supply on VDD and on VSS,
 counted from those feed points. The drops of the levels above it (core grid,
