@@ -249,8 +249,7 @@ passed.
 Not run
 -------
 
-- The whole sign-off command, so mutants, coverage, gatesim, equiv, rtl,
-  crossings, DRC, LVS, IR, goals and record have not been judged on this
+- The whole sign-off command, so gatesim, equiv, rtl, crossings, DRC, LVS, IR, goals and record have not been judged on this
   layout. ``runs/signoff.csv`` still holds the 1.0 figures, whose power of
   176.3 mW this layout no longer meets within 2%.
 - ``check-views`` and the integration notes' figures for the new layout.
