@@ -35,7 +35,17 @@ set_propagated_clock [all_clocks]
 set enables [get_pins -quiet *u_ram.u_clock_gate.u_icg/ENA]
 set reads [get_pins -quiet *ckpt_ram*u_macro/rd_out*]
 set inputs [get_pins -quiet {*u_macro/addr_in* *u_macro/wd_in* *u_macro/we_in *u_macro/ce_in}]
-foreach {group pins} [list enables $enables reads $reads inputs $inputs] {
+# The restore register takes the snapshot's map bits, and the restore's head position goes on to registers
+# outside the checkpoint unit
+set restore [get_pins -quiet *u_checkpoint.restore_q*/D]
+set heads {}
+foreach pin [all_registers -data_pins] {
+  set name [get_full_name $pin]
+  if {[string match *u_recovery_core.u_log.* $name] || [string match *u_recovery_core.u_recovery.* $name]} {
+    lappend heads $pin
+  }
+}
+foreach {group pins} [list enables $enables reads $reads inputs $inputs restore $restore heads $heads] {
   if {![llength $pins]} { fail "no $group pins found" }
 }
 set file [open $out w]
@@ -43,15 +53,17 @@ close $file
 foreach {label delay option pins} [list \
   "gate enable setup" max -to $enables \
   "gate enable hold" min -to $enables \
-  "restore read setup" max -through $reads \
+  "checkpoint read setup" max -through $reads \
+  "restore register setup" max [list -through $reads -to] $restore \
+  "restore head setup" max [list -through $reads -to] $heads \
   "macro input setup" max -to $inputs \
   "macro input hold" min -to $inputs] {
-  set paths [find_timing_paths -path_delay $delay $option $pins -group_path_count 1]
+  set paths [find_timing_paths -path_delay $delay {*}$option $pins -group_path_count 1]
   if {![llength $paths]} { fail "no $label path" }
   set slack [get_property [lindex $paths 0] slack]
   puts [format "macro_paths: %s %s worst slack %.1f ps" $corner $label $slack]
   set file [open $out a]
   puts $file "# $corner $label"
   close $file
-  report_checks -path_delay $delay $option $pins -digits 1 -fields {cap slew} >> $out
+  report_checks -path_delay $delay {*}$option $pins -digits 1 -fields {cap slew} >> $out
 }
