@@ -111,14 +111,20 @@ for {set c 0} {$c < $chains} {incr c} {
   set members [lrange $order $start [expr {$start + $length - 1}]]
   incr start $length
 
-  # End no chain on a synchronizer's first stage: swap it with the nearest flop before it that is none
+  # A synchronizer's first stage must feed its second stage and no other cell, so it may not end a chain, nor
+  # end its domain's run in a chain, where the chain's scan output or a lockup latch would read it. Swap such a
+  # stage with the nearest flop of its own domain before it that is no first stage.
   set last [expr {[llength $members] - 1}]
-  if {[dict exists $first_stages [lindex $members $last]]} {
-    set k [expr {$last - 1}]
-    while {$k >= 0 && [dict exists $first_stages [lindex $members $k]]} { incr k -1 }
-    if {$k < 0} { error "scan: chain $c holds only synchronizer first stages" }
-    set stage [lindex $members $last]
-    set members [lreplace $members $last $last [lindex $members $k]]
+  for {set i 0} {$i <= $last} {incr i} {
+    set stage [lindex $members $i]
+    if {![dict exists $first_stages $stage]} continue
+    if {$i < $last && $domain_of([lindex $members [expr {$i + 1}]]) eq $domain_of($stage)} continue
+    set k [expr {$i - 1}]
+    while {$k >= 0 && ([dict exists $first_stages [lindex $members $k]] ||
+                       $domain_of([lindex $members $k]) ne $domain_of($stage))} { incr k -1 }
+    if {$k < 0} { error "scan: chain $c has no flop of its own domain to stand in for [$stage getName] at its end" }
+    puts "scan: chain $c takes [[lindex $members $k] getName] in place of [$stage getName] at the end of its run"
+    set members [lreplace $members $i $i [lindex $members $k]]
     set members [lreplace $members $k $k $stage]
   }
   lappend chain_list $members
