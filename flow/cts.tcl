@@ -259,8 +259,8 @@ puts [format "cts: %d macro clock gates behind %d to %d buffers, macro clocks wi
   [llength $macro_gates] [lindex $depths 0] [lindex $depths end] $worst]
 if {[llength $missed]} { error "cts: macro clocks off the register tree by more than $::env(CTS_MAX_SKEW) ps: [join $missed {, }]" }
 
-# Repair setup, then hold at both corners with a margin
-repair_timing -setup
+# Repair setup with a margin, then hold at both corners with a margin
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
 # Legalize

@@ -43,7 +43,7 @@ estimate_parasitics -global_routing
 puts "route: global, worst setup [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
 global_route -start_incremental
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement

@@ -78,12 +78,15 @@ CTS_MACRO_GUESS_SS ?= 80
 CTS_MACRO_GUESS_FF ?= 45
 # Cost in ps charged for each um between a tree net's driver and a macro's clock gate, for the wire between them
 CTS_MACRO_WIRE_COST ?= 0.3
+# Setup slack in ps that repair keeps in hand after the tree and at global routing, since sign-off's slack has
+# come out up to 5 ps below the flow's own
+SETUP_MARGIN ?= 15
 # Hold slack in ps that repair keeps in hand at both corners
 HOLD_MARGIN ?= 10
 # Most loads on one net of the scan_en tree
 SCAN_ENABLE_FANOUT ?= 64
 CTS_SETTINGS = CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MACRO_BUFFER \
-  CTS_MACRO_GUESS_SS CTS_MACRO_GUESS_FF CTS_MACRO_WIRE_COST HOLD_MARGIN SCAN_ENABLE_FANOUT
+  CTS_MACRO_GUESS_SS CTS_MACRO_GUESS_FF CTS_MACRO_WIRE_COST SETUP_MARGIN HOLD_MARGIN SCAN_ENABLE_FANOUT
 
 # Routing
 # Global routing capacity taken off each layer, as layer and share
