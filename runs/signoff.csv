@@ -19,18 +19,18 @@ hylia_drn,bench_slow_credit_uops_per_cycle,5
 hylia_drn,bench_uops_per_cycle,5
 hylia_drn,bench_workload_end_ns,1840.71
 hylia_drn,bench_workload_start_ns,138.713
-hylia_drn,cell_area_um2,17029.5
+hylia_drn,cell_area_um2,17023.5
 hylia_drn,core_area_um2,26797.1
 hylia_drn,core_aspect,1.5002
 hylia_drn,die_area_um2,28259.3
 hylia_drn,excepted_endpoints,180
 hylia_drn,exceptions,8
-hylia_drn,hold_slack_ns,0.008478
+hylia_drn,hold_slack_ns,0.007518
 hylia_drn,max_delays_ns,0.851
 hylia_drn,period_ns,0.851
-hylia_drn,power_mw,128.376
-hylia_drn,setup_slack_ns,0.017511
+hylia_drn,power_mw,129.025
+hylia_drn,setup_slack_ns,0.020712
 hylia_drn,synth_cells,111069
 hylia_drn,throughput_per_lane,1
 hylia_drn,timed_endpoints,79095
-hylia_drn,wire_length_um,1.05213e+06
+hylia_drn,wire_length_um,1.08916e+06
