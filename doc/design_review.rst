@@ -200,5 +200,5 @@ run checks it yet.
        buffer's delay, and the restore register and the gates keep their
        cycle with the macro pins inside the skew bound.
      - sign-off slack in func, shift and bist at SS and FF, with the worst
-       enable, restore read and macro-input hold paths in the release 1.1
-       run record
+       enable, restore read and macro-input hold paths from ``make
+       macro-paths`` in the release 1.1 run record

@@ -11,9 +11,8 @@ notes cover what you need around the block, with the figures of the current
 layout.
 
 Unless a row says otherwise, the layout figures below come from the routed
-layout that ``make signoff`` built from a clean checkout of commit 43db00a for
-release 1.0 (run record ``2026-12-24-release``). Its flow inputs are those of
-commit 086034b, so it is the layout that sign-off passed at commit 8570946.
+layout of release 1.1, which ``make signoff`` built from a clean checkout of
+commit 9861516 in the release run (run record ``2026-12-24-release-1.1``).
 The views were written and checked by ``make views check-views`` in that same
 run. Each figure stands in one place only.
 Figures marked *(estimate)* rest on the macro's model, which has a typical
@@ -131,28 +130,37 @@ view's clock tree arcs at zero input slew, with the derates.
      - Latest
    * - ``clk``
      - SS
-     - 245.4 ps
-     - 218.8 ps
-     - 297.1 ps
+     - 248.8 ps
+     - 223.4 ps
+     - 287.3 ps
    * - ``clk``
      - FF
-     - 145.1 ps
-     - 128.0 ps
-     - 173.9 ps
+     - 146.8 ps
+     - 127.2 ps
+     - 167.1 ps
    * - ``rp_clk``
      - SS
-     - 113.0 ps
-     - 105.3 ps
-     - 120.4 ps
+     - 116.2 ps
+     - 108.3 ps
+     - 123.4 ps
    * - ``rp_clk``
      - FF
-     - 67.5 ps
-     - 62.6 ps
-     - 73.3 ps
+     - 69.1 ps
+     - 64.2 ps
+     - 75.7 ps
 
 Balance your clock tree so that the core's registers at the block's ports see
 the core clock at the block's mean register arrival, because the port budgets
 count from it.
+
+Each macro is clocked through a clock gate of its own, enabled by the
+macro's chip enable, with a BUFx4 between the gate and the macro's clock
+pin. Both sit beside the pin, inside the block, and ``scan_en`` holds every
+gate open. The gates hang on the ``clk`` tree behind 4 to 6 of its buffers,
+the root buffer included, so that each macro pin sees the clock within 20.2
+ps of the registers' mean at SS and within 14.2 ps at FF (``make check-macro-clocks``). You need do
+nothing for them: the macros' clocks stay inside the block, and the views
+hold them.
 
 Port budgets
 ============
@@ -219,28 +227,28 @@ the BUFx4_ASAP7_75t_R driver at the clock pin.
      - Late
    * - ``clk``
      - SS
-     - 247.06 ps
-     - 292.27 ps
+     - 256.56 ps
+     - 301.17 ps
    * - ``clk``
      - FF
-     - 143.09 ps
-     - 166.52 ps
+     - 145.81 ps
+     - 170.08 ps
    * - ``rp_clk``
      - SS
-     - 128.61 ps
-     - 155.24 ps
+     - 135.15 ps
+     - 157.32 ps
    * - ``rp_clk``
      - FF
-     - 71.69 ps
-     - 85.17 ps
+     - 73.94 ps
+     - 86.97 ps
 
 Sign-off times each output against the reference register and takes the
 credit for the clock path that the launching register shares with it, up to
-45.2 ps at SS (at ``disp_uop[237]``) and 10.8 ps at FF (at ``bist_fail``).
+22.1 ps at SS (at ``bist_done``) and 13.0 ps at FF (at ``bist_fail``).
 Your core's capturing registers share none of the block's tree, so the views
 carry no such credit and show that much less slack at the outputs than the
 block's own report. Without the credit the block still meets every output
-budget (worst +25.1 ps setup at SS, in the dispatch outputs).
+budget (worst +50.2 ps setup at SS, in the dispatch outputs).
 
 Timing views
 ============
@@ -252,7 +260,9 @@ block and its parasitics, with no driver on any input. Read them as follows.
 - Keep the block's 5% early and late cell derates on the ``hylia_drn`` cell at
   your top, as on your own cells. Its clock-to-output arcs are written without
   derates, and its setup and hold arcs already hold them. A derate of 1.0 on
-  the cell makes the outputs look up to 34 ps better at SS than they are.
+  the cell made the outputs look up to 34 ps better at SS than they are, on
+  an earlier layout of release 1.0 (run record ``2026-12-23-views``); this was
+  not measured again on the layout of release 1.1.
 - Put no check derate on the cell, because that would count the derates of
   its setup and hold arcs twice.
 - Put your own driver on ``clk``, because the views count none.
@@ -274,13 +284,13 @@ with the routed block's own timing.
      - Outputs
      - Worst slack at the top
    * - SS
-     - -1.3 to +1.0 ps
-     - -1.9 to +1.1 ps
-     - +23.8 ps setup, dispatch outputs
+     - -1.7 to +1.3 ps
+     - -2.4 to +1.4 ps
+     - +12.3 ps setup, redirect inputs
    * - FF
-     - -1.4 to +1.1 ps
-     - -1.6 to +1.1 ps
-     - +8.9 ps hold, fetch inputs
+     - -1.9 to +1.5 ps
+     - -2.6 to +1.5 ps
+     - +10.7 ps hold, register port inputs
 
 Resets
 ======
@@ -359,7 +369,11 @@ flight. Then proceed as follows:
 
 A passing or failing test reports within 1,000 core cycles of ``rp_ack`` of
 the starting write. The sign-off bench and ``make check-march-netlist`` on
-the routed netlist measured 671 cycles in the release run.
+the routed netlist measured 671 cycles in the release run. The test drives
+each macro's chip enable through the BIST select, so it opens each macro's
+clock gate in the cycles that it reads or writes that macro, as func mode
+does; each fail flag is clocked by the free-running ``clk``, so it holds its
+value while the macro's clock is stopped.
 While the test runs, ``fe_ready`` is low, and the core must send no redirect
 and no commit report. When it ends, traffic can resume at once, with or
 without a core reset. The macros then hold zeros, which are never read as
@@ -425,13 +439,27 @@ rail that lies under it, at points 2 um apart (``flow/bumps.tcl``). If your
 bumps lie farther apart, or off these places, the block's drop will be
 larger.
 
+The router's grid analysis (``make ir-estimate IR_BUMP_PITCH=N``, with the
+release layout's instance power from sign-off, 129.0 mW) placed the same
+centred array at other pitches. Every pitch from 35 to 39 um kept both rails
+within 3% (at most 2.46%), and 40 um did not (VSS 3.11%, with 15 bumps a
+rail). At 42 and 45 um the array happened to fall better and kept 3% again
+(VSS 2.61% and 2.11%), but at 48 and 50 um (12 bumps a rail) it missed on
+both rails (up to 3.39%). This estimate read 22% below sign-off's ir on VDD and 13% below on VSS at 35 um (1.32% against 1.69%, 0.78% against 0.90%). So 35 um is the pitch that
+sign-off has judged, and 37 um is the coarsest at which the block keeps its
+3% per rail with that difference allowed for; above it, analyse your own
+bump placement with the block's grid.
+
 Sign-off counts each macro at the power of its Liberty view under the
 workload's activity, plus the specified 1.0 mW at full access rate. The
 Liberty view charges the clock pin's energy on every edge that reaches the
 pin. In release 1.0 every macro's clock ran free, so each macro counted
 4.3 mW *(estimate)*. From release 1.1 each macro is clocked through a gate of
-its own, enabled by its chip enable, so an idle macro draws almost nothing.
-The figures below are those of release 1.0 until release 1.1 is signed off.
+its own, enabled by its chip enable, so it draws its clock energy only in the
+cycles that access it, and an idle macro draws almost nothing. Over the
+idle window the whole block draws 7.67% of its workload power *(estimate)*
+(``make check-idle-power``, with the macros from their Liberty view and
+without the specified 1.0 mW).
 
 The block's share of the IR limit is 3% of the supply on VDD and on VSS,
 counted from those feed points. The drops of the levels above it (core grid,
@@ -451,10 +479,10 @@ block its 3%.
      - 35 um pitch for each rail, VSS shifted by 17.5 um in x and y, 16 um
        pads, 24 bumps a rail
    * - power for IR at TT *(estimate)*
-     - 176.3 mW (standard cells 43.0 mW, macros 133.4 mW)
+     - 129.0 mW (standard cells 43.3 mW, macros 85.7 mW); 176.3 mW at
+       release 1.0
    * - static IR drop *(estimate)*
-     - VDD 1.75% (12.2 mV), VSS 1.34% (9.4 mV), sign-off ir in the release
-       run
+     - VDD 1.69% (11.8 mV), VSS 0.90% (6.3 mV), sign-off ir in the release run
 
 Hand-off files
 ==============

@@ -20,3 +20,6 @@ clocks before. Area is the standard-cell area at the stage reached.
    2026-12-23, 8570946, make signoff from a clean checkout: SIGNOFF PASS, +19.7 (sign-off), 0, +8.3 (FF sign-off), 50 gcells over adjusted capacity, 0, 16807, 2026-12-24-release
    2026-12-24, 43db00a, make signoff --release from a clean checkout: SIGNOFF PASS, +19.7 (sign-off), 0, +8.3 (FF sign-off), 50 gcells over adjusted capacity, 0, 16807, 2026-12-24-release
    2026-12-24, a824fa9, release 1.1 layout with gated macro clocks: partial sign-off (power, slack, electrical, clocks) passed, +17.5 (sign-off), 0, +8.5 (FF sign-off), 21 gcells over adjusted capacity, 0, , 2026-12-24-gated-macro-clocks
+   2026-12-24, 20bdff0, make signoff --release and make signoff from clean checkouts: crossings FAIL (a reset synchronizer's first stage ahead of the scan lockup latch); both stopped, +17.5 (sign-off), 0, +8.5 (FF sign-off), 21 gcells over adjusted capacity, 0, 17030, 2026-12-24-release-1.1
+   2026-12-24, b365f62, routed with the scan fix: crossings passed, +6.8 (flow), 0, +6.5 (FF flow), , 0, , 2026-12-24-release-1.1
+   2026-12-24, 9861516, make signoff --release from a clean checkout: SIGNOFF PASS (release 1.1), +20.7 (sign-off), 0, +7.5 (FF sign-off), 38 gcells over adjusted capacity, 0, 17024, 2026-12-24-release-1.1
