@@ -202,3 +202,91 @@ run checks it yet.
      - sign-off slack in func, shift and bist at SS and FF, with the worst
        enable, restore read and macro-input hold paths from ``make
        macro-paths`` in the release 1.1 run record
+
+Release 1.2
+===========
+
+The change of release 1.2, which takes the predicate rank from the free counts
+of the banks, was reviewed together with its ECO on the routed database of
+release 1.1 and the frozen testbench, in one independent reading that hunted
+failures in ordinary operation, at limits and mode changes, and in budgets. It
+also recomputed the arithmetic of the cause. Rows R12 to R16 give the
+findings, and their fixes are part of the specification. Judged as R14 asks,
+the reviewed rule (the bank with the most free tags in every group) lowered
+the loop of three predicate writers per group, so the chosen rule keeps the
+rotation and leaves it only for a bank that is short by more than 3 tags.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R12
+     - The frozen testbench checks every new predicate tag against the bank
+       that the count rule gives, so no other rule can pass it. After reset
+       the predicate free vectors hold 25, 26, 26 and 26 tags. With groups
+       of five predicate writers and the most-free rule, group A starts at
+       bank 0 and group B at bank 1. Once A has taken 2, 1, 1 and 1 tags the
+       counts read 23, 25, 25 and 25, so group C starts at bank 1, and the
+       1.1 check expects bank 2.
+     - high
+     - The ECO testbench differs from that of release 1.1 only in this check,
+       which is replaced by a check of the new rule, and in the checks and
+       vectors that it adds. Every other check and vector is kept, and the
+       1.1 build must still pass the frozen testbench.
+     - the ECO bench (the sign-off function checks of the ECO
+       configuration) on the patched RTL and its netlists, its new checks
+       seen to fail on the 1.1 RTL, and the 1.1 testbench on the 1.1 build
+       (release 1.2 run record, 2026-12-25-release-1.2)
+   * - R13
+     - An ECO cut at registers alone copies the whole stall decision.
+       ``pred_rank_q`` loads only on ``rd_advance``, whose fan-in runs
+       through ``banks_ok``, ``need``, ``class_ge`` and the log and credit
+       checks back to many registers.
+     - medium
+     - The cut is made at nets that the 1.1 database already has: the
+       ``free_q`` and ``pred_rank_q`` outputs, the load condition and reset.
+       Only the new next-state logic is inserted, and equivalence with the
+       patched RTL proves it.
+     - sign-off equivalence and RTL checks on the ECO netlist, and the
+       frozen group's figures (``cells_added`` at most twice the estimate,
+       ``cells_moved`` 0) in the release 1.2 run record
+   * - R14
+     - A rule that starts the next group one bank past the last bank used
+       (count plus one) stops moving at three predicate writers per group.
+       At W = 5 the loop PTRUE Pk, CMP, CMP, ADD, ADD advances the rank by 4,
+       so every PTRUE lands in one bank and the loop runs at about 2.8
+       micro-ops per cycle, where release 1.1 runs at 5. At five writers per
+       group the same rule deals the banks 3:2:3:2.
+     - medium
+     - Count plus one is dropped. A candidate rule is judged on one-group
+       loops of 1 to 5 predicate writers as well as the stress loop and the
+       workload, and it must lower none of them against release 1.1.
+     - run 2026-12-24-predicate-bank-rule (each loop's rate as a figure
+       beside that of release 1.1)
+   * - R15
+     - Not every rank value is a valid start. At 0000 a predicate lane takes
+       no tag and is given tag 0. A rule in which a bank wins when its count
+       is at least every other count gives 1110 on 25, 26, 26 and 26, and one
+       destination then takes three tags and is given their OR. Equivalence
+       against the same RTL cannot see either.
+     - low
+     - Exactly one bank wins, the lowest on a tie, and an RTL assertion
+       checks that ``pred_rank_q`` is one-hot.
+     - the ECO bench (the assertion in every run, and a mutant of the tie
+       rule that it catches)
+   * - R16
+     - The arithmetic of the cause took the pre-selected tags off the loaded
+       bank as well, 32 - 2 - 16 = 14, which predicts 1.9 micro-ops per
+       cycle against the measured 2.235. Pre-selected tags are handed out,
+       as the exhaust run shows by stopping at 110 = 128 - 17 - 1 writers in
+       flight.
+     - low
+     - The loaded bank keeps 16 tags for micro-ops in flight, and
+       16 / (0.25 x 29) = 2.2 agrees with 2.235.
+     - the specification's derivation of the 1.1 figure and of the pool
+       bound (sizes and margins, predicate tag turnaround)

@@ -352,6 +352,106 @@ W = 8. The dispatch buffer holds 64 micro-ops, which is the credit count after
 reset. A full-width stream can thus stay up to 3 more cycles in dispatch
 before the credits limit it.
 
+Predicate tag turnaround
+------------------------
+
+A predicate or flag writer takes a tag in RD, and the old tag of its
+destination comes back to the free vector when the micro-op commits. Count
+the turnaround H from the cycle in which RD gives the tag out to the first
+cycle in which RD could give out the returned tag. The testbench's commit
+latency L is counted from the cycle in which a micro-op is presented on
+``disp_valid`` to the cycle in which its report is presented on
+``cmt_free``. Reports leave in order, at most eight per cycle, and only once
+every micro-op of the instruction has waited L cycles. The cycles below are
+counted from RD at the commit latency of 24 used by the exhaust run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Cycle
+     - Where the tag is
+   * - 0
+     - RD gives the pre-selected tag to the group, which leaves RD at the end
+       of the cycle
+   * - 1
+     - RN
+   * - 2
+     - OUT presents the micro-op on ``disp_valid``
+   * - 3 to 26
+     - the testbench holds the report for 24 cycles and presents it on
+       ``cmt_free`` in cycle 26
+   * - 27
+     - the south commit register holds the report, and the release decode
+       sets the old tag in its bank's ``free_q`` at the end of the cycle
+   * - 28
+     - ``free_q`` holds the tag. The predicate rank counts it, and the bank's
+       priority encoder can pre-select it at the end of the cycle
+   * - 29
+     - RD can give the tag out again
+
+H is therefore 29 cycles at a commit latency of 24, or L + 5 in general. A
+returned tag is seen by the rank and by the pre-selection in the same cycle,
+one cycle after the commit register.
+
+Under the count rule of release 1.1 the bank stress loop deals its eight
+writers per iteration round-robin, so each bank takes a quarter of the
+loop's micro-ops. Once P0 to P15 all map tags of one bank, that bank keeps
+32 - 16 = 16 tags for micro-ops in flight. Pre-selected tags count among the
+16 because they are handed out. At R micro-ops per cycle the bank holds
+0.25 x R x H tags, so the loop is bound at 16 / (0.25 x 29) = 2.21 micro-ops
+per cycle. The exhaust run of the release 1.1 sign-off measured 2.235
+(``flag_loop_uops_per_cycle``), 1.3% above the bound, which is 16.2 tags in
+flight in that bank. The bound holds only after the loop's first pass over
+P0 to P15 has moved their tags into one bank, which is a likely cause of the
+small excess.
+
+The tag pool bounds the same loop under any rank rule. With commits withheld,
+the exhaust run stops rename with 110 predicate and flag writers in flight
+(``exhaust_predicate_in_flight``), one short of the 128 - 17 = 111 tags that
+no architectural register holds. Every micro-op of the stress loop writes a
+predicate or the flags and holds a tag for H cycles, so the loop can reach
+at most 110 / 29 = 3.8 micro-ops per cycle. At the measured 2.235 it holds
+2.235 x 29 = 65 tags, so in release 1.1 the loaded bank set the rate and the
+pool did not.
+
+Predicate rank logic
+--------------------
+
+The next state of ``pred_rank_q`` (``hy_pred_rank`` and the register's load
+and reset) is estimated at 640 cells. A full adder is counted as three ASAP7
+cells (two XOR and a majority gate), a half adder as two (XOR and AND), and a
+comparison of a difference with a constant as three.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 62 38
+
+   * - Part
+     - Cells
+   * - four popcounts of a 32-bit free vector to 6 bits, each 26 full and
+       5 half adders
+     - 4 x 88 = 352
+   * - six 7-bit differences, one for each pair of banks, as 7 full adders
+       each
+     - 6 x 21 = 126
+   * - comparisons of each difference with the constants of the rule (more
+       than 3 behind, more than 3 ahead, fuller, and fuller or equal, in both
+       directions of the pair)
+     - 6 x 6 x 3 = 108
+   * - choice for each of the four rotated banks, a 3-input AND for each
+       bank
+     - 16 x 2 = 32
+   * - selection by the rotated bank, and the load and reset multiplexers of
+       the four ``pred_rank_q`` flops
+     - 4 x 5 = 20
+   * - total
+     - 638
+
+Release 1.2 adds this logic by an ECO on the routed database of release 1.1,
+and the ECO may add at most twice the estimate, 1,280 cells (``cells_added``).
+The buffers that the ECO places on its long nets count among them.
+
 Checkpoint restore
 ------------------
 

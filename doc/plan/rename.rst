@@ -155,14 +155,15 @@ therefore hands out one tag per cycle (two for predicate and flag) for as
 long as its vector holds free tags. A group that RD drops has taken nothing.
 
 Tags are given by rank within each class. The n-th destination of class c in
-the group uses bank ``(r_c + n) mod banks_c``, and ``r_c`` then advances by
-the group's number of class-c destinations. RD keeps ``r_c`` one-hot and forms
-the banks that the group needs from the class count alone, so the stall
-decision waits neither for an adder nor for the move elimination. A predicate
-bank visited twice in one group gives its second pre-selected tag the second
-time. An eliminated move counts as a destination for the rank but takes no
-tag, so its bank's tag stays pre-selected. That keeps the bank choice
-independent of the count read, which is the slowest path in RD.
+the group, counting from 0, uses bank ``(r_c + n) mod banks_c``. For the
+integer and vector classes ``r_c`` then advances by the group's number of
+class-c destinations. RD keeps ``r_c`` one-hot and forms the banks that the
+group needs from the class count alone, so the stall decision waits neither
+for an adder nor for the move elimination. A predicate bank visited twice in
+one group gives its second pre-selected tag the second time. An eliminated
+move counts as a destination for the rank but takes no tag, so its bank's tag
+stays pre-selected. That keeps the bank choice independent of the count read,
+which is the slowest path in RD.
 
 Four predicate banks of 32 are used, not eight of 16, to avoid a deadlock. The
 17 architectural predicate and flag registers could otherwise hold all 16 tags
@@ -170,14 +171,57 @@ of one bank, and a group whose rank fell on that bank would stall forever.
 With 32 tags a bank always keeps at least 15 that no architectural register
 holds.
 
-The rank rule drains the banks evenly, but it does not spread the tags that
-stay mapped for long. A loop in which the class-c destinations of one
-iteration are a multiple of ``banks_c`` (with W = 5, the bank stress loop of
-the verification plan, eight flag or predicate writers per iteration) draws
-every lane of every iteration from the same bank. The registers that such a
-loop writes once in many iterations (P0 to P15 there) then all map tags of one
-bank, which keeps fewer free tags for micro-ops in flight than the others and
-sets the loop's rate at long commit latencies.
+The predicate rank ``pred_rank_q`` loads in every cycle in which a group
+leaves RD (``rd_advance``, the load condition of every rank). The rotation
+gives the bank ``(r + n) mod 4`` as for the other classes, where n is the
+group's number of predicate and flag destinations. That bank is taken unless
+it is short, which means that another bank's registered free vector holds more
+than 3 free tags more than its own. A short rotated bank is passed over for the
+bank with the most free tags, the lowest such bank on a tie. The counts come
+from ``free_q`` of each bank, which the free list makes available as an
+output, so the pre-selected tags are not counted. The group that leaves RD in
+that cycle has not yet drawn on those vectors, and the next group therefore
+starts from counts one group old. Reset sets bank 0. Any one-hot value is a
+valid start, because of the 15 tags that every bank keeps. The integer and
+vector ranks, the free-list banks, the second pick of a bank visited twice and
+the stall decision do not depend on this choice.
+
+The limit of 3 is not a free choice. The rotation alone deals the writers of a
+loop evenly, but it gathers the long-lived P0 to P15 tags in one bank when a
+loop's writers per iteration are a multiple of 4. Taking the bank with the
+most free tags in every group spreads them, but with counts one group old two
+groups in a row then start at the same bank, and a loop of three writers per
+group leaves one bank unused and slows from 5.0 to 3.6 micro-ops per cycle.
+With a limit of 2 or 4 that loop also loses rate (4.6 and 4.4), and from 5 on
+the bank stress loop stays below 3.2. The rates of every rule that was tried
+are in the run record of the predicate bank rule.
+
+``hy_pred_rank`` forms the next rank. It counts the free tags of each of the
+four 32-bit vectors to 6 bits and takes the difference of each pair of banks
+once. For each bank that the rotation can give it forms the choice from those
+differences alone, and the rotated bank then selects its choice. The rotation
+comes late out of the group's count, so it enters last. Exactly one bank is
+chosen for a one-hot rotation. An assertion in
+``hy_rename_prep`` checks that ``pred_rank_q`` is one-hot in every cycle.
+
+Release 1.1 advanced the predicate rank by the group's count as well. That
+dealt the predicate writers round-robin over the four banks, and the bank
+stress loop ran at 2.235 micro-ops per cycle against 5.000 in the workload
+(the testbench's exhaust and workload runs in the release 1.1 sign-off),
+because it gathered every tag of P0 to P15 in one bank. Release 1.2 moves
+the rank off a short bank for that reason. The sizes and margins section
+derives the 1.1 figure and the bound that the tag pool sets on that loop
+under any rule.
+
+The count rule still drains the integer and vector banks evenly, but it does
+not spread the tags that stay mapped for long. A loop in which the class-c
+destinations of one iteration are a multiple of ``banks_c`` draws every lane
+of every iteration from the same bank. The registers that such a loop writes
+once in many iterations then all map tags of one bank, which keeps fewer free
+tags for micro-ops in flight than the others and sets the loop's rate at long
+commit latencies. The predicate bank stress loop of the verification plan
+(with W = 5, eight flag or predicate writers per iteration) showed this under
+release 1.1.
 
 Reference counts
 ----------------
