@@ -24,7 +24,7 @@ export $(SYNTH_SETTINGS) $(FLOORPLAN_SETTINGS) $(MACRO_SETTINGS) $(PIN_SETTINGS)
 export $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(ECO_SETTINGS) $(FINAL_SETTINGS) $(VIEW_SETTINGS)
 
 .PHONY: all synth cells floorplan place timing picture early check-floorplan check-slack cts route eco final views check-views \
-  route-picture unit-picture doc-picture signoff power-sources check-power-sources ir-estimate clean FORCE
+  route-picture unit-picture doc-picture signoff signoff-start power-sources check-power-sources ir-estimate clean FORCE
 all: place timing picture check-floorplan
 
 # Hash the files and settings that a stage reads, and rewrite its stamp only when the hash changes, so that a
@@ -183,17 +183,23 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 UNIT_PICTURE_DEF ?= $(RESULTS)/10_final.def
 unit-picture: $(REPORTS)/$(DESIGN)_units.png
 $(STAMPS)/unit_picture: $(UNIT_PICTURE_DEF) FORCE
-	$(call stamp,$(UNIT_PICTURE_DEF) scripts/unit_picture.py,)
+	$(call stamp,$(UNIT_PICTURE_DEF) scripts/unit_picture.py,PICTURE_MARK)
 $(REPORTS)/$(DESIGN)_units.png: $(STAMPS)/unit_picture
-	$(KLAYOUT_PYTHON) scripts/unit_picture.py $(UNIT_PICTURE_DEF) $@ || { rm -f $@; exit 1; }
+	$(KLAYOUT_PYTHON) scripts/unit_picture.py $(UNIT_PICTURE_DEF) $@ $(if $(PICTURE_MARK),--mark $(PICTURE_MARK)) \
+	  || { rm -f $@; exit 1; }
 doc-picture: $(REPORTS)/$(DESIGN)_units.png
 	cp $< doc/images/$(DESIGN)_layout.png
 
-# Sign-off on the final layout, then the project's own checks. OWN_CHECKS names their make targets, and
-# SIGNOFF_ARGS can add options such as --out.
-OWN_CHECKS ?= checks check-views
+# Sign-off of release 1.2: the release 1.1 layout with the predicate rank ECO, then the project's own checks on
+# it. ECO_OWN_CHECKS names their make targets, and SIGNOFF_ARGS can add options such as --out.
 SIGNOFF_ARGS ?=
-signoff: final views route-picture check-power-sources
+signoff: final views eco-views eco-picture eco-power-sources
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
+	$(if $(strip $(ECO_OWN_CHECKS)),$(MAKE) eco-checks)
+
+# Sign-off of the release 1.1 layout, the ECO's start, with the own checks that OWN_CHECKS names
+OWN_CHECKS ?= checks check-views
+signoff-start: final views route-picture check-power-sources
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_ARGS)
 ifneq ($(strip $(OWN_CHECKS)),)
 	$(MAKE) $(OWN_CHECKS) CHECK_DEF=$(RESULTS)/10_final.def CHECK_NETLIST=$(VIEWS)/$(DESIGN).v \
@@ -253,9 +259,12 @@ $(REPORTS)/$(DESIGN)_place.png: $(STAMPS)/picture
 	@echo "picture: $@"
 
 # Floorplan and scan targets on the placed design
-check-floorplan: $(RESULTS)/6_place.def
-	python3 scripts/check_floorplan.py --settings flow/settings.mk --floorplan $(REPORTS)/floorplan.txt \
-	  --floorplan-def $(RESULTS)/1_floorplan.def --chains $(REPORTS)/scan_chains.txt $(RESULTS)/6_place.def
+PLACED_DEF ?= $(RESULTS)/6_place.def
+FLOORPLAN_REPORT ?= $(REPORTS)/floorplan.txt
+FLOORPLAN_DEF ?= $(RESULTS)/1_floorplan.def
+check-floorplan: $(PLACED_DEF)
+	python3 scripts/check_floorplan.py --settings flow/settings.mk --floorplan $(FLOORPLAN_REPORT) \
+	  --floorplan-def $(FLOORPLAN_DEF) --chains $(CHECK_CHAINS) $(PLACED_DEF)
 
 # Constraints and taps on the placed design
 early: $(RESULTS)/6_place.def
@@ -270,3 +279,4 @@ FORCE:
 include sim.mk
 include scripts/checks.mk
 include tools/equiv.mk
+include eco/eco.mk

@@ -241,6 +241,7 @@ def main():
     parser.add_argument("png_file", metavar="PNG")
     parser.add_argument("--width", type=int, default=900, help="picture width in pixels")
     parser.add_argument("--lef", nargs="+", help="LEF files of the cells and macros (default: the kit's)")
+    parser.add_argument("--mark", help="name prefix of cells to draw on top in black, such as an ECO's")
     args = parser.parse_args()
 
     # Read the cell and macro sizes
@@ -270,7 +271,7 @@ def main():
     macros = []
     unknown = set()
     for name, master, x, y, orient in components:
-        if name.startswith(PHYSICAL):
+        if name.startswith(PHYSICAL) or master.startswith(PHYSICAL):
             continue
         if master not in masters:
             unknown.add(master)
@@ -337,6 +338,16 @@ def main():
     for index, (name, _, _) in enumerate(UNITS):
         say(f"{name}: {counts[index]} cells, {area[index]:.1f} um2")
 
+    # Draw the marked cells on top, each grown a little so that a single cell shows
+    marked = [cell for cell in cells if args.mark and cell["name"].replace("\\", "").startswith(args.mark)]
+    mark_layer = layout.layer(25, 0)
+    for cell in marked:
+        top.shapes(mark_layer).insert(box(cell["x"] - 0.3, cell["y"] - 0.1, cell["width"] + 0.6, cell["height"] + 0.2))
+    if args.mark:
+        say(f"{len(marked)} cells marked by the prefix {args.mark}")
+        if not marked:
+            fail(f"no cell name starts with {args.mark}")
+
     # Draw the macros, the die and the pins
     for macro in macros:
         top.shapes(macro_layer).insert(box(macro["x"], macro["y"], macro["width"], macro["height"]))
@@ -391,6 +402,8 @@ def main():
     # Add the legend below the die in two columns, a swatch and a name for each unit, the macros and the pins
     legend_height = die_height * 0.025
     entries = [(f"{name}, {counts[index]:,} cells", unit_layers[index]) for index, (name, _, _) in enumerate(UNITS)]
+    if marked:
+        entries.append((f"{len(marked)} cells of the ECO", mark_layer))
     entries.append((f"{len(macros)} macros", macro_layer))
     entries.append((f"{len(pins)} pins", pin_layer))
     entries.append((f"die {die_width:.1f} x {die_height:.1f} um", die_layer))
@@ -412,7 +425,7 @@ def main():
     view.clear_layers()
     styles = [(f"{index + 1}/0", colour, colour, 0) for index, (_, _, colour) in enumerate(UNITS)]
     styles += [("20/0", MACRO_FILL, OUTLINE, 0), ("21/0", 0xffffff, OUTLINE, 1), ("22/0", OUTLINE, OUTLINE, 0),
-               ("23/0", 0xffffff, 0xffffff, 0), ("24/0", OUTLINE, OUTLINE, 0)]
+               ("23/0", 0xffffff, 0xffffff, 0), ("24/0", OUTLINE, OUTLINE, 0), ("25/0", 0x000000, 0x000000, 0)]
     styles += [(f"{index + 31}/0", colour, colour, 0) for index, (_, _, colour) in enumerate(UNITS)]
     for source, fill, frame_colour, pattern in styles:
         properties = lay.LayerProperties()
