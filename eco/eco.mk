@@ -43,7 +43,7 @@ ECO_SETUP_MARGIN ?= 30
 # Rounds of repair on the extracted parasitics of the routed block, which stop once the setup slack in ps reaches
 # the target
 ECO_ROUTED_ROUNDS ?= 4
-ECO_ROUTED_TARGET ?= 15
+ECO_ROUTED_TARGET ?= 10
 # Percent of area that the repair pays for 1% of the period, since the few new cells cost little area
 ECO_AREA_PER_PERIOD ?= 30
 ECO_RANK_SETTINGS = ECO_FILL_ROOM ECO_ANCHOR_PULL ECO_SELECT_SHARE ECO_FIXED_PULL ECO_TAP_INVERTER ECO_BUFFER ECO_BUFFER_DISTANCE ECO_SETUP_MARGIN ECO_ROUTED_ROUNDS ECO_ROUTED_TARGET ECO_AREA_PER_PERIOD

@@ -735,9 +735,9 @@ proc route_detail {stage} {
 }
 route_detail routed
 
-# Mend what the detailed routes cost, on the extracted parasitics, by sizes, thresholds and buffers of the new
-# cells, and route the changed nets again, for a few rounds or until the setup slack is in hand
-set_opt_config -keep_sizing_vt 0
+# Mend what the detailed routes cost, on the extracted parasitics, by size swaps that keep every footprint, and
+# route the changed nets again, for a few rounds or until the setup slack is in hand. Each round's routes come
+# out a few ps apart, so the rounds gain more than the repair alone.
 for {set round 1} {$round <= $::env(ECO_ROUTED_ROUNDS)} {incr round} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $results/10_routed.spef
@@ -748,7 +748,7 @@ for {set round 1} {$round <= $::env(ECO_ROUTED_ROUNDS)} {incr round} {
     [sta::worst_slack -corner ff -min]]
   if {$setup >= $::env(ECO_ROUTED_TARGET)} break
   global_route -start_incremental
-  incr rerouted [repair_round "extracted $round" 0 {}]
+  incr rerouted [repair_round "extracted $round" 0 {-match_cell_footprint -skip_buffering}]
   global_route -end_incremental -congestion_report_file $reports/eco_rank_congestion.rpt
   route_detail "rerouted $round"
 }

@@ -26,6 +26,7 @@ PHYSICAL = ("FILLER", "TAP", "PHY")
 MAX_NET_PINS = 32
 SCAN_PINS = ("SI", "SE")
 MACRO_FILL = 0xd0d0d0
+MARK = 0x00c8ff
 OUTLINE = 0x202020
 PAIR = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 started = time.time()
@@ -241,7 +242,7 @@ def main():
     parser.add_argument("png_file", metavar="PNG")
     parser.add_argument("--width", type=int, default=900, help="picture width in pixels")
     parser.add_argument("--lef", nargs="+", help="LEF files of the cells and macros (default: the kit's)")
-    parser.add_argument("--mark", help="name prefix of cells to draw on top in black, such as an ECO's")
+    parser.add_argument("--mark", help="name prefix of cells to draw on top in their own colour, such as an ECO's")
     args = parser.parse_args()
 
     # Read the cell and macro sizes
@@ -425,7 +426,7 @@ def main():
     view.clear_layers()
     styles = [(f"{index + 1}/0", colour, colour, 0) for index, (_, _, colour) in enumerate(UNITS)]
     styles += [("20/0", MACRO_FILL, OUTLINE, 0), ("21/0", 0xffffff, OUTLINE, 1), ("22/0", OUTLINE, OUTLINE, 0),
-               ("23/0", 0xffffff, 0xffffff, 0), ("24/0", OUTLINE, OUTLINE, 0), ("25/0", 0x000000, 0x000000, 0)]
+               ("23/0", 0xffffff, 0xffffff, 0), ("24/0", OUTLINE, OUTLINE, 0), ("25/0", MARK, OUTLINE, 0)]
     styles += [(f"{index + 31}/0", colour, colour, 0) for index, (_, _, colour) in enumerate(UNITS)]
     for source, fill, frame_colour, pattern in styles:
         properties = lay.LayerProperties()
