@@ -315,10 +315,14 @@ Limits
   the 704-bit row that a checkpoint write must carry.
 - Tag t lives in bank t / 48 (t / 32 for predicate and flag tags), and after
   reset architectural register i maps tag ``(i mod banks) * (tags per bank) +
-  i div banks``, so the reset mappings are spread over the banks. The rank
-  rule still lets a loop gather the registers that it writes rarely in one
-  bank, when the loop's destinations of a class per iteration are a multiple
-  of that class's banks. At W = 5 the bank stress loop (eight predicate and
-  flag destinations per iteration, run three times) runs at about 3.8
-  micro-ops per cycle in the model with a commit latency of 16 cycles and at
-  about 2.6 with 24, because P0 to P15 come to map tags of one bank.
+  i div banks``, so the reset mappings are spread over the banks. The
+  integer and vector rank rule still lets a loop gather the registers that
+  it writes rarely in one bank, when the loop's destinations of a class per
+  iteration are a multiple of that class's banks. In the model of release
+  1.1 the bank stress loop (eight predicate and flag destinations per
+  iteration, run three times) runs at about 3.8 micro-ops per cycle at W = 5
+  with a commit latency of 16 cycles and at about 2.6 with 24, because P0 to
+  P15 come to map tags of one bank. The model of release 1.2, which the
+  ECO's patch holds, leaves a predicate bank that is more than 3 tags short
+  as the RTL does and runs that loop at about 4.0 with 24. It is not
+  cycle-exact on these rates (the RTL gives 3.330).

@@ -91,7 +91,10 @@ checks below apply in every cycle of every run.
        the micro-op, a new tag is free (not mapped, not held by a live
        micro-op or eliminated move), the n-th destination of a class in a
        group comes from bank ``(r + n) mod banks``, with ``r`` carried from
-       group to group, and ``log_pos`` counts on from the last survivor
+       group to group for integer and vector destinations and, for predicate
+       and flag destinations, the bank that the rank rule gives from a replay
+       of the four banks' free vectors, and ``log_pos`` counts on from the
+       last survivor
    * - move elimination
      - only flagged moves, only while enabled, with the source's tag, only
        when the source is not written by an older lane or by the group
@@ -210,7 +213,8 @@ Runs
        group, a checkpoint redirect and log redirects while all are live
        (to the middle, to the youngest survivor and undoing the oldest),
        credits withheld, one flag
-       writer per group and the predicate bank loop at a commit latency of 24.
+       writer per group and the predicate bank stress loop at a commit latency
+       of 24.
        Then, for each integer and vector bank, a core reset, 16 registers
        mapped into that bank and two fills with commits withheld. The first
        rename group after each reset eliminates ``mov x24, x19`` (x19 still
@@ -222,10 +226,17 @@ Runs
      - every stop explained by a full structure, exactly 64 x W log entries
        and 64 checkpoints, none released by a redirect to the youngest and all
        by one that undoes the oldest, more than 64 - W credits in use, W
-       micro-ops per cycle with one flag writer per group, no deadlock in the
-       bank loop, each bank fill stopped by exactly that bank, and each
+       micro-ops per cycle with one flag writer per group, at least 3.2 in the
+       stress loop, each bank fill stopped by exactly that bank, and each
        group after an idle refill dispatched nine cycles after its fetch
      - R3, R7, second review cases 1 and 4
+   * - ``pred_loops``
+     - five loops of one rename group per iteration (PTRUE of P0 to P15 in
+       turn, then 0 to 4 compares writing NZCV, then adds), 100 groups each,
+       at a commit latency of 24
+     - each loop at least its release 1.1 rate, and every predicate tag from
+       the bank of the rank rule
+     - R14
    * - ``bist``
      - register accesses (back to back, read-only and unused bits, addresses
        that differ from mapped ones only in high bits), then the memory test
@@ -313,8 +324,12 @@ Figures
    * - ``flag_writer_uops_per_cycle``, ``flag_loop_uops_per_cycle``
      - exhaust
      - throughput at a commit latency of 24 with one flag writer per group,
-       which must equal W, and in the predicate bank loop, which no goal
-       binds
+       which must equal W, and in the predicate bank stress loop, at least 3.2
+   * - ``pred_loop_1_uops_per_cycle`` to ``pred_loop_5_uops_per_cycle``
+     - pred_loops
+     - throughput of the loops of one rename group per iteration with 1 to 5
+       predicate or flag writers, each at least its release 1.1 figure
+       (5.000, 5.000, 5.000, 2.912, 3.597)
 
 What the bench does not check
 -----------------------------
@@ -326,7 +341,10 @@ Note the following limits when you read a pass.
   ``ckpt_idx`` with ``ckpt_valid`` clear) and ``scan_out`` are not checked.
 - Which free tag or checkpoint index is chosen is not predicted, only that it
   is free. The bank order after a redirect is learned again from the first
-  group.
+  group, and the predicate rank of that group is not checked. The replay of
+  the predicate banks assumes two cycles from RD to the port and two from a
+  commit report to the free vector, so a change to either shows as rank
+  errors.
 - The instruction queue's occupancy is not modelled, so ``fe_ready`` is only
   checked where the specification fixes it. A queue that drops ``fe_ready``
   too early shows up only as lost throughput.
@@ -337,7 +355,7 @@ Note the following limits when you read a pass.
   one macro per core cycle, because the macro model holds one stuck bit at a
   time. Each test uses one bit position and one stuck value.
 - A tag lost from a free-list bank is found only when that bank is the
-  emptiest one. Rename draws every bank of a class in turn, so the bench can't
+  emptiest one. Rename draws every integer and vector bank in turn, so the bench can't
   drain a bank that holds more free tags than another, and which tag a bank
   gives out is not specified. The exhaust run therefore makes each integer
   and vector bank the emptiest in turn, right after a core reset, when the
