@@ -49,7 +49,7 @@ ECO_AREA_PER_PERIOD ?= 30
 ECO_RANK_SETTINGS = ECO_FILL_ROOM ECO_ANCHOR_PULL ECO_SELECT_SHARE ECO_FIXED_PULL ECO_TAP_INVERTER ECO_BUFFER ECO_BUFFER_DISTANCE ECO_SETUP_MARGIN ECO_ROUTED_ROUNDS ECO_ROUTED_TARGET ECO_AREA_PER_PERIOD
 
 .PHONY: eco-source eco-synth eco-logic eco-rank eco-final eco-views eco-check-views eco-check-slack eco-netlist eco-equiv eco-function \
-  eco-checks eco-picture eco-power-sources eco-rebuilt
+  eco-checks eco-picture eco-doc-picture eco-power-sources
 
 # Copy the sources and apply the patch
 eco-source: $(ECO_COPY)/design.json
@@ -119,6 +119,8 @@ eco-check-views: eco-views
 	$(ECO_MAKE) check-views
 eco-picture: $(ECO_FINAL)
 	$(ECO_MAKE) route-picture UNIT_PICTURE_DEF=$(ECO_RESULTS)/10_final.def PICTURE_MARK=eco_rank_ unit-picture
+eco-doc-picture: eco-picture
+	cp $(ECO_REPORTS)/$(DESIGN)_units.png doc/images/$(DESIGN)_layout.png
 eco-power-sources: $(ECO_FINAL)
 	python3 scripts/power_sources.py $(ECO_REPORTS)/power_sources.toml $(ECO_CONFIG)
 
