@@ -193,7 +193,7 @@ doc-picture: $(REPORTS)/$(DESIGN)_units.png
 # Sign-off of release 1.2: the release 1.1 layout with the predicate rank ECO, then the project's own checks on
 # it. ECO_OWN_CHECKS names their make targets, and SIGNOFF_ARGS can add options such as --out.
 SIGNOFF_ARGS ?=
-signoff: final views eco-views eco-picture eco-power-sources
+signoff: final views eco-synth eco-views eco-picture eco-power-sources
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
 	$(if $(strip $(ECO_OWN_CHECKS)),$(MAKE) eco-checks)
 

@@ -95,7 +95,7 @@ max = 135.0
 
 # Power window
 [power]
-workload = "test=workload"
+workload = "+test=workload +cases=build/eco/src/tests/cases/"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 # Feed points under the bumps of each rail (35 um pitch, VSS shifted by half a pitch, 16 um pads) on the M9
