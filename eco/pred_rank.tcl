@@ -753,6 +753,15 @@ for {set round 1} {$round <= $::env(ECO_ROUTED_ROUNDS)} {incr round} {
   route_detail "rerouted $round"
 }
 puts $record "nets_rerouted $rerouted"
+
+# Fill the gaps that the repairs left, since a gap in a row parts the n-well from its taps
+set count [llength [$block getInsts]]
+filler_placement -prefix ${prefix}GAP_ $::env(FILL_CELLS)
+set count [expr {[llength [$block getInsts]] - $count}]
+puts "eco_rank: $count fill cells in the gaps that the repairs left"
+puts $record "fill gaps $count"
+check_placement
+global_connect
 write_db $results/10_final.odb
 write_def $results/10_final.def
 
