@@ -141,6 +141,9 @@ eco-check-slack: $(ECO_RESULTS)/10_final.odb
 eco-netlist: $(ECO_FINAL)
 	$(ECO_MAKE) $(ECO_VIEWS)/$(DESIGN).v
 
+# Budget in s of the second proof, which took 1,120 s in a CI run beside a sign-off run and 172 s alone
+ECO_EQUIV_BUDGET ?= 3000
+
 # Equivalence of the ECO'd netlist with the patched RTL, in two proofs: the patched copy's synthesized netlist
 # with its RTL, hinted by that synthesis run, and the ECO'd netlist with that netlist, whose registers carry the
 # same names. A direct proof of the ECO'd netlist against the RTL, hinted by the start's synthesis run, found no
@@ -149,7 +152,7 @@ eco-equiv: eco-netlist $(ECO_NETLIST)
 	$(MAKE) equiv RTL_FILES="$(ECO_RTL)" EQUIV_NETLIST=$(ECO_NETLIST) EQUIV_STAGES=$(ECO_SYNTH_DIR)/stages \
 	  EQUIV_DIR=$(ECO_BUILD)/equiv_synth
 	$(MAKE) equiv EQUIV_GOLDEN=$(ECO_NETLIST) EQUIV_STAGES= EQUIV_NETLIST=$(ECO_VIEWS)/$(DESIGN).v \
-	  EQUIV_DIR=$(ECO_BUILD)/equiv
+	  EQUIV_DIR=$(ECO_BUILD)/equiv EQUIV_BUDGET=$(ECO_EQUIV_BUDGET)
 
 # Function checks of the ECO configuration on the patched copy
 eco-function: $(ECO_COPY)/design.json
