@@ -18,6 +18,13 @@ run. Each figure stands in one place only.
 Figures marked *(estimate)* rest on the macro's model, which has a typical
 view only and stands in at SS and FF.
 
+Release 1.2 changes only the next state of the predicate rank register, by
+an ECO on that layout. Its outline, pins, pin order and clock tree are those
+of release 1.1, which sign-off's frozen group checks, so everything below
+holds for it too. Its hand-off views are written by ``make eco-views`` into
+``build/hylia_drn_eco/results/views``, and the README gives its power, IR and
+timing figures.
+
 Outline and pins
 ================
 
