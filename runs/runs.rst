@@ -23,3 +23,9 @@ clocks before. Area is the standard-cell area at the stage reached.
    2026-12-24, 20bdff0, make signoff --release and make signoff from clean checkouts: crossings FAIL (a reset synchronizer's first stage ahead of the scan lockup latch); both stopped, +17.5 (sign-off), 0, +8.5 (FF sign-off), 21 gcells over adjusted capacity, 0, 17030, 2026-12-24-release-1.1
    2026-12-24, b365f62, routed with the scan fix: crossings passed, +6.8 (flow), 0, +6.5 (FF flow), , 0, , 2026-12-24-release-1.1
    2026-12-24, 9861516, make signoff --release from a clean checkout: SIGNOFF PASS (release 1.1), +20.7 (sign-off), 0, +7.5 (FF sign-off), 38 gcells over adjusted capacity, 0, 17024, 2026-12-24-release-1.1
+   2026-12-24, ac0b385, RTL runs of the predicate bank rules (bench on RTL only), , , , , , , 2026-12-24-predicate-bank-rule
+   2026-12-24, dd4e6fc, predicate rank ECO trial layouts on the 1.1 database, -462.6 to +14.1 (flow), 0, +9.4 (FF flow), , 0, , 2026-12-24-predicate-rank-eco
+   2026-12-25, d2be2e2, ECO stage with four rounds on the extracted routes, +12.5 (flow), 0, +9.4 (FF flow), , 0, , 2026-12-24-predicate-rank-eco
+   2026-12-25, d2be2e2, make signoff --record from a clean checkout: size and equiv ERROR (no patched netlist built) and power and ir ERROR (workload named as in 1.1); stopped, +12.5 (flow), 0, +9.4 (FF flow), , 0, , 2026-12-25-release-1.2
+   2026-12-25, 0e2c4f3, make signoff --record from a clean checkout: lvs FAIL (an n-well with no tap in a gap that the ECO's repairs left); stopped, +12.5 (flow), 0, +9.4 (FF flow), , 0, , 2026-12-25-release-1.2
+   2026-12-25, 45d99c7, make signoff --record from a clean checkout: SIGNOFF FAIL on equiv alone (four rank registers undecided), own checks passed, +21.4 (sign-off), 0, +7.5 (FF sign-off), , 0, 17108, 2026-12-25-release-1.2
