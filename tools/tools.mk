@@ -2,6 +2,7 @@
 
 SYNTH = gatesyn
 SYNTH_SCRIPT = tools/synth.tcl
+SYNTH_APART_SCRIPT = tools/synth_apart.tcl
 PNR = laypnr -exit
 SIM = poppy
 EQUIV = eqcheck
