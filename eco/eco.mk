@@ -13,6 +13,11 @@ ECO_VIEWS = $(ECO_RESULTS)/views
 ECO_NETLIST = $(ECO_SYNTH_DIR)/$(DESIGN).v
 ECO_LOGIC = $(ECO_LOGIC_DIR)/hy_pred_rank_next.v
 ECO_LOGIC_RTL = $(ECO_COPY)/rtl/hy_pkg.sv $(ECO_COPY)/rtl/hy_pred_rank.sv eco/hy_pred_rank_next.sv
+ECO_CHOICE = $(ECO_LOGIC_DIR)/hy_pred_rank.v
+ECO_CHOICE_RTL = $(ECO_COPY)/rtl/hy_pkg.sv $(ECO_COPY)/rtl/hy_pred_rank.sv
+# Module of the patched copy that is built once, apart, and put both into the patched copy's netlist and into
+# the ECO's next-state logic, so that the two netlists choose the bank with the same cells
+ECO_APART = hy_pred_rank
 ECO_FINAL = $(ECO_RESULTS)/10_final.odb $(ECO_RESULTS)/10_final.def $(ECO_RESULTS)/10_final.gds
 ECO_CONFIG = signoff/$(DESIGN)_eco.toml
 
@@ -45,7 +50,7 @@ ECO_SETUP_MARGIN ?= 30
 ECO_ROUTED_ROUNDS ?= 4
 ECO_ROUTED_TARGET ?= 10
 # Percent of area that the repair pays for 1% of the period, since the few new cells cost little area
-ECO_AREA_PER_PERIOD ?= 30
+ECO_AREA_PER_PERIOD ?= 100
 ECO_RANK_SETTINGS = ECO_FILL_ROOM ECO_ANCHOR_PULL ECO_SELECT_SHARE ECO_FIXED_PULL ECO_TAP_INVERTER ECO_BUFFER ECO_BUFFER_DISTANCE ECO_SETUP_MARGIN ECO_ROUTED_ROUNDS ECO_ROUTED_TARGET ECO_AREA_PER_PERIOD
 
 .PHONY: eco-source eco-synth eco-logic eco-rank eco-final eco-views eco-check-views eco-check-slack eco-netlist eco-equiv eco-function \
@@ -67,22 +72,40 @@ $(ECO_COPY)/design.json: $(ECO_STAMPS)/source
 # Synthesize the patched copy, the reference of the ECO'd netlist
 eco-synth: $(ECO_NETLIST)
 $(ECO_STAMPS)/synth: $(ECO_COPY)/design.json FORCE
-	$(call stamp,$(ECO_RTL) $(SYNTH_SCRIPT) $(SDC_FILES),$(SYNTH_SETTINGS))
-$(ECO_NETLIST): $(ECO_STAMPS)/synth
+	$(call stamp,$(ECO_RTL) $(SYNTH_SCRIPT) $(SYNTH_APART_SCRIPT) $(SDC_FILES),$(SYNTH_SETTINGS) ECO_APART)
+$(ECO_SYNTH_DIR)/outer/$(DESIGN).v: $(ECO_STAMPS)/synth
 	@mkdir -p $(@D) $(ECO_LOGS)
-	@echo "synth: patched copy, $(words $(ECO_RTL)) files"
+	@echo "synth: patched copy, $(words $(ECO_RTL)) files, $(ECO_APART) built apart"
 	@DESIGN_TOP=$(DESIGN) SYNTH_DIR=$(@D) SYNTH_SDC=constraints/hylia_drn_flow.sdc SYNTH_RTL="$(ECO_RTL)" \
-	  $(SYNTH) $(SYNTH_SCRIPT) > $(ECO_LOGS)/synth.log 2>&1 || { tail -30 $(ECO_LOGS)/synth.log; exit 1; }
+	  SYNTH_APART_MODULE=$(ECO_APART) $(SYNTH) $(SYNTH_APART_SCRIPT) > $(ECO_LOGS)/synth.log 2>&1 \
+	  || { tail -30 $(ECO_LOGS)/synth.log; exit 1; }
 	@grep "synth:" $(ECO_LOGS)/synth.log
+$(ECO_STAMPS)/reference: $(ECO_SYNTH_DIR)/outer/$(DESIGN).v $(ECO_CHOICE) FORCE
+	$(call stamp,$(ECO_SYNTH_DIR)/outer/$(DESIGN).v $(ECO_CHOICE) scripts/eco_join.py,)
+$(ECO_NETLIST): $(ECO_STAMPS)/reference
+	@python3 scripts/eco_join.py --outer $(ECO_SYNTH_DIR)/outer/$(DESIGN).v --inner $(ECO_CHOICE) --escape -o $@
 
-# Synthesize the new next-state logic alone, cut at the routed block's nets
+# Build the rank choice once, apart
+$(ECO_STAMPS)/choice: $(ECO_COPY)/design.json FORCE
+	$(call stamp,$(ECO_CHOICE_RTL) eco/hy_pred_rank.sdc,ECO_SYNTH_BARRED ECO_SYNTH_OPTIONS)
+$(ECO_CHOICE): $(ECO_STAMPS)/choice
+	@mkdir -p $(@D) $(ECO_LOGS)
+	@$(call eco_synth,hy_pred_rank,eco/hy_pred_rank.sdc,$@,$(ECO_CHOICE_RTL)) > $(ECO_LOGS)/choice.log 2>&1 \
+	  || { tail -20 $(ECO_LOGS)/choice.log; echo "eco: synthesis of the rank choice failed"; exit 1; }
+	@echo "eco: rank choice of $$(grep -c '_ASAP7_75t_' $@) cells in $@"
+
+# Synthesize the new next-state logic, cut at the routed block's nets, around the rank choice, and put the choice
+# in
 eco-logic: $(ECO_LOGIC)
-$(ECO_STAMPS)/logic: $(ECO_COPY)/design.json FORCE
-	$(call stamp,$(ECO_LOGIC_RTL) eco/hy_pred_rank_next.sdc,ECO_SYNTH_BARRED ECO_SYNTH_OPTIONS)
+$(ECO_STAMPS)/logic: $(ECO_COPY)/design.json $(ECO_CHOICE) FORCE
+	$(call stamp,$(ECO_LOGIC_RTL) eco/hy_pred_rank_next.sdc $(ECO_CHOICE) scripts/eco_join.py,ECO_SYNTH_BARRED \
+	  ECO_SYNTH_OPTIONS ECO_APART)
 $(ECO_LOGIC): $(ECO_STAMPS)/logic
 	@mkdir -p $(@D) $(ECO_LOGS)
-	@$(call eco_synth,hy_pred_rank_next,eco/hy_pred_rank_next.sdc,$@,$(ECO_LOGIC_RTL)) > $(ECO_LOGS)/logic.log 2>&1 \
+	@$(call eco_synth,hy_pred_rank_next,eco/hy_pred_rank_next.sdc,$(ECO_LOGIC_DIR)/outer.v,$(ECO_LOGIC_RTL)) \
+	  --blackbox $(ECO_APART) > $(ECO_LOGS)/logic.log 2>&1 \
 	  || { tail -20 $(ECO_LOGS)/logic.log; echo "eco: synthesis of the next-state logic failed"; exit 1; }
+	@python3 scripts/eco_join.py --outer $(ECO_LOGIC_DIR)/outer.v --inner $(ECO_CHOICE) -o $@
 	@echo "eco: next-state logic of $$(grep -c '_ASAP7_75t_' $@) cells in $@"
 
 # Apply the ECO to the release 1.1 database, from its final layout and the parasitics of its views
@@ -144,13 +167,17 @@ eco-netlist: $(ECO_FINAL)
 # Budget in s of the second proof, which took 1,120 s in a CI run beside a sign-off run and 172 s alone
 ECO_EQUIV_BUDGET ?= 3000
 
-# Equivalence of the ECO'd netlist with the patched RTL, in two proofs: the patched copy's synthesized netlist
-# with its RTL, hinted by that synthesis run, and the ECO'd netlist with that netlist, whose registers carry the
-# same names. A direct proof of the ECO'd netlist against the RTL, hinted by the start's synthesis run, found no
-# relation between the registers within 1,800 s.
+# Equivalence of the ECO'd netlist with the patched RTL, in three proofs: the patched copy's netlist before the
+# rank choice is put in, with its RTL, both with the choice as a black box and hinted by that synthesis run; the
+# rank choice, built apart, with its RTL; and the ECO'd netlist with the patched copy's netlist once the choice
+# is in, whose registers carry the same names. A direct proof of the ECO'd netlist against the RTL, hinted by the
+# start's synthesis run, found no relation between the registers within 1,800 s, and one of the patched copy's
+# whole netlist without hints found none either.
 eco-equiv: eco-netlist $(ECO_NETLIST)
-	$(MAKE) equiv RTL_FILES="$(ECO_RTL)" EQUIV_NETLIST=$(ECO_NETLIST) EQUIV_STAGES=$(ECO_SYNTH_DIR)/stages \
-	  EQUIV_DIR=$(ECO_BUILD)/equiv_synth
+	$(MAKE) equiv EQUIV_RTL="$(ECO_RTL)" EQUIV_NETLIST=$(ECO_SYNTH_DIR)/outer/$(DESIGN).v \
+	  EQUIV_STAGES=$(ECO_SYNTH_DIR)/outer/stages EQUIV_BLACKBOX=$(ECO_APART) EQUIV_DIR=$(ECO_BUILD)/equiv_synth
+	$(MAKE) equiv EQUIV_RTL="$(ECO_CHOICE_RTL)" EQUIV_NETLIST=$(ECO_CHOICE) EQUIV_STAGES= EQUIV_TOP=$(ECO_APART) \
+	  EQUIV_SEQUENTIAL=0 EQUIV_DIR=$(ECO_BUILD)/equiv_choice
 	$(MAKE) equiv EQUIV_GOLDEN=$(ECO_NETLIST) EQUIV_STAGES= EQUIV_NETLIST=$(ECO_VIEWS)/$(DESIGN).v \
 	  EQUIV_DIR=$(ECO_BUILD)/equiv EQUIV_BUDGET=$(ECO_EQUIV_BUDGET)
 

@@ -1,4 +1,7 @@
 // Predicate rank next state, cut at the routed block's nets
+//
+// The rule itself is the patched copy's hy_pred_rank, which the ECO builds once and puts both here and into the
+// patched copy's netlist, so that both netlists choose the bank with the same cells.
 module hy_pred_rank_next
   import hy_pkg::*;
 (
@@ -9,28 +12,16 @@ module hy_pred_rank_next
   output logic [PRED_BANKS-1:0]                     rank_next
 );
 
-  logic [PRED_BANKS-1:0][PRED_BANKS-1:0] choice;
-  logic                                  select;
+  logic [PRED_BANKS-1:0] chosen;
 
-  // Form the choice for each rotated bank from the free vectors alone. The layout has only the flops' inverted
-  // outputs, so the ECO places an inverter beside each flop to give the vector.
-  for (genvar r = 0; r < PRED_BANKS; r++) begin : g_choice
-    hy_pred_rank u_pred_rank (
-      .free(free),
-      .rotated(PRED_BANKS'(1) << r),
-      .chosen(choice[r])
-    );
-  end
+  // The held next state is the rotation wherever the register loads out of reset, and the register itself, or
+  // its reset value, everywhere else
+  hy_pred_rank u_pred_rank (
+    .free(free),
+    .rotated(held_next),
+    .chosen(chosen)
+  );
 
-  // Let the held next state, which is the rotation wherever the register loads out of reset, pick its choice
-  // last, since it comes late out of RD
-  assign select = load && !reset;
-
-  always_comb begin
-    rank_next = '0;
-    for (int r = 0; r < PRED_BANKS; r++) begin
-      rank_next = rank_next | (held_next[r] ? (select ? choice[r] : PRED_BANKS'(1) << r) : '0);
-    end
-  end
+  assign rank_next = load && !reset ? chosen : held_next;
 
 endmodule

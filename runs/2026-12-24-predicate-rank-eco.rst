@@ -29,6 +29,14 @@ start database already has, which the script finds by query:
 The chosen rule keeps the rotation, so the old next-state cone still feeds the
 new logic and none of its cells is removed. The stall decision is not copied.
 
+The trials below built the new logic as this record says. Since then the
+patched copy's ``hy_pred_rank`` is synthesized once and put both into the
+cut module, which holds one instance of it with the load and reset selection
+after it, and into the patched copy's netlist, so that sign-off's proof of
+the two decides the rank registers
+(``runs/2026-12-25-rank-choice-built-once.rst``). The cut and the stage are
+the same.
+
 Trial layouts
 -------------
 
