@@ -754,6 +754,23 @@ for {set round 1} {$round <= $::env(ECO_ROUTED_ROUNDS)} {incr round} {
 }
 puts $record "nets_rerouted $rerouted"
 
+# Swap the drivers of the old next-state nets to SLVT of the same footprint, once the routes stand: the rotation
+# now passes the new choice and its selection before it reaches the register, and these cells, the last of the
+# old logic on that path, drive nets that the ECO cuts. A swap of flavour keeps every pin, so the routes stand.
+# Made before the routes, the same swaps sent the repair another way, which ended 23 ps worse.
+set swapped 0
+foreach net $old_nets {
+  set driver [net_driver $net]
+  if {$driver eq {}} { error "eco_rank: nothing drives [$net getName]" }
+  set inst [lindex $driver 0]
+  set name [[$inst getMaster] getName]
+  set fast [regsub {_ASAP7_75t_(R|L)$} $name {_ASAP7_75t_SL}]
+  if {$fast eq $name} continue
+  if {![$inst swapMaster [[ord::get_db] findMaster $fast]]} { error "eco_rank: [$inst getName] cannot take $fast" }
+  incr swapped
+}
+puts "eco_rank: $swapped drivers of the old next-state nets swapped to SLVT"
+
 # Fill the gaps that the repairs left, since a gap in a row parts the n-well from its taps
 set count [llength [$block getInsts]]
 filler_placement -prefix ${prefix}GAP_ $::env(FILL_CELLS)
