@@ -28,8 +28,9 @@ That one netlist goes into both netlists by ``scripts/eco_join.py``:
   reset selection after it. The selection alone is synthesized with the
   instance as a black box, and the choice is put in the same way.
 
-The cut, the stage ``eco/pred_rank.tcl`` and the rule are unchanged. The
-cut module is equal to the old one for every input: where the register does
+The cut and the rule are unchanged, and the stage ``eco/pred_rank.tcl``
+gains one last step, a swap of flavour on four old cells (below). The cut
+module is equal to the old one for every input: where the register does
 not load, or is in reset, both give the held next state; where it loads, both
 give the choice of the rotated bank.
 
@@ -96,11 +97,24 @@ routed ECO.
      - -3.7 ps
      - rotation, through the old rotation logic
    * - the same, with the four drivers of the old next-state nets swapped to
-       SLVT
+       SLVT before placement
      - 400, 720, 60
      - 391 / 69 ps
      - -27.1 ps
      - rotation (dropped: the repair took another course)
+   * - the kept trial, with the selection drawn as AO22 cells in which the
+       choice enters a two-input AND
+     - 400, 720, 60
+     - 391 / 69 ps
+     - -3.5 ps
+     - free vector (dropped); the same with eight routed rounds in place of
+       four had -3.5 ps after five and was stopped
+   * - the kept trial, with the four drivers swapped to SLVT after the routed
+       rounds (kept, commit 12698e8)
+     - 400, 720, 60
+     - 391 / 69 ps
+     - +4.7 ps
+     - free vector
 
 The rotation leaves the old logic about 710 ps after the rank register's
 clock, so only the choice's last levels and the selection fit after it,
@@ -110,23 +124,40 @@ own delay from them. The weights in ``eco/hy_pred_rank.sdc`` make the
 synthesizer build both paths short at once. The selection after the choice
 is one AO32 (``eco/hy_pred_rank_next.sdc`` budgets it tight, so it is SLVT).
 
-On the kept trial (final DEF md5 ``c952485f...``):
+On the trial of commit 9cb10b8 (final DEF md5 ``c952485f...``), before the
+last swap:
 
 - ``signoff run signoff/hylia_drn_eco.toml --only slack,electrical`` gave
   +14.4 ps at SS in func mode on ``pred_rank_q[1]``, the block's worst;
 - ``signoff run signoff/hylia_drn_eco.toml --only equiv`` proved every
   register in 96 s. It failed only because ``signoff/pending`` still held
-  the row of the undecided registers, which is removed;
+  the row of the undecided registers, which is removed. That run compared
+  the layout with a ``files.synth`` that still held the choice of the second
+  and third trials, since ``make eco-rank`` does not rebuild the reference;
+  a sign-off run with the release bars from a clean checkout of 9cb10b8, in
+  which both hold the same choice, passed equiv (6 of 6 items) and 15 other
+  groups before it was stopped for the last swap;
 - ``make eco-equiv`` passed its three steps;
 - the ECO added 797 cells (fill aside: 1,318 with fill, less 521 new fill
   cells), swapped 132 flops to SLVT and removed none.
 
+That trial's flow report read -3.7 ps at SS on a rotation path, so the
+routed-slack check (``make eco-check-slack``, in CI) failed on it, while its
+free-vector paths had +4.6 ps and up. The last rows of the old rotation logic
+(AO221, AO32 and AND3 cells in RVT) lie on the rotation path before the new
+choice. The kept form swaps the four cells that drive the cut next-state nets
+to SLVT after the routed rounds; the repair's course up to the swap is the
+same, and the flow reads +4.7 ps at SS and +9.4 ps hold at FF, with 136 cells
+resized (final DEF md5 ``41229e99...``).
+
 Not done
 --------
 
-- The flow's own report of the routed ECO reads -3.7 ps at SS; the sign-off
-  timing reads +14.4 ps. The 18 ps between them were not traced; at commit
-  45d99c7 the flow read +12.5 ps and sign-off +21.4 ps as well.
+- The flow's own report reads the ECO's paths some 18 ps worse than sign-off
+  (-3.7 against +14.4 ps on the trial of 9cb10b8; +12.5 against +28.6 ps at
+  commit 45d99c7). Both extract with the kit's ``rcx_patterns.rules``, but the
+  router's extraction gave one net of the rotation path 8.08 fF where
+  sign-off's gave 7.52 fF; the difference was not traced further.
 - The trials show again that the stage's own grouping placement and the
   repair's course decide the slack within about 25 ps.
 - The repair restructures some of the choice's cones (RSZ-9903 at placement);

@@ -4,8 +4,16 @@ Release 1.2 sign-off
 This record covers the sign-off of release 1.2, in which the predicate rank
 leaves a rotated bank that is more than 3 free tags short, built as an ECO on
 the routed database of release 1.1. The rule and the rates that chose it are
-in ``2026-12-24-predicate-bank-rule.rst``, and the ECO stage's trial layouts
-in ``2026-12-24-predicate-rank-eco.rst``.
+in ``2026-12-24-predicate-bank-rule.rst``, the ECO stage's trial layouts in
+``2026-12-24-predicate-rank-eco.rst``, and the rank choice that both the ECO
+and its reference netlist hold in ``2026-12-25-rank-choice-built-once.rst``.
+
+Release 1.2 is signed off with the release bars by run 5 below, from a clean
+checkout of commit 12698e8:
+
+.. code-block:: text
+
+   SIGNOFF PASS hylia_drn_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 Runs
 ----
@@ -38,8 +46,31 @@ Runs
    the own checks ran as a make call of their own, and all passed. The run
    wrote the ECO configuration's 40 figures into ``runs/signoff.csv``.
 
-The ECO stage of the last run repeats that of the working build exactly: its
-final DEF has md5 ``ba5625ab1c72fef05f370b468e84c34c`` in both.
+#. ``make signoff THREADS=4 SIGNOFF_ARGS=--release`` from a clean checkout of
+   commit 9cb10b8 (the rank choice built once), in an empty build folder. The
+   1.1 layout and the ECO came out as in the working build (final DEFs
+   ``32da3df5...`` and ``c952485f...``). The run was stopped after 16 groups
+   had passed, equiv among them (6 of 6 items), because the ECO stage's own
+   report read -3.7 ps at SS, which fails the routed-slack check of CI.
+   Commit 12698e8 swaps the drivers of the cut next-state nets to SLVT at the
+   end of the ECO stage.
+#. ``make signoff THREADS=4 SIGNOFF_ARGS=--release`` from a clean checkout of
+   commit 12698e8, in an empty build folder. The flow rebuilt the release
+   1.1 layout (final DEF md5 ``32da3df52d4f042d34071ee42872c431``, that of
+   the 1.1 release build), the ECO stage took 546 s and gave +4.7 ps at SS
+   and +9.4 ps hold at FF in its own report (final DEF md5
+   ``41229e99efaa9d6e91fd33fb9f3b5cec``, the same as in the working build),
+   and the sign-off command passed every group, the last after 6,340 s at
+   -j 4. The make target then ran the own checks, which all passed (below).
+   A CI run (``.ci/run``) from a clean checkout of the same commit, beside
+   this run, passed in 3,035 s.
+
+Runs 1 to 3 are kept as they were written; run 3 recorded the figures in
+``runs/signoff.csv`` that run 5's record check compared with (42 of 42 items
+within 2%). The ECO stage of run 3 repeated that of the working build exactly
+(final DEF md5 ``ba5625ab1c72fef05f370b468e84c34c`` in both).
+
+Run 3 ended as follows.
 
 .. code-block:: text
 
@@ -65,12 +96,35 @@ own try of a stronger prover on that miter (ABC's ``iprove``) had not decided
 it after 15 minutes either. The two netlists are the patched copy's
 synthesized netlist and the ECO'd layout's, whose popcount and compare logic
 was synthesized alone with other settings, so their arithmetic differs in
-structure. ``make eco-equiv`` proves the same two netlists equal with the
-equivalence checker. The item stands in ``signoff/pending`` since commit
-afca9f3; with that row the run's verdict would be OPEN.
+structure. ``make eco-equiv`` proved the same two netlists equal with the
+equivalence checker. The item stood in ``signoff/pending`` from commit afca9f3
+until commit 9cb10b8, which builds the rank choice once for both netlists.
+
+Run 5
+-----
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 409 s
+   PASS  equiv        6 of 6 items passed, 586 s
+   PASS  slack        54 of 54 items passed, 1702 s
+   PASS  rtl          7 of 7 items passed, 2105 s
+           note: not a full proof: 37 of 38626 compare points rest on 20000 random cycles
+   PASS  mutants      2 of 2 items passed, 3235 s
+   PASS  goals        10 of 10 items passed, 0 s
+   PASS  record       42 of 42 items passed, 0 s
+   SIGNOFF PASS hylia_drn_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Every group passed: lock, design, bench, coverage, mutants, gatesim, size,
+equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing,
+power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc,
+constrained, exceptions, goals and record. The mutants' survivors are 92, 96
+and 108 of release 1.1 (17 of 20 control mutants caught, 30 of 30 others).
 
 Before and after
 ----------------
+
+Release 1.2's column is run 5 and its own checks.
 
 .. list-table::
    :header-rows: 1
@@ -98,15 +152,19 @@ Before and after
      - bench, workload run
    * - cells of the layout (fill and taps aside)
      - 132,536
-     - 133,289
+     - 133,333
      - ``make check-slvt``
+   * - cells added, removed, resized and moved by the ECO (fill aside)
+     - \-
+     - 797, 0, 136, 0
+     - sign-off frozen
    * - SLVT share
      - 29.95%
-     - 30.41%
+     - 30.39%
      - ``make check-slvt``
    * - setup slack, worst at SS (sign-off)
      - +20.7 ps
-     - +21.4 ps
+     - +20.4 ps (the ECO's paths +21.5 ps)
      - sign-off slack
    * - hold slack, worst at FF (sign-off)
      - +7.5 ps
@@ -128,35 +186,55 @@ Before and after
 ECO
 ---
 
+The ECO stage's record of run 5 (``eco_rank.txt``), with the lists of added
+and removed cells left out:
+
 .. code-block:: text
 
-   cut load net11051 reset net13309
-   fill taken 10164 restored 6844 new 145
-   fill gaps 360
-   cells moved 0
    before ss_setup_ps 21.2 ss_hold_ps 25.2 ff_setup_ps 186.9 ff_hold_ps 8.3
-   after ss_setup_ps 12.5 ss_hold_ps 25.2 ff_setup_ps 185.2 ff_hold_ps 9.4
+   cut load net11051 reset net13309
+   fill taken 10506 restored 7093 new 130
+   nets_rerouted 4675
+   fill gaps 391
+   after ss_setup_ps 4.7 ss_hold_ps 25.2 ff_setup_ps 184.5 ff_hold_ps 9.4
+   cells moved 0
+   cells added 1318 removed 3413 resized 136, fill included
 
 Sign-off's frozen group passed ports, pins, pin order, outline and clock tree
-(5 of 5) and gave cells_added 753, cells_removed 0, cells_resized 132 and
-cells_moved 0; fill does not count there. The own checks, ``make eco-checks``
-in the same build after the sign-off command, all passed: floorplan, SLVT
-share 30.41% of 133,289 cells, restore in 4 cycles, scan through all 16
-chains, four-state on the RTL and the netlist, march in 671 cycles with every
-macro's status read back and the stuck-bit run, idle power 8.13% and 7.68%,
-macro clock pins within 20.5 ps of the registers' mean at SS and 14.3 ps at
-FF, and the hand-off views (``check_views: PASS, 0 failures``).
+(5 of 5) and gave cells_added 797, cells_removed 0, cells_resized 136 (the
+128 free-vector flops, the 4 rank flops and the 4 drivers of the cut
+next-state nets, all to SLVT), cells_moved 0 and nets_rerouted 3,121; fill
+does not count there, and the stage's own count of rerouted nets (4,675)
+includes those that touch fill. The goals passed: stress loop 3.33 (at least
+3.2), cells_moved 0, cells_added 797 (at most 1,280) and power 129.15 mW (at
+most 135).
+
+The own checks, run by ``make signoff`` after the verdict, all passed:
+floorplan, SLVT share 30.39% of 133,333 cells (limit 32%), restore in 4
+cycles, scan through all 16 chains (0.13% apart), four-state on the RTL and
+the netlist, march in 671 cycles with every macro's status read back and the
+stuck-bit run (macro 28 alone fails with bit 13 stuck at 1), idle power 8.13%
+(3.603 over 44.299 mW) and 7.68% for the whole block (7.599 over 98.990 mW),
+macro clock pins within 20.5 ps of the registers' mean at SS, 14.3 ps at FF
+and 16.4 ps at TT, and the hand-off views (``check_views: PASS, 0 failures``).
 
 Worst paths
 -----------
 
-The worst setup path of the block at SS in func mode (+21.4 ps, the same in
+The worst setup path of the block at SS in func mode (+20.4 ps, the same in
 bist) runs from the input port ``cmt_free[0]`` to the enable of the clock gate
 of the release register (``u_rename_core.u_release.u_gate.u_icg``), through
 five cells: BUFx2 (the port buffer), NAND2x1, AND5x1, NAND2x1 and AO21x2, all
-SLVT but the RVT port buffer. The next ends are the restore register's read
-selects of the checkpoint unit (+22.7 ps and up). The ECO's own worst path,
-from ``free_q[29]`` of predicate bank 0 to ``pred_rank_q[1]``, has +28.6 ps.
+SLVT but the RVT port buffer. It is a path of release 1.1, which read +21.4 ps
+in run 3. The ECO's own worst path (+21.5 ps) runs from ``free_q[12]`` of
+predicate bank 1 to ``pred_rank_q[2]`` through 19 cells after the flop: the
+ECO's inverter, the popcount (XNOR2 and XOR2 cells with two MAJ2), the
+comparison and choice (NAND2, AOI21, AO21, NAND2, AO21x2, a BUFx12f of the
+repair, AND2, OAI21, AOI21) and the AO32 of the load and reset selection, all
+SLVT but the buffer; four of these cells are the repair's rebuilds
+(``remap*``). The next ends are the restore register's read selects of
+the checkpoint unit (+22.5 ps and up). In shift mode the worst setup is
++4.66 ns.
 
 The worst hold path at FF (+7.5 ps, in every mode) is a scan path from
 ``u_count_int.count_high_q[19]`` (QN) to the SI pin of
@@ -165,11 +243,10 @@ The worst hold path at FF (+7.5 ps, in every mode) is a scan path from
 Not run
 -------
 
-- The run with the release bars (``--release``) was not made: the command
-  refuses to record and release in one run, ``runs/signoff.csv`` had no rows
-  for the ECO configuration before this run, which recorded them, and the
-  equiv item is open, which the release bars do not allow.
-- The build folder was emptied before the first of the three runs only; the
-  second and third reused its release 1.1 stages, whose inputs did not
-  change, and redid the ECO stage.
 - The ECO'd layout was signed off only at 4 threads and one seed.
+- ``runs/signoff.csv`` keeps the figures that run 3 recorded; run 5's record
+  check found its 42 main figures within 2% of them, so they were not
+  recorded again (the command refuses to record and release in one run).
+- The flow's own report of the ECO stage reads +4.7 ps at SS, some 16 ps
+  below sign-off's on the ECO's paths; ``2026-12-25-rank-choice-built-once.rst``
+  says what was compared.

@@ -30,3 +30,6 @@ clocks before. Area is the standard-cell area at the stage reached.
    2026-12-25, 0e2c4f3, make signoff --record from a clean checkout: lvs FAIL (an n-well with no tap in a gap that the ECO's repairs left); stopped, +12.5 (flow), 0, +9.4 (FF flow), , 0, , 2026-12-25-release-1.2
    2026-12-25, 45d99c7, make signoff --record from a clean checkout: SIGNOFF FAIL on equiv alone (four rank registers undecided), own checks passed, +21.4 (sign-off), 0, +7.5 (FF sign-off), , 0, 17108, 2026-12-25-release-1.2
    2026-12-25, 9cb10b8, rank choice built once: ECO trials -292.6 to -3.7 (flow); on the kept one sign-off slack and electrical passed and equiv proved every register, +14.4 (sign-off), 0, +7.5 (FF sign-off), , 0, , 2026-12-25-rank-choice-built-once
+   2026-12-25, 9cb10b8, make signoff --release from a clean checkout: stopped after 16 groups passed (equiv among them) because the ECO stage's own report read -3.7 ps, -3.7 (flow), 0, +9.4 (FF flow), , 0, , 2026-12-25-release-1.2
+   2026-12-25, 12698e8, ECO stage with the drivers of the cut nets swapped to SLVT after routing, +4.7 (flow), 0, +9.4 (FF flow), , 0, , 2026-12-25-rank-choice-built-once
+   2026-12-25, 12698e8, make signoff --release from a clean checkout: SIGNOFF PASS (release 1.2), own checks passed, +20.4 (sign-off), 0, +7.5 (FF sign-off), , 0, 17111, 2026-12-25-release-1.2
