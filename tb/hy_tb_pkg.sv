@@ -81,7 +81,10 @@ package hy_tb_pkg;
     int line;
     int previous;
     arch_uop_t entry;
-    base = {"tests/cases/", name};
+    if (!$value$plusargs("cases=%s", base)) begin
+      base = "tests/cases/";
+    end
+    base = {base, name};
     case_name = name;
     for (int i = 0; i < PROG_MAX; i++) begin
       prog_mem[i] = {4'hF, 44'h0};
@@ -224,6 +227,30 @@ package hy_tb_pkg;
   int bank_next [4];
   bit bank_known [4];
 
+  // Predicate bank choice, replayed from the tracked tags
+  // A group leaves RD two cycles before it reaches the port, and a tag that commit returns is in
+  // its bank's free vector two cycles after the report. The replay runs three cycles behind, so
+  // that it knows every take and release of the cycles it steps. It keeps each bank's free vector
+  // and pre-selected tags as counts, and the rank that RD loads when a group leaves it. A rank of -1
+  // is not known, after a redirect, until a group with a predicate destination shows it.
+  localparam int PRED_TRACE = 64;
+  localparam int PRED_SHORT_LIMIT = 3;
+  int     pred_take [PRED_TRACE][4];
+  int     pred_release [PRED_TRACE][4];
+  bit     pred_advance [PRED_TRACE];
+  int     pred_rotated [PRED_TRACE];
+  int     pred_free [4];
+  int     pred_picks [4];
+  int     pred_rank_free [4];
+  int     pred_group_take [4];
+  int     pred_rank = 0;
+  int     pred_rank_rotated = 0;
+  bit     pred_learn = 1'b0;
+  longint pred_replayed = 0;
+  longint pred_exact = 0;
+  longint pred_learned = 0;
+  longint pred_moved = 0;
+
   // Dispatched micro-ops not yet committed, by sequence number
   typedef struct {
     bit first;
@@ -331,6 +358,7 @@ package hy_tb_pkg;
     end
     ckpt_used = 0;
     ckpt_full_cycle = cycle;
+    pred_replay_start(cycle, 0);
     rollbacks.delete();
     restart_open = 1'b0;
     previous_group_cycle = -10;
@@ -440,7 +468,7 @@ package hy_tb_pkg;
 
   // Finish one dispatch group: its writes become the previous group's for move elimination
   function automatic void group_end(int lanes);
-    for (int c = 1; c < 4; c++) begin
+    for (int c = 1; c < 3; c++) begin
       if (class_count[c] > 0) begin
         bank_known[c] = class_first_bank[c] >= 0;
         bank_next[c] = (class_first_bank[c] + class_count[c]) % class_banks(c);
@@ -459,6 +487,7 @@ package hy_tb_pkg;
       end
     end
     if (lanes > 0) begin
+      pred_group_end();
       previous_group_cycle = now;
       groups_dispatched++;
       last_dispatch_cycle = now;
@@ -632,12 +661,17 @@ package hy_tb_pkg;
           if (refs[cls][tag] != 0) begin
             fail($sformatf("%s: new tag %0d of class %0d is still in use", where, tag, cls));
           end
-          // The n-th destination of a class takes bank (r + n) mod banks
+          // The n-th destination of a class takes bank (r + n) mod banks. For the predicate class the
+          // replay gives r, the rotation unless its bank is short, then the bank with the most free tags
           if (class_first_bank[cls] < 0) begin
             class_first_bank[cls] = (bank_of(cls, tag) - class_count[cls] + 8 * class_banks(cls)) % class_banks(cls);
           end else if (bank_of(cls, tag) != (class_first_bank[cls] + class_count[cls]) % class_banks(cls)) begin
-            fail($sformatf("%s: class-%0d tag %0d from bank %0d, expected bank %0d", where, cls, tag,
-                           bank_of(cls, tag), (class_first_bank[cls] + class_count[cls]) % class_banks(cls)));
+            fail($sformatf("%s: class-%0d tag %0d from bank %0d, expected bank %0d%s", where, cls, tag,
+                           bank_of(cls, tag), (class_first_bank[cls] + class_count[cls]) % class_banks(cls),
+                           cls == 3 ? pred_rank_note() : ""));
+          end
+          if (cls == 3) begin
+            pred_group_take[bank_of(cls, tag)]++;
           end
           class_count[cls]++;
           refs[cls][tag] = 1;
@@ -734,6 +768,9 @@ package hy_tb_pkg;
     uop_t u;
     lanes = 0;
     gap = 1'b0;
+    pred_replay_to(now - 3);
+    bank_known[3] = !pred_learn && pred_rank >= 0;
+    bank_next[3] = pred_rank;
     group_begin();
     for (int lane = 0; lane < W; lane++) begin
       if (valid[lane]) begin
@@ -759,6 +796,7 @@ package hy_tb_pkg;
       if (rob[index].new_tag >= 0) begin
         refs[rob[index].cls][rob[index].new_tag]--;
         touched[rob[index].cls][rob[index].new_tag] = now;
+        pred_freed(rob[index].cls, rob[index].new_tag);
       end
     end
     if (rob[index].ckpt_valid) begin
@@ -787,6 +825,9 @@ package hy_tb_pkg;
       bank_known[1] = 1'b0;
       bank_known[2] = 1'b0;
       bank_known[3] = 1'b0;
+      // The rank of the first group after a redirect may come from the group renamed in cycle 0,
+      // which never reaches the port, so that group's first predicate bank is learned
+      pred_learn = 1'b1;
       previous_group_cycle = -10;
       start_resync(r.cycle + fetch_slack, 0);
     end
@@ -833,6 +874,7 @@ package hy_tb_pkg;
         if (rob[index].cls != 0) begin
           refs[rob[index].cls][rob[index].old_tag]--;
           touched[rob[index].cls][rob[index].old_tag] = now;
+          pred_freed(rob[index].cls, rob[index].old_tag);
           if (refs[rob[index].cls][rob[index].old_tag] < 0) begin
             fail("bench: reference count below zero");
           end
@@ -895,6 +937,120 @@ package hy_tb_pkg;
       end
     end
     return count;
+  endfunction
+
+  // Start the replay from the tracked tags, with the pre-selected tags of every bank filled
+  function automatic void pred_replay_start(longint cycle, int rank);
+    int free;
+    for (int i = 0; i < PRED_TRACE; i++) begin
+      pred_advance[i] = 1'b0;
+      pred_rotated[i] = -1;
+      for (int b = 0; b < PRED_BANKS; b++) begin
+        pred_take[i][b] = 0;
+        pred_release[i][b] = 0;
+      end
+    end
+    for (int b = 0; b < PRED_BANKS; b++) begin
+      free = free_in_bank(3, b);
+      pred_picks[b] = free < 2 ? free : 2;
+      pred_free[b] = free - pred_picks[b];
+      pred_rank_free[b] = pred_free[b];
+      pred_group_take[b] = 0;
+    end
+    pred_rank = rank;
+    pred_rank_rotated = rank;
+    pred_learn = 1'b0;
+    pred_replayed = cycle;
+  endfunction
+
+  // Step the replay through a cycle: a group leaving RD loads the rank from its rotated bank and
+  // the free vectors of that cycle, then the banks give their taken picks, refill them and take
+  // the released tags
+  function automatic void pred_replay_to(longint last);
+    int index;
+    int kept;
+    int fill;
+    while (pred_replayed <= last) begin
+      index = int'(pred_replayed % PRED_TRACE);
+      if (pred_advance[index]) begin
+        for (int b = 0; b < PRED_BANKS; b++) begin
+          pred_rank_free[b] = pred_free[b];
+        end
+        pred_rank_rotated = pred_rotated[index];
+        pred_rank = pred_rank_rule(pred_rotated[index]);
+      end
+      for (int b = 0; b < PRED_BANKS; b++) begin
+        kept = pred_picks[b] - pred_take[index][b];
+        kept = kept < 0 ? 0 : kept;
+        fill = 2 - kept < pred_free[b] ? 2 - kept : pred_free[b];
+        pred_picks[b] = kept + fill;
+        pred_free[b] = pred_free[b] - fill + pred_release[index][b];
+        pred_take[index][b] = 0;
+        pred_release[index][b] = 0;
+      end
+      pred_advance[index] = 1'b0;
+      pred_rotated[index] = -1;
+      pred_replayed++;
+    end
+  endfunction
+
+  // Record a predicate tag freed by a commit report or an undo driven in this cycle
+  function automatic void pred_freed(int cls, int tag);
+    if (cls == 3 && refs[cls][tag] == 0) begin
+      pred_release[(now + 1) % PRED_TRACE][bank_of(cls, tag)]++;
+    end
+  endfunction
+
+  // Keep the rotated bank unless another bank holds more than PRED_SHORT_LIMIT free tags more,
+  // else take the bank with the most, ties to the lowest
+  function automatic int pred_rank_rule(int rotated);
+    int most;
+    bit short;
+    if (rotated < 0) begin
+      return -1;
+    end
+    most = 0;
+    short = 1'b0;
+    for (int b = 0; b < PRED_BANKS; b++) begin
+      if (pred_free[b] > pred_free[most]) begin
+        most = b;
+      end
+      if (pred_free[b] > pred_free[rotated] + PRED_SHORT_LIMIT) begin
+        short = 1'b1;
+      end
+    end
+    if (short) begin
+      pred_moved++;
+      return most;
+    end
+    return rotated;
+  endfunction
+
+  // Record the takes and the rotated bank of a group that reached the port, which left RD two
+  // cycles ago. The rotation is not known while the group's own first bank is not.
+  function automatic void pred_group_end();
+    int index;
+    index = int'((now - 2) % PRED_TRACE);
+    pred_advance[index] = 1'b1;
+    pred_rotated[index] = class_first_bank[3] < 0 ? -1 : (class_first_bank[3] + class_count[3]) % PRED_BANKS;
+    for (int b = 0; b < PRED_BANKS; b++) begin
+      pred_take[index][b] += pred_group_take[b];
+      pred_group_take[b] = 0;
+    end
+    if (class_count[3] > 0) begin
+      if (bank_known[3]) begin
+        pred_exact++;
+      end else begin
+        pred_learned++;
+      end
+    end
+    pred_learn = 1'b0;
+  endfunction
+
+  function automatic string pred_rank_note();
+    return $sformatf(" (rotated bank %0d, free tags %0d %0d %0d %0d when the group before left RD)",
+                     pred_rank_rotated, pred_rank_free[0], pred_rank_free[1], pred_rank_free[2],
+                     pred_rank_free[3]);
   endfunction
 
   // A stall is explained when the log is nearly full or a bank the next group may need is empty

@@ -734,6 +734,8 @@ module hylia_drn_tb;
     $display("empty block: %0d groups dispatched in the cycle expected, %0d late after a stall", empty_exact, empty_stalled);
     $display("restart: %0d recoveries restarted in the one cycle expected, %0d in one of the cycles that the guesses of the group renamed in cycle 0 give, %0d late after a stall, %0d not judged",
              restart_exact, restart_choice, restart_stalled, restart_unjudged);
+    $display("predicate rank: %0d groups checked against the rotation or, where the rotated bank is more than %0d tags short, the most free bank (%0d such ranks replayed), %0d learned from their first destination after a redirect",
+             pred_exact, PRED_SHORT_LIMIT, pred_moved, pred_learned);
     $display("summary: %0d groups, %0d micro-ops dispatched, %0d committed, %0d fused, %0d moves eliminated, %0d checkpoints, %0d redirects",
              groups_dispatched, uops_dispatched, uops_committed, fused_seen, elim_seen, ckpt_taken, redirects);
     if (errors == 0) begin
@@ -1249,6 +1251,9 @@ module hylia_drn_tb;
     note($sformatf("exhaust: predicate bank stress loop, commit latency %0d", commit_latency));
     section_rate(EX_STRESS, EX_INT_BANKS, "exhaust bank stress", rate);
     $display("FIGURE flag_loop_uops_per_cycle %0.3f", rate);
+    if (rate < 3.2) begin
+      fail($sformatf("exhaust: %0.3f micro-ops per cycle in the predicate bank stress loop, below 3.2", rate));
+    end
     drain(2000, "exhaust bank stress");
 
     // Each bank in turn holds 16 mapped tags, so it must be the one that stops rename, twice
@@ -1261,6 +1266,32 @@ module hylia_drn_tb;
     end
     for (int bank = 0; bank < INT_BANKS; bank++) begin
       refill_probe(1, bank, EX_INT_BANKS + 16 * bank, EX_INT_WRITERS, EX_VEC_WRITERS);
+    end
+  endtask
+
+  // Loops of one rename group per iteration with 1 to 5 predicate or flag writers, at the stress
+  // loop's commit latency. Each must keep the rate of release 1.1, given here in thousandths.
+  localparam int PRED_LOOP_GROUPS = 100;
+  localparam int PRED_LOOP_FLOOR [5] = '{5000, 5000, 5000, 2912, 3597};
+
+  task automatic run_pred_loops();
+    real rate;
+    load_case("pred_loops");
+    if (group_count != 5 * PRED_LOOP_GROUPS) begin
+      fail($sformatf("pred_loops: %0d fetch groups, the bench expects 5 loops of %0d", group_count, PRED_LOOP_GROUPS));
+    end
+    power_up();
+    credit_delay = 1;
+    commit_latency = 24;
+    for (int writers = 1; writers <= 5; writers++) begin
+      note($sformatf("pred_loops: %0d predicate or flag writers per group, commit latency %0d", writers, commit_latency));
+      section_rate((writers - 1) * PRED_LOOP_GROUPS, writers * PRED_LOOP_GROUPS, "pred loop", rate);
+      $display("FIGURE pred_loop_%0d_uops_per_cycle %0.3f", writers, rate);
+      if ($rtoi(rate * 1000.0 + 0.5) < PRED_LOOP_FLOOR[writers - 1]) begin
+        fail($sformatf("pred_loops: %0.3f micro-ops per cycle in the %0d-writer loop, below %0.3f", rate, writers,
+                       real'(PRED_LOOP_FLOOR[writers - 1]) / 1000.0));
+      end
+      drain(2000, "pred loop");
     end
   endtask
 
@@ -1932,6 +1963,7 @@ module hylia_drn_tb;
       "moves":    run_moves();
       "redirect": run_redirect();
       "exhaust":  run_exhaust();
+      "pred_loops": run_pred_loops();
       "bist":     run_bist();
       "reset":    run_reset();
       "random":   run_random();
