@@ -17,6 +17,7 @@
     "rtl/hy_fuse.sv",
     "rtl/hy_iq.sv",
     "rtl/hy_map_table.sv",
+    "rtl/hy_pred_rank.sv",
     "rtl/hy_predecode.sv",
     "rtl/hy_recovery.sv",
     "rtl/hy_recovery_core.sv",
@@ -79,6 +80,7 @@
       "+test=moves",
       "+test=redirect",
       "+test=exhaust",
+      "+test=pred_loops",
       "+test=bist",
       "+test=reset",
       "+test=random +seed=1",

@@ -19,9 +19,10 @@ unit-benches:
 model-test:
 	python3 -m pytest -q model/tests
 
-# Lint of the RTL
+# Lint of the RTL. An output left open on purpose, as the free vectors of the integer and vector free lists, is
+# no fault.
 lint:
-	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module $(DESIGN) $(RTL_FILES) tb/ICGx1_ASAP7_75t_R.sv tb/fakeram7_64x28.sv tb/hy_bench_pkg.sv
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY --top-module $(DESIGN) $(RTL_FILES) tb/ICGx1_ASAP7_75t_R.sv tb/fakeram7_64x28.sv tb/hy_bench_pkg.sv
 
 # Function checks of the sign-off command
 signoff-function:

@@ -594,6 +594,26 @@ def exhaust(rng):
     return program.slots
 
 
+# Predicate loops: each rename group of W = 5 is one iteration with 1 to 5 predicate or flag writers, a
+# PTRUE of P0 to P15 in turn, then compares writing NZCV and adds to fill the group
+PRED_LOOP_ITERATIONS = 160
+
+
+def pred_loops(rng):
+    program = Program(rng)
+    for writers in range(1, 6):
+        for index in range(PRED_LOOP_ITERATIONS):
+            predicate = index % 16
+            program.add(asm.ptrue(predicate))
+            for lane in range(1, 5):
+                if lane < writers:
+                    program.add(asm.cmp_imm((predicate + lane) % 29, lane))
+                else:
+                    program.add(asm.add_imm((predicate + lane) % 29, (predicate + lane + 7) % 29, lane))
+        assert program.slot == 0, "a loop ends inside a fetch group"
+    return program.slots
+
+
 # Random: every decoded form, faults and invalid slots
 def random_forms(rng):
     pick = rng.randrange
@@ -676,6 +696,7 @@ CASES = {
     "redirect": (15, redirect),
     "exhaust": (16, exhaust),
     "random": (17, random_case),
+    "pred_loops": (18, pred_loops),
 }
 
 
@@ -710,6 +731,8 @@ def main():
             stream = instructions(slots)
             assert all(len(i.uops) == 1 for i in stream), "workload holds a cracked instruction"
             assert not fusible_pairs(stream), "workload holds a fusible pair"
+        if name == "pred_loops":
+            assert not fusible_pairs(instructions(slots)), "a predicate loop holds a fusible pair"
         sizes = write_case(out, name, slots)
         for kind, size in sizes.items():
             if size >= SIZE_LIMIT:

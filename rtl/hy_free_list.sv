@@ -13,7 +13,8 @@ module hy_free_list #(
   input  logic [PICKS-1:0]            take,
   input  logic [TAGS-1:0]             release_tags,
   output logic [PICKS-1:0][TAG_W-1:0] pick_tag,
-  output logic [PICKS-1:0]            pick_valid
+  output logic [PICKS-1:0]            pick_valid,
+  output logic [TAGS-1:0]             free
 );
 
   localparam int COUNT_W = $clog2(PICKS + 1);
@@ -149,6 +150,8 @@ module hy_free_list #(
   always_ff @(posedge gclk) begin
     pick_tag <= next_tag[taken];
   end
+
+  assign free = free_q;
 
   // Check that no tag is handed out or freed twice, and that the wake covers every take and release
   always_ff @(posedge clk) begin

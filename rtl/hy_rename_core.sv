@@ -103,6 +103,7 @@ module hy_rename_core
   logic                                         wake_int;
   logic                                         wake_vec;
   logic                                         wake_pred;
+  logic [PRED_BANKS-1:0][PRED_BANK_TAGS-1:0]    pred_free;
 
   // Rename prepare
   hy_rename_prep #(
@@ -124,6 +125,7 @@ module hy_rename_core
     .pick_vec_valid(pick_vec_valid),
     .pick_pred_tag(pick_pred_tag),
     .pick_pred_valid(pick_pred_valid),
+    .pred_free(pred_free),
     .take_int(take_int),
     .take_vec(take_vec),
     .take_pred(take_pred),
@@ -320,7 +322,8 @@ module hy_rename_core
       .take(take_int[b]),
       .release_tags(freed_int[b*INT_BANK_TAGS +: INT_BANK_TAGS]),
       .pick_tag(pick_int_tag[b]),
-      .pick_valid(pick_int_valid[b])
+      .pick_valid(pick_int_valid[b]),
+      .free()
     );
   end
 
@@ -339,7 +342,8 @@ module hy_rename_core
       .take(take_vec[b]),
       .release_tags(freed_vec[b*VEC_BANK_TAGS +: VEC_BANK_TAGS]),
       .pick_tag(pick_vec_tag[b]),
-      .pick_valid(pick_vec_valid[b])
+      .pick_valid(pick_vec_valid[b]),
+      .free()
     );
   end
 
@@ -358,7 +362,8 @@ module hy_rename_core
       .take(take_pred[b]),
       .release_tags(freed_pred_banks[b]),
       .pick_tag(pick_pred_tag[b]),
-      .pick_valid(pick_pred_valid[b])
+      .pick_valid(pick_pred_valid[b]),
+      .free(pred_free[b])
     );
   end
 

@@ -20,6 +20,7 @@ module hy_rename_prep
   input  logic [VEC_BANKS-1:0]                            pick_vec_valid,
   input  logic [PRED_BANKS-1:0][1:0][PRED_TAG_BITS-1:0]   pick_pred_tag,
   input  logic [PRED_BANKS-1:0][1:0]                      pick_pred_valid,
+  input  logic [PRED_BANKS-1:0][PRED_BANK_TAGS-1:0]       pred_free,
   output logic [INT_BANKS-1:0]                            take_int,
   output logic [VEC_BANKS-1:0]                            take_vec,
   output logic [PRED_BANKS-1:0][1:0]                      take_pred,
@@ -76,6 +77,7 @@ module hy_rename_prep
   logic [PRED_BANKS-1:0]                       pred_rank_q;
   logic [CLASSES-1:0][MAX_BANKS-1:0]           rank_q;
   logic [CLASSES-1:0][MAX_BANKS-1:0]           rank_d;
+  logic [PRED_BANKS-1:0]                       pred_chosen;
   logic [CLASSES-1:0][W-1:0]                   class_lane;
   logic [CLASSES-1:0][W-1:0][W-1:0]            lane_rank;
   logic [CLASSES-1:0][W+1:0]                   class_ge;
@@ -417,6 +419,13 @@ module hy_rename_prep
     end
   end
 
+  // Move the predicate rank off a bank that is short of free tags
+  hy_pred_rank u_pred_rank (
+    .free(pred_free),
+    .rotated(rank_d[2][PRED_BANKS-1:0]),
+    .chosen(pred_chosen)
+  );
+
   always_ff @(posedge clk) begin
     if (rst) begin
       int_rank_q <= INT_BANKS'(1);
@@ -425,7 +434,14 @@ module hy_rename_prep
     end else if (rd_advance) begin
       int_rank_q <= rank_d[0][INT_BANKS-1:0];
       vec_rank_q <= rank_d[1][VEC_BANKS-1:0];
-      pred_rank_q <= rank_d[2][PRED_BANKS-1:0];
+      pred_rank_q <= pred_chosen;
+    end
+  end
+
+  // Check that the predicate rank names exactly one bank
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert ($onehot(pred_rank_q));
     end
   end
 

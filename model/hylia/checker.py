@@ -13,7 +13,9 @@ class StreamChecker:
     bank that the rank rule gives, counts stay within 2 bits, log positions
     and checkpoints follow in order. With exact set, the dispatched micro-ops
     must also equal the model's own choice, which holds only when frees and
-    groups reach the model in the same cycles as the hardware.
+    groups reach the model in the same cycles as the hardware. The predicate
+    rank depends on the free tags when the group before was renamed, so its
+    bank check needs that timing in either mode.
     """
 
     def __init__(self, width=8, move_elim_en=True, exact=False):

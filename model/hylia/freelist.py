@@ -1,6 +1,6 @@
 """Banked free lists and reference counts."""
 
-from .fields import ARCH_COUNT, BANK_COUNT, CLS_PRED, PHYS_COUNT, PRESELECTED
+from .fields import ARCH_COUNT, BANK_COUNT, CLS_PRED, PHYS_COUNT, PRED_SHORT_LIMIT, PRESELECTED
 
 
 class RenameError(Exception):
@@ -51,6 +51,14 @@ class FreeLists:
             tag = min(vector)
             vector.discard(tag)
             chosen.append(tag)
+
+    def rank_after(self, cls, rotated, limit=PRED_SHORT_LIMIT):
+        """The rotated bank, or the bank with the most free tags (ties to the lowest) when another bank
+        holds more than limit tags more than the rotated one. Pre-selected tags are not counted."""
+        sizes = [len(vector) for vector in self.free[cls]]
+        if max(sizes) > sizes[rotated] + limit:
+            return sizes.index(max(sizes))
+        return rotated
 
     def available(self, cls, bank):
         return len(self.pre[cls][bank])

@@ -4,7 +4,7 @@ from collections import deque
 from dataclasses import dataclass
 
 from .fields import (
-    ARCH_COUNT, BANK_COUNT, CKPT_COUNT, CLS_NONE, CLS_VEC, CREDITS_AFTER_RESET,
+    ARCH_COUNT, BANK_COUNT, CKPT_COUNT, CLS_NONE, CLS_PRED, CLS_VEC, CREDITS_AFTER_RESET,
     F_MOVE, PRESELECTED, func_code, func_family, log_depth, pack_map, source_field,
 )
 from .freelist import FreeLists, RenameError, reset_tag
@@ -176,6 +176,7 @@ class Renamer:
             self._check_eliminations(lanes, elim)
         needs, order = self.bank_needs(lanes)
         pre_snapshot = {cls: [list(p) for p in self.tags.pre[cls]] for cls in self.tags.pre}
+        pred_rank = self.tags.rank_after(CLS_PRED, (self.rank[CLS_PRED] + order[CLS_PRED]) % BANK_COUNT[CLS_PRED])
 
         working = copy_maps(self.maps)
         before_instruction = {}
@@ -250,8 +251,11 @@ class Renamer:
             self.live.append(index)
             self.ckpt_next = (index + 1) % CKPT_COUNT
 
+        # Advance the ranks by their class counts. The predicate rank was chosen from the free
+        # tags before this group's takes, because the hardware samples them one group early.
         for cls in self.rank:
             self.rank[cls] = (self.rank[cls] + order[cls]) % BANK_COUNT[cls]
+        self.rank[CLS_PRED] = pred_rank
         self.tags.refill_all()
         self.maps = working
         self.head += len(lanes)

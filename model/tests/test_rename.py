@@ -192,6 +192,50 @@ def test_rank_rotates_banks():
     assert [renamer.tags.bank_of(CLS_INT, u.dst_tag) for u in first[1:] + second[1:]] == [0, 1, 2]
 
 
+def test_predicate_rank_rotates_after_reset():
+    # Reset leaves 25, 26, 26, 26 free tags outside the pre-selected ones, which is short of no bank
+    renamer = Renamer()
+    assert [len(vector) for vector in renamer.tags.free[CLS_PRED]] == [25, 26, 26, 26]
+    banks = []
+    for _ in range(6):
+        out = renamer.rename(lanes(asm.cmp_imm(1, 1)))
+        banks.append(renamer.tags.bank_of(CLS_PRED, out[0].dst_tag))
+    assert banks == [0, 1, 2, 3, 0, 1]
+    assert renamer.rank[CLS_PRED] == 2
+
+
+def trim_pred_banks(renamer, sizes):
+    for bank, size in enumerate(sizes):
+        vector = renamer.tags.free[CLS_PRED][bank]
+        while len(vector) > size:
+            vector.discard(max(vector))
+
+
+@pytest.mark.parametrize("sizes, rank", [
+    ((23, 26, 26, 26), 0),
+    ((22, 26, 26, 26), 1),
+    ((22, 25, 26, 26), 2),
+    ((26, 26, 26, 22), 0),
+])
+def test_predicate_rank_leaves_short_bank(sizes, rank):
+    # Only a rotated bank more than 3 tags behind another is left, for the most free bank
+    renamer = Renamer()
+    trim_pred_banks(renamer, sizes)
+    renamer.rename(lanes(asm.add_imm(1, 2, 1)))
+    assert renamer.rank[CLS_PRED] == rank
+
+
+def test_predicate_rank_ignores_preselected_and_ties_to_lowest():
+    renamer = Renamer()
+    trim_pred_banks(renamer, (20, 24, 24, 23))
+    renamer.tags.pre[CLS_PRED][1] = []
+    renamer.rename(lanes(asm.add_imm(1, 2, 1)))
+    assert renamer.rank[CLS_PRED] == 1
+    out = renamer.rename(lanes(*[asm.cmp_imm(1, n) for n in range(2)], asm.add_imm(1, 2, 1)))
+    assert [renamer.tags.bank_of(CLS_PRED, u.dst_tag) for u in out[:2]] == [1, 2]
+    assert renamer.rank[CLS_INT] == 2
+
+
 def test_predicate_bank_gives_second_tag():
     renamer = Renamer()
     out = renamer.rename(lanes(*[asm.cmp_imm(1, n) for n in range(6)]))
@@ -223,6 +267,16 @@ def test_bank_stress_loop_never_deadlocks():
             held = sum(1 for tag in renamer.maps[CLS_PRED] if renamer.tags.bank_of(CLS_PRED, tag) == bank)
             assert held <= 17
     assert run_stream(slots, 8, commit_latency=4).uops_per_cycle > 7.9
+
+
+def test_bank_stress_loop_rate_at_width_five():
+    words = []
+    for _ in range(8):
+        for predicate in range(16):
+            words.append(asm.ptrue(predicate))
+            words += [asm.cmp_imm((predicate + n) % 29, n) for n in range(7)]
+    slots = [FetchSlot(w, 1) for w in words]
+    assert run_stream(slots, 5, commit_latency=24).uops_per_cycle >= 3.2
 
 
 # Credits and log
