@@ -24,7 +24,7 @@ export $(SYNTH_SETTINGS) $(FLOORPLAN_SETTINGS) $(MACRO_SETTINGS) $(PIN_SETTINGS)
 export $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(ECO_SETTINGS) $(FINAL_SETTINGS) $(VIEW_SETTINGS)
 
 .PHONY: all synth cells floorplan place timing picture early check-floorplan check-slack cts route eco final views check-views \
-  route-picture unit-picture doc-picture signoff signoff-start power-sources check-power-sources ir-estimate clean FORCE
+  route-picture unit-picture doc-picture signoff power-sources check-power-sources ir-estimate clean FORCE
 all: place timing picture check-floorplan
 
 # Hash the files and settings that a stage reads, and rewrite its stamp only when the hash changes, so that a
@@ -190,16 +190,11 @@ $(REPORTS)/$(DESIGN)_units.png: $(STAMPS)/unit_picture
 doc-picture: $(REPORTS)/$(DESIGN)_units.png
 	cp $< doc/images/$(DESIGN)_layout.png
 
-# Sign-off of release 1.2: the release 1.1 layout with the predicate rank ECO, then the project's own checks on
-# it. ECO_OWN_CHECKS names their make targets, and SIGNOFF_ARGS can add options such as --out.
+# Sign-off of the routed layout, then the project's own checks on it. OWN_CHECKS names their make targets, and
+# SIGNOFF_ARGS can add options such as --out.
 SIGNOFF_ARGS ?=
-signoff: final views eco-synth eco-views eco-picture eco-power-sources
-	$(SIGNOFF) run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
-	$(if $(strip $(ECO_OWN_CHECKS)),$(MAKE) eco-checks)
-
-# Sign-off of the release 1.1 layout, the ECO's start, with the own checks that OWN_CHECKS names
 OWN_CHECKS ?= checks check-views
-signoff-start: final views route-picture check-power-sources
+signoff: final views route-picture check-power-sources
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_ARGS)
 ifneq ($(strip $(OWN_CHECKS)),)
 	$(MAKE) $(OWN_CHECKS) CHECK_DEF=$(RESULTS)/10_final.def CHECK_NETLIST=$(VIEWS)/$(DESIGN).v \
@@ -279,4 +274,3 @@ FORCE:
 include sim.mk
 include scripts/checks.mk
 include tools/equiv.mk
-include eco/eco.mk

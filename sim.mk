@@ -38,4 +38,4 @@ march-routed: views
 	$(MAKE) check-march-netlist CHECK_DEF=$(RESULTS)/10_final.def CHECK_NETLIST=$(RESULTS)/views/$(DESIGN).v
 
 ci: model-test lint bench unit-benches signoff-function place timing check-floorplan early final check-power-sources check-slack \
-  equiv-routed march-routed eco-function eco-final eco-check-slack eco-equiv
+  equiv-routed march-routed
