@@ -17,13 +17,23 @@ module hy_pred_rank
   logic [PRED_BANKS-1:0][PRED_BANKS-1:0][COUNT_W:0]    ahead;
   logic [PRED_BANKS-1:0][PRED_BANKS-1:0]              choice;
 
-  // Count the free tags of each bank
+  // Count the free tags of each bank by a balanced tree of adders, pairs first, so that no sum waits on a chain
+  localparam int LEVELS = $clog2(PRED_BANK_TAGS);
+
+  logic [PRED_BANKS-1:0][LEVELS:0][PRED_BANK_TAGS-1:0][COUNT_W-1:0] partial;
+
   always_comb begin
+    partial = '0;
     for (int b = 0; b < PRED_BANKS; b++) begin
-      count[b] = '0;
       for (int t = 0; t < PRED_BANK_TAGS; t++) begin
-        count[b] = count[b] + COUNT_W'(free[b][t]);
+        partial[b][0][t] = COUNT_W'(free[b][t]);
       end
+      for (int level = 1; level <= LEVELS; level++) begin
+        for (int t = 0; t < (PRED_BANK_TAGS >> level); t++) begin
+          partial[b][level][t] = partial[b][level-1][2*t] + partial[b][level-1][2*t+1];
+        end
+      end
+      count[b] = partial[b][LEVELS][0];
     end
   end
 
