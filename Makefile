@@ -84,7 +84,7 @@ $(RESULTS)/4_pdn.odb: $(STAMPS)/pdn
 # Scan flops, placement and chains
 place: $(RESULTS)/6_place.def
 $(STAMPS)/scan: $(RESULTS)/4_pdn.odb FORCE
-	$(call stamp,$(RESULTS)/4_pdn.odb flow/scan.tcl,)
+	$(call stamp,$(RESULTS)/4_pdn.odb flow/scan.tcl,FAST_FLOPS)
 $(RESULTS)/5_scan.odb: $(STAMPS)/scan
 	$(call stage,scan)
 $(STAMPS)/place: $(RESULTS)/5_scan.odb FORCE
