@@ -33,3 +33,7 @@ clocks before. Area is the standard-cell area at the stage reached.
    2026-12-25, 9cb10b8, make signoff --release from a clean checkout: stopped after 16 groups passed (equiv among them) because the ECO stage's own report read -3.7 ps, -3.7 (flow), 0, +9.4 (FF flow), , 0, , 2026-12-25-release-1.2
    2026-12-25, 12698e8, ECO stage with the drivers of the cut nets swapped to SLVT after routing, +4.7 (flow), 0, +9.4 (FF flow), , 0, , 2026-12-25-rank-choice-built-once
    2026-12-25, 12698e8, make signoff --release from a clean checkout: SIGNOFF PASS (release 1.2), own checks passed, +20.4 (sign-off), 0, +7.5 (FF sign-off), , 0, 17111, 2026-12-25-release-1.2
+   2026-12-25, 90cde1a, rank path trial A (merged RTL as patched; serial counts; RVT ends): routed, -1.0 (flow; rank path +12.4), 0, +5.2 (FF flow), 618 gcells over adjusted capacity, 0, , 2026-12-25-rank-path-trials
+   2026-12-25, 90cde1a, rank path trial A2 (serial counts; SLVT ends): routed, +9.2 (flow; rank path +21.2), 0, +5.6 (FF flow), 691 gcells over adjusted capacity, 0, , 2026-12-25-rank-path-trials
+   2026-12-25, 90cde1a, rank path trial B (balanced counts; SLVT ends), kept: routed, +12.3 (flow; rank path +26.3), 0, +6.3 (FF flow), 61 gcells over adjusted capacity, 0, , 2026-12-25-rank-path-trials
+   2026-12-25, 90cde1a, rank path trial C (choice synthesized apart and joined; SLVT ends): routed, +13.3 (flow; rank path +20.0), 0, +6.6 (FF flow), 13 gcells over adjusted capacity, 0, , 2026-12-25-rank-path-trials
