@@ -1,19 +1,10 @@
 # Equivalence check of a netlist against the RTL
 
-# Netlist under check and the stages of the synthesis run that built it. EQUIV_GOLDEN names a netlist that takes
-# the RTL's place as the reference, and an empty EQUIV_STAGES gives the checker no hints.
+# Netlist under check and the stages of the synthesis run that built it
 EQUIV_NETLIST ?= $(NETLIST)
 EQUIV_STAGES ?= $(BUILD)/synth/stages
-EQUIV_GOLDEN ?=
 EQUIV_DIR ?= $(BUILD)/equiv
 EQUIV_BUDGET ?= 1800
-# Modules left as black boxes in the reference, which the netlist must hold as instances of the same name
-EQUIV_BLACKBOX ?=
-# RTL of the reference
-EQUIV_RTL ?= $(RTL_FILES)
-# Module under check, and 0 for a unit without registers, which has no clocks, constants or scan ports
-EQUIV_TOP ?= $(DESIGN)
-EQUIV_SEQUENTIAL ?= 1
 
 # Libraries as synthesis reads them, SS only
 EQUIV_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -36,42 +27,28 @@ quote_list = [$(subst $(space),$(comma)$(space),$(patsubst %,'%',$(strip $(1))))
 
 .PHONY: equiv
 equiv: $(EQUIV_NETLIST)
-	@test -z "$(EQUIV_STAGES)" || test -d $(EQUIV_STAGES) || { echo "equiv: FAIL, no synthesis stages in $(EQUIV_STAGES)"; exit 1; }
-	@test "$(EQUIV_SEQUENTIAL)" = 0 || test -n "$(EQUIV_CLOCKS)" || { echo "equiv: FAIL, no clocks in design.json"; exit 1; }
+	@test -d $(EQUIV_STAGES) || { echo "equiv: FAIL, no synthesis stages in $(EQUIV_STAGES)"; exit 1; }
+	@test -n "$(EQUIV_CLOCKS)" || { echo "equiv: FAIL, no clocks in design.json"; exit 1; }
 	@rm -rf $(EQUIV_DIR)
 	@mkdir -p $(EQUIV_DIR)/in
 
-# Write the reference with the read options of tools/synth.tcl, without the scan outputs, or copy the golden
-# netlist without them
-ifeq ($(strip $(EQUIV_GOLDEN)),)
-	@echo "equiv: reference from $(words $(EQUIV_RTL)) files"
-	@$(SYNTH) ref --top $(EQUIV_TOP) $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --blackbox ,$(EQUIV_BLACKBOX)) --ignore-assertions \
-	  $(if $(filter 1,$(EQUIV_SEQUENTIAL)),$(addprefix --remove-port ,$(EQUIV_SCAN_OUTPUTS))) -o $(EQUIV_DIR)/in/ref.v --findings $(EQUIV_DIR)/findings.txt \
-	  $(EQUIV_RTL) > $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; echo "equiv: FAIL, no reference"; exit 1; }
+# Write the reference with the read options of tools/synth.tcl, without the scan outputs
+	@echo "equiv: reference from $(words $(RTL_FILES)) files"
+	@$(SYNTH) ref --top $(DESIGN) $(addprefix --lib ,$(EQUIV_LIBS)) --ignore-assertions \
+	  $(addprefix --remove-port ,$(EQUIV_SCAN_OUTPUTS)) -o $(EQUIV_DIR)/in/ref.v --findings $(EQUIV_DIR)/findings.txt \
+	  $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; echo "equiv: FAIL, no reference"; exit 1; }
 	@echo "equiv: reference has $$(grep -c '^x ' $(EQUIV_DIR)/findings.txt) findings of x, taken as don't care"
-else
-	@echo "equiv: reference is the netlist $(EQUIV_GOLDEN)"
-	@python3 scripts/strip_port.py $(EQUIV_GOLDEN) $(EQUIV_DIR)/in/ref.v --top $(EQUIV_TOP) \
-	  $(addprefix --port ,$(EQUIV_SCAN_OUTPUTS)) || { echo "equiv: FAIL, reference copy"; exit 1; }
-	@: > $(EQUIV_DIR)/in/ref.v.boxes
-endif
 
 # Copy the netlist without the scan outputs, and the stages as hints
 	@echo "equiv: netlist $(EQUIV_NETLIST)"
-ifeq ($(EQUIV_SEQUENTIAL),1)
-	@python3 scripts/strip_port.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v --top $(EQUIV_TOP) \
+	@python3 scripts/strip_port.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v --top $(DESIGN) \
 	  $(addprefix --port ,$(EQUIV_SCAN_OUTPUTS)) || { echo "equiv: FAIL, netlist copy"; exit 1; }
-else
-	@cp $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v
-endif
-	@test -z "$(EQUIV_STAGES)" || cp -r $(EQUIV_STAGES) $(EQUIV_DIR)/in/stages
+	@cp -r $(EQUIV_STAGES) $(EQUIV_DIR)/in/stages
 
 # Write the job, and drop the cells without function that the netlist holds
-	@sed -e "s|@TOP@|$(EQUIV_TOP)|" -e "s|@LIBS@|$(call quote_list,$(EQUIV_LIBS))|" \
+	@sed -e "s|@TOP@|$(DESIGN)|" -e "s|@LIBS@|$(call quote_list,$(EQUIV_LIBS))|" \
 	  -e "s|@CLOCKS@|$(call quote_list,$(EQUIV_CLOCKS))|" -e "s|@CONSTANTS@|{$(EQUIV_SCAN_ENABLE): 0}|" \
-	  -e "s|@BUDGET@|$(EQUIV_BUDGET)|" -e "s|@THREADS@|$(THREADS)|" $(if $(EQUIV_STAGES),,-e '/^hints:/d') \
-	  $(if $(filter 1,$(EQUIV_SEQUENTIAL)),,-e '/^clock:/d' -e '/^control_rule:/d' -e '/^constants:/d') \
-	  tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
+	  -e "s|@BUDGET@|$(EQUIV_BUDGET)|" -e "s|@THREADS@|$(THREADS)|" tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
 	@physical=$$(grep -oE '^\s*($(subst $(space),|,$(strip $(EQUIV_PHYSICAL_CELLS))))[A-Za-z0-9_]*' $(EQUIV_DIR)/in/net.v \
 	  | sort -u | sed "s/^\s*/'/; s/$$/'/" | paste -sd, | sed 's/,/, /g'); \
 	  if [ -n "$$physical" ]; then echo "ignored_cells: [$$physical]" >> $(EQUIV_DIR)/job.yaml; \
@@ -82,6 +59,6 @@ endif
 	  timeout $$(( $(EQUIV_BUDGET) + 600 )) $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
 	  seconds=$$(( $$(date +%s) - start )); \
 	  verdict=$$(sed -n 's/.*Verdict: \([A-Z_-]*\) (exit [0-9]*).*/\1/p' run.log | tail -1); \
-	  echo "equiv: $${verdict:-NO VERDICT} (exit $$status) in $$seconds s, $(EQUIV_NETLIST) against $(or $(EQUIV_GOLDEN),the RTL)"; \
+	  echo "equiv: $${verdict:-NO VERDICT} (exit $$status) in $$seconds s, $(EQUIV_NETLIST) against the RTL"; \
 	  if [ $$status -ne 0 ]; then grep -E 'diagnosis|Verdict' run.log | tail -12; \
 	    echo "equiv: FAIL, see $(EQUIV_DIR)/run.log and $(EQUIV_DIR)/report.json"; exit 1; fi
