@@ -448,9 +448,16 @@ comparison of a difference with a constant as three.
    * - total
      - 638
 
-Release 1.2 adds this logic by an ECO on the routed database of release 1.1,
-and the ECO may add at most twice the estimate, 1,280 cells (``cells_added``).
-The buffers that the ECO places on its long nets count among them.
+The path from the ``free_q`` flops of the predicate banks through
+``hy_pred_rank`` to ``pred_rank_q`` has the least slack of any register path
+in the block. Three measures keep it inside the cycle. The count is written as
+a balanced tree, the 128 ``free_q`` flops and the four ``pred_rank_q`` flops
+are made SLVT by name when the scan flops are swapped in (``FAST_FLOPS``),
+because the timing repair never resizes a scan flop, and the flow reports the
+path's slack at every timed stage. In the trial layouts that chose this form
+the path routed at +26.3 ps at SS in the flow's own report, against +21.2 ps
+for the serial count and +20.0 ps for the choice synthesized on its own (run
+record ``2026-12-25-rank-path-trials``).
 
 Checkpoint restore
 ------------------

@@ -197,8 +197,8 @@ the bank stress loop stays below 3.2. The rates of every rule that was tried
 are in the run record of the predicate bank rule.
 
 ``hy_pred_rank`` forms the next rank. It counts the free tags of each of the
-four 32-bit vectors to 6 bits and takes the difference of each pair of banks
-once. For each bank that the rotation can give it forms the choice from those
+four 32-bit vectors to 6 bits, by a balanced tree of adders that sums pairs
+first, and takes the difference of each pair of banks once. For each bank that the rotation can give it forms the choice from those
 differences alone, and the rotated bank then selects its choice. The rotation
 comes late out of the group's count, so it enters last. Exactly one bank is
 chosen for a one-hot rotation. An assertion in
