@@ -24,7 +24,7 @@ export $(SYNTH_SETTINGS) $(FLOORPLAN_SETTINGS) $(MACRO_SETTINGS) $(PIN_SETTINGS)
 export $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(ECO_SETTINGS) $(FINAL_SETTINGS) $(VIEW_SETTINGS)
 
 .PHONY: all synth cells floorplan place timing picture early check-floorplan check-slack cts route eco final views check-views \
-  route-picture unit-picture doc-picture signoff power-sources check-power-sources ir-estimate clean FORCE
+  layout-views route-picture unit-picture doc-picture signoff power-sources check-power-sources ir-estimate clean FORCE
 all: place timing picture check-floorplan
 
 # Hash the files and settings that a stage reads, and rewrite its stamp only when the hash changes, so that a
@@ -126,15 +126,19 @@ $(RESULTS)/10_final.gds: $(STAMPS)/gds
 	@python3 flow/gds.py $(RESULTS)/10_final.def $@ $(MACRO_MASTER) > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
 	@grep "gds:" $(LOGS)/gds.log
 
-# Hand-off views: GDS, abstract, pin list, netlist and parasitics, then constraints of each mode and Liberty, each
-# corner in a session of its own
+# Hand-off views: GDS, abstract, pin list, netlist and parasitics, then constraints and Liberty of each mode, each
+# mode and corner in a session of its own. layout-views makes the layout session's files alone, so that the routed
+# netlist does not wait for the timing sessions.
 VIEWS = $(RESULTS)/views
 VIEW_CORNERS = ss ff
 VIEW_MODES = func shift bist
+VIEW_LAYOUT = $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_pins.csv $(VIEWS)/$(DESIGN).v \
+  $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.spef)
 VIEW_SDC = $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN)_$(mode)_$(corner).sdc))
-VIEW_FILES = $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_pins.csv $(VIEWS)/$(DESIGN).v \
-  $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.spef) $(VIEW_SDC) $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.lib)
+VIEW_LIB = $(VIEW_SDC:.sdc=.lib)
+VIEW_FILES = $(VIEWS)/$(DESIGN).gds $(VIEW_LAYOUT) $(VIEW_SDC) $(VIEW_LIB)
 views: $(VIEW_FILES)
+layout-views: $(VIEW_LAYOUT)
 
 # Run one session of the view script with its log, and print its summary lines and run time
 define view
@@ -145,17 +149,21 @@ define view
 	  grep "^views: " $(LOGS)/views_$(2).log; echo "views: $(2) took $$(( $$(date +%s) - start )) s"
 endef
 
+# Stamp the layout session apart from the constraints, so that a change of constraints leaves the netlist alone
 $(STAMPS)/views: $(RESULTS)/10_final.odb FORCE
-	$(call stamp,$(RESULTS)/10_final.odb flow/corners.tcl flow/views.tcl $(SDC_FILES),$(VIEW_SETTINGS))
-$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_pins.csv $(VIEWS)/$(DESIGN).v $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.spef) &: \
-  $(STAMPS)/views
+	$(call stamp,$(RESULTS)/10_final.odb flow/corners.tcl flow/views.tcl,$(VIEW_SETTINGS))
+$(STAMPS)/view_modes: FORCE
+	$(call stamp,flow/corners.tcl flow/views.tcl $(SDC_FILES),)
+$(VIEW_LAYOUT) &: $(STAMPS)/views
 	$(call view,VIEW=layout,layout)
-$(VIEWS)/$(DESIGN)_%_ss.sdc: $(VIEWS)/$(DESIGN)_ss.spef
+$(VIEWS)/$(DESIGN)_%_ss.sdc: $(VIEWS)/$(DESIGN)_ss.spef $(STAMPS)/view_modes
 	$(call view,VIEW=sdc MODE=$* CORNER=ss,$*_ss)
-$(VIEWS)/$(DESIGN)_%_ff.sdc: $(VIEWS)/$(DESIGN)_ff.spef
+$(VIEWS)/$(DESIGN)_%_ff.sdc: $(VIEWS)/$(DESIGN)_ff.spef $(STAMPS)/view_modes
 	$(call view,VIEW=sdc MODE=$* CORNER=ff,$*_ff)
-$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_%.spef
-	$(call view,VIEW=lib CORNER=$*,lib_$*)
+$(VIEWS)/$(DESIGN)_%_ss.lib: $(VIEWS)/$(DESIGN)_ss.spef $(STAMPS)/view_modes
+	$(call view,VIEW=lib MODE=$* CORNER=ss,lib_$*_ss)
+$(VIEWS)/$(DESIGN)_%_ff.lib: $(VIEWS)/$(DESIGN)_ff.spef $(STAMPS)/view_modes
+	$(call view,VIEW=lib MODE=$* CORNER=ff,lib_$*_ff)
 $(VIEWS)/$(DESIGN).gds: $(RESULTS)/10_final.gds
 	@mkdir -p $(@D)
 	@cp $< $@

@@ -94,6 +94,7 @@ if {$view eq "layout"} {
 }
 
 set corner $::env(CORNER)
+set mode $::env(MODE)
 read_spef $views/hylia_drn_$corner.spef
 
 # Constraints of one mode at one corner, with the mean clock arrival written as a number. The constraints give
@@ -101,7 +102,6 @@ read_spef $views/hylia_drn_$corner.spef
 # -max and an output's -min, and early for the other two. Each such delay is written against the ideal clock
 # edge instead, so the file needs neither the helper nor the register.
 if {$view eq "sdc"} {
-  set mode $::env(MODE)
   read_sdc constraints/hylia_drn_$mode.sdc
   set_propagated_clock [all_clocks]
   set written $views/hylia_drn_${mode}_$corner.sdc
@@ -154,16 +154,27 @@ if {$view eq "sdc"} {
   exit
 }
 
-# Timing view of one corner. The SDC is read without its driving cells, because the model would count the
-# driver of the clock port into every arc and so hide hold at the parent.
+# Timing view of one mode at one corner. The SDC is read without its driving cells, because the model would
+# count the driver of the clock port into every arc and so hide hold at the parent.
 rename set_driving_cell views_set_driving_cell
 proc set_driving_cell {args} {}
-read_sdc constraints/hylia_drn_func.sdc
+read_sdc constraints/hylia_drn_$mode.sdc
 rename set_driving_cell {}
 rename views_set_driving_cell set_driving_cell
 set_propagated_clock [all_clocks]
+
+# Stop if a driving cell came in by another route
+set written $views/hylia_drn_${mode}_$corner.lib
+write_sdc $written.sdc
+set file [open $written.sdc]
+set drivers [regexp -all -line {^set_driving_cell} [read $file]]
+close $file
+file delete $written.sdc
+if {$drivers} { error "views: $drivers driving cells in the $mode constraints at $corner" }
+
 foreach clock {clk rp_clk} {
-  puts [format "views: %s %s insertion %.1f ps on average from its pin" $corner $clock [mean_clock_arrival $clock]]
+  puts [format "views: %s %s %s insertion %.1f ps on average from its pin" $mode $corner $clock \
+          [mean_clock_arrival $clock]]
 }
-write_timing_model -library_name hylia_drn_$corner -cell_name hylia_drn $views/hylia_drn_$corner.lib
-puts "views: Liberty at $corner in $views/hylia_drn_$corner.lib"
+write_timing_model -library_name hylia_drn_${mode}_$corner -cell_name hylia_drn $written
+puts "views: Liberty of $mode at $corner in $written"

@@ -29,20 +29,21 @@ SDC_COMMANDS = {"create_clock", "create_generated_clock", "set_clock_uncertainty
 SDC_QUERIES = {"get_ports", "get_pins", "get_clocks", "get_lib_cells", "get_cells", "get_nets", "list",
                "all_inputs", "all_outputs", "all_clocks", "all_registers"}
 
-# Differences between a view and the block that are understood, as view, ports, check, the largest difference
-# that the reason covers in ps, and the reason. The resets and the first flop of chain 0, which sits in the
-# register port, are bounded by a max delay that ignores clock latency, and the model's setup arc holds the
-# capture register's clock insertion, so the model shows that insertion as slack.
+# Differences between a view and the block that are understood, as view, modes, ports, check, the largest
+# difference that the reason covers in ps, and the reason. Outside shift, the resets and the first flop of chain
+# 0, which sits in the register port, are bounded by a max delay that ignores clock latency, and the model's setup
+# arc holds the capture register's clock insertion, so the model shows that insertion as slack.
 EXPLAINED = [
-    ("liberty", "rst_n", "setup", 300.0, "max delay without clock latency"),
-    ("liberty", "rp_rst_n", "setup", 300.0, "max delay without clock latency"),
-    ("liberty", "scan_in[[]0[]]", "setup", 300.0, "max delay without clock latency into the register port"),
+    ("liberty", ("func", "bist"), "rst_n", "setup", 300.0, "max delay without clock latency"),
+    ("liberty", ("func", "bist"), "rp_rst_n", "setup", 300.0, "max delay without clock latency"),
+    ("liberty", ("func", "bist"), "scan_in[[]0[]]", "setup", 300.0,
+     "max delay without clock latency into the register port"),
 ]
 
 
-def explained(kind, port, check):
-    for view, pattern, which, bound, reason in EXPLAINED:
-        if view == kind and which == check and fnmatch.fnmatchcase(port, pattern):
+def explained(kind, mode, port, check):
+    for view, modes, pattern, which, bound, reason in EXPLAINED:
+        if view == kind and mode in modes and which == check and fnmatch.fnmatchcase(port, pattern):
             return bound, reason
     return None
 
@@ -187,9 +188,22 @@ puts "check_views: read {sdc}"
     return status, seconds, table if timed else None, complaints
 
 
-def liberty_top(args, corner):
+def check_liberty(path, mode, corner):
+    """The Liberty view's library and cell names."""
+    if not os.path.exists(path):
+        return [f"{path} is missing"]
+    text = open(path).read()
+    found = [re.search(rf"^\s*{group}\s*\(\s*\"?([^\s\")]+)", text, re.M) for group in ("library", "cell")]
+    library, cell = (match.group(1) if match else None for match in found)
+    print(f"check_views: liberty {mode} {corner} {os.path.basename(path)}, library {library}, cell {cell}")
+    if (library, cell) != (f"{DESIGN}_{mode}_{corner}", DESIGN):
+        return [f"library {library} and cell {cell}, not {DESIGN}_{mode}_{corner} and {DESIGN}"]
+    return []
+
+
+def liberty_top(args, mode, corner):
     """A top level that holds the block as its Liberty cell, with the block's own port names, timed with the
-    block's func constraints."""
+    constraints view of the same mode and corner."""
     header = open(f"{args.views}/{DESIGN}.v").read().split(";", 1)[1].split("\n\n", 1)[0]
     ports = re.findall(r"^\s*(input|output|inout)\s*(\[\d+:\d+\])?\s*(\S+);", header, re.M)
     if not ports:
@@ -202,21 +216,21 @@ def liberty_top(args, corner):
         file.write(f"  {DESIGN} u_block ({', '.join(f'.{name}({name})' for _, _, name in ports)});\nendmodule\n")
 
     # Keep the port budgets, and leave out what names the block's inside or its own name
-    sdc = f"{args.work}/top_func_{corner}.sdc"
+    sdc = f"{args.work}/top_{mode}_{corner}.sdc"
     dropped = []
-    with open(f"{args.views}/{DESIGN}_func_{corner}.sdc") as source, open(sdc, "w") as out:
+    with open(f"{args.views}/{DESIGN}_{mode}_{corner}.sdc") as source, open(sdc, "w") as out:
         for line in source:
             if "get_pins" in line or line.startswith("current_design"):
                 dropped.append(line.split()[0])
                 continue
             out.write(line)
-    print(f"check_views: liberty {corner} top level reads the func constraints less {len(dropped)} lines "
+    print(f"check_views: liberty {mode} {corner} top level reads the {mode} constraints less {len(dropped)} lines "
           f"({', '.join(sorted(set(dropped)))}) that name the block's inside or its name")
 
     # Keep the constraints' derates on the model too. Its clock-to-output arcs are written without them, and
     # its setup and hold arcs with them, which no derate of cell delays reaches.
-    libraries = kit_libraries(args.platform, corner) + [f"{args.views}/{DESIGN}_{corner}.lib"]
-    return sta_session(args, f"liberty_{corner}", libraries, top, f"{DESIGN}_top", sdc, True)
+    libraries = kit_libraries(args.platform, corner) + [f"{args.views}/{DESIGN}_{mode}_{corner}.lib"]
+    return sta_session(args, f"liberty_{mode}_{corner}", libraries, top, f"{DESIGN}_top", sdc, True)
 
 
 def read_table(path):
@@ -228,7 +242,7 @@ def value(text):
     return math.inf if text in ("INF", "-INF", "") else float(text)
 
 
-def compare(kind, reference, other, reference_key, other_key):
+def compare(kind, mode, reference, other, reference_key, other_key):
     """Per group and check, the worst slack of each side and the largest difference at one port, with the
     ports whose difference is explained kept apart."""
     groups = {}
@@ -249,7 +263,7 @@ def compare(kind, reference, other, reference_key, other_key):
             if math.isinf(left) != math.isinf(right):
                 entry["one_sided"].append(port)
             elif not math.isinf(left):
-                reason = explained(kind, port, check)
+                reason = explained(kind, mode, port, check)
                 if reason:
                     notes.append((port, check, right - left) + reason)
                 elif abs(right - left) > abs(entry["worst"]):
@@ -335,7 +349,7 @@ def main():
             failures.append(f"sdc {mode} {corner}: {len(found) - 10} more such lines")
 
     # Time the block as committed and with each constraints view, read each view in a bare timer, and time
-    # the Liberty view at a top level
+    # each Liberty view at a top level
     jobs = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         for (mode, corner), path in views.items():
@@ -348,8 +362,11 @@ def main():
                 sta_session, args, f"netlist_{mode}_{corner}", kit_libraries(args.platform, corner),
                 f"{args.views}/{DESIGN}.v", DESIGN, path, timed, f"{args.views}/{DESIGN}_{corner}.spef" if timed else "")
         if not args.sdc:
-            for corner in args.corners:
-                jobs[("liberty", "func", corner)] = pool.submit(liberty_top, args, corner)
+            for mode, corner in views:
+                liberty = f"{args.views}/{DESIGN}_{mode}_{corner}.lib"
+                failures += [f"liberty {mode} {corner}: {failure}" for failure in check_liberty(liberty, mode, corner)]
+                if os.path.exists(liberty):
+                    jobs[("liberty", mode, corner)] = pool.submit(liberty_top, args, mode, corner)
         results = {}
         for key, job in jobs.items():
             status, seconds, table, complaints = job.result()
@@ -368,7 +385,8 @@ def main():
     for kind, mode, corner in sorted(results):
         if kind == "block" or ("block", mode, corner) not in results:
             continue
-        compared = compare(kind, results[("block", mode, corner)], results[(kind, mode, corner)], "_without_crpr", "")
+        block, view = results[("block", mode, corner)], results[(kind, mode, corner)]
+        compared = compare(kind, mode, block, view, "_without_crpr", "")
         failures += report(kind, mode, corner, compared, args.bound_ps, kind != "netlist")
 
     # Report the credit that the block's own port timing takes
@@ -376,7 +394,7 @@ def main():
         if kind != "block":
             continue
         block = results[(kind, mode, corner)]
-        groups, _, _ = compare(kind, block, block, "_without_crpr", "")
+        groups, _, _ = compare(kind, mode, block, block, "_without_crpr", "")
         worst = max((entry["worst"], key, entry["worst_port"]) for key, entry in groups.items())
         print(f"check_views: block {mode} {corner} takes up to {worst[0]:.1f} ps of clock reconvergence credit at "
               f"its ports ({' '.join(worst[1])} at {worst[2]}), which plain numbers leave out")
