@@ -202,7 +202,7 @@ doc-picture: $(REPORTS)/$(DESIGN)_units.png
 # SIGNOFF_ARGS can add options such as --out.
 SIGNOFF_ARGS ?=
 OWN_CHECKS ?= checks check-views
-signoff: final views route-picture check-power-sources
+signoff: timing final views route-picture check-power-sources
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_ARGS)
 ifneq ($(strip $(OWN_CHECKS)),)
 	$(MAKE) $(OWN_CHECKS) CHECK_DEF=$(RESULTS)/10_final.def CHECK_NETLIST=$(VIEWS)/$(DESIGN).v \

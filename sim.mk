@@ -28,14 +28,33 @@ lint:
 signoff-function:
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_function
 
-# What CI runs on every landing
-# Equivalence of the routed netlist
-equiv-routed: views
+# Equivalence of the routed netlist, which waits for the netlist alone and not for the timing views
+equiv-routed: $(RESULTS)/views/$(DESIGN).v
 	$(MAKE) equiv EQUIV_NETLIST=$(RESULTS)/views/$(DESIGN).v
 
 # March test through the register port on the routed netlist
 march-routed: views
 	$(MAKE) check-march-netlist CHECK_DEF=$(RESULTS)/10_final.def CHECK_NETLIST=$(RESULTS)/views/$(DESIGN).v
 
-ci: model-test lint bench unit-benches signoff-function place timing check-floorplan early final check-power-sources check-slack \
-  equiv-routed march-routed
+# Run make targets one after another, with the time of each
+define ci_steps
+	@for target in $(1); do \
+	  start=$$(date +%s); \
+	  $(MAKE) --no-print-directory $$target || { echo "ci: $$target failed after $$(( $$(date +%s) - start )) s"; exit 1; }; \
+	  echo "ci: $$target took $$(( $$(date +%s) - start )) s"; \
+	done
+endef
+
+# What CI runs on every landing. The function checks and the layout share no file, so they run side by side with
+# THREADS each. The march on the routed netlist and the placed timing report are left to make signoff, which
+# runs them on the same layout.
+CI_FUNCTION = model-test lint bench unit-benches signoff-function
+CI_LAYOUT = place check-floorplan early final check-power-sources check-slack equiv-routed
+.PHONY: ci-function ci-layout
+ci-function:
+	$(call ci_steps,$(CI_FUNCTION))
+ci-layout:
+	$(call ci_steps,$(CI_LAYOUT))
+ci:
+	@start=$$(date +%s); $(MAKE) --no-print-directory -j 2 --output-sync=line ci-function ci-layout; status=$$?; \
+	  echo "ci: $$([ $$status -eq 0 ] && echo PASS || echo FAIL) in $$(( $$(date +%s) - start )) s"; exit $$status
