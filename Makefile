@@ -88,7 +88,8 @@ $(STAMPS)/scan: $(RESULTS)/4_pdn.odb FORCE
 $(RESULTS)/5_scan.odb: $(STAMPS)/scan
 	$(call stage,scan)
 $(STAMPS)/place: $(RESULTS)/5_scan.odb FORCE
-	$(call stamp,$(RESULTS)/5_scan.odb flow/place.tcl $(SDC_FILES),$(SCAN_SETTINGS) $(PLACE_SETTINGS))
+	$(call stamp,$(RESULTS)/5_scan.odb flow/place.tcl flow/spares.tcl $(SDC_FILES),$(SCAN_SETTINGS) $(PLACE_SETTINGS) \
+	  MACRO_HALO_X MACRO_HALO_Y)
 $(RESULTS)/6_place.odb $(RESULTS)/6_place.def &: $(STAMPS)/place
 	$(call stage,place)
 

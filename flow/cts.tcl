@@ -289,7 +289,7 @@ while {[llength $pending]} {
 }
 set enables 0
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SE] ne "NULL"} { incr enables }
+  if {[$inst findITerm SE] ne "NULL" && ![string match spare_* [$inst getName]]} { incr enables }
 }
 puts "cts: scan_en reaches $reached of $enables SE pins, widest net $widest loads"
 if {$reached != $enables || $widest > $::env(SCAN_ENABLE_FANOUT)} { error "cts: scan_en has no full buffer tree" }

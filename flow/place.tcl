@@ -10,6 +10,9 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
 # Place globally, timing driven
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 
+# Place the spare groups on their grid
+source flow/spares.tcl
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -60,9 +63,9 @@ proc data_source {iterm} {
   return ""
 }
 
-# Collect the scan flops with their clock domains and places
+# Collect the scan flops with their clock domains and places, leaving out the spares
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
   set domain [clock_root [$inst findITerm CLK]]
   if {$domain eq ""} { error "scan: no clock port found for [$inst getName]" }
   set domain_of($inst) $domain

@@ -66,7 +66,15 @@ SIGNAL_LAYERS ?= M2-M7
 CLOCK_LAYERS ?= M4-M7
 PLACE_DENSITY ?= 0.70
 PLACE_SEED ?= 1
-PLACE_SETTINGS = SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY PLACE_SEED
+# Spare cells
+# Pitch in um of the grid of spare groups, and the cells of a group as kind, cell and count. A group may lie up to
+# SPARE_SHIFT um off its grid point to clear a tap.
+SPARE_PITCH ?= 12
+SPARE_CELLS ?= nand NAND2xp5_ASAP7_75t_L 2 nor NOR2xp33_ASAP7_75t_L 2 inv INVx1_ASAP7_75t_L 2 \
+  aoi AOI22xp5_ASAP7_75t_L 1 oai OAI22xp5_ASAP7_75t_L 1 xor XOR2xp5_ASAP7_75t_L 1 buf BUFx2_ASAP7_75t_L 1 \
+  flop SDFHx1_ASAP7_75t_L 1 tiehi TIEHIx1_ASAP7_75t_R 1 tielo TIELOx1_ASAP7_75t_R 1
+SPARE_SHIFT ?= 1.0
+PLACE_SETTINGS = SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY PLACE_SEED SPARE_PITCH SPARE_CELLS SPARE_SHIFT
 
 # Clock trees
 # Buffers for the tree and its root, the skew bound in ps, and the size and span in um of a leaf cluster

@@ -3,6 +3,8 @@
 
 import argparse
 import glob
+import json
+import math
 import os
 import re
 import sys
@@ -25,10 +27,11 @@ def check(condition, text):
 
 def read_settings(path):
     settings = {}
-    for line in open(path):
+    text = open(path).read().replace("\\\n", " ")
+    for line in text.splitlines():
         match = re.match(r"^([A-Z_0-9]+)\s*\??=\s*(.*?)\s*$", line)
         if match:
-            settings[match.group(1)] = match.group(2)
+            settings[match.group(1)] = re.sub(r"\s+", " ", match.group(2))
     return settings
 
 
@@ -43,6 +46,26 @@ def read_lef_sizes():
             elif macro and len(words) >= 4 and words[0] == "SIZE":
                 sizes.setdefault(macro, (float(words[1]), float(words[3])))
     return sizes
+
+
+def read_lef_pins():
+    """Direction of every signal pin of every cell in the kit's LEF files."""
+    pins = {}
+    for path in glob.glob(os.path.join(os.environ["FLOW_HOME"], "platforms/asap7/lef/*.lef")):
+        macro = pin = None
+        for line in open(path):
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                macro = words[1]
+                pins.setdefault(macro, {})
+            elif macro and len(words) >= 2 and words[0] == "PIN":
+                pin = words[1]
+            elif macro and pin and len(words) >= 2 and words[0] == "DIRECTION":
+                pins[macro].setdefault(pin, words[1])
+            elif macro and pin and len(words) >= 2 and words[0] == "USE" and words[1] in ("POWER", "GROUND"):
+                pins[macro].pop(pin, None)
+                pin = None
+    return pins
 
 
 def sections(path):
@@ -82,6 +105,7 @@ def main():
     parser.add_argument("--floorplan", required=True, help="area record of the floorplan stage")
     parser.add_argument("--floorplan-def", required=True)
     parser.add_argument("--chains", required=True, help="chain report of the placement stage")
+    parser.add_argument("--design", default="design.json", help="design description, for the clock ports")
     parser.add_argument("placed_def")
     arguments = parser.parse_args()
 
@@ -241,7 +265,8 @@ def main():
             net_of[(instance, pin)] = name
             members.setdefault(name, []).append((instance, pin))
             at += 4
-    flops = [name for name, value in components.items() if value[0].startswith("SDFH")]
+    spares = {name for name in components if name.startswith("spare_")}
+    flops = [name for name, value in components.items() if value[0].startswith("SDFH") and name not in spares]
     plain = [name for name, value in components.items() if re.match(r"^(DFF|ASYNC)", value[0])]
     check(not plain, f"every flop is a scan flop ({len(plain)} are not)")
     driver = {}
@@ -252,6 +277,7 @@ def main():
     chains = int(settings["SCAN_CHAINS"])
     lengths = []
     seen = set()
+    walked = set()
     for index in range(chains):
         # Walk back from scan_out, since every net has one driver
         net = net_of.get(("PIN", f"scan_out[{index}]"))
@@ -262,7 +288,8 @@ def main():
             instance = driver.get(net)
             master = components[instance][0] if instance else ""
             pin = next((entry for prefix, entry in input_of.items() if master.startswith(prefix)), None)
-            if master.startswith("SDFH"):
+            walked.add(instance)
+            if master.startswith("SDFH") and instance not in spares:
                 count += 1
                 seen.add(instance)
             net = net_of.get((instance, pin)) if pin else None
@@ -295,6 +322,179 @@ def main():
         if net is not None and inversions % 2 == 0:
             reached += 1
     check(reached == len(flops), f"scan_en reaches {reached} of {len(flops)} SE pins through a tree of {len(tree)} cells")
+
+    # Spare groups on their grid
+    for name in ("SPARE_PITCH", "SPARE_CELLS", "SPARE_SHIFT"):
+        if name not in settings:
+            check(False, f"{name} is set in {arguments.settings}")
+            return 1
+    kinds = {}
+    words = settings["SPARE_CELLS"].split()
+    for at in range(0, len(words) - 2, 3):
+        kinds[words[at]] = (words[at + 1], int(words[at + 2]))
+    unsized = [master for master, _ in kinds.values() if master not in sizes]
+    if len(words) % 3 or not kinds or unsized:
+        check(False, f"SPARE_CELLS gives kind, cell and count of cells in the kit ({settings['SPARE_CELLS']})")
+        return 1
+    pitch = round(float(settings["SPARE_PITCH"]) * dbu)
+    reach = float(settings["SPARE_SHIFT"])
+    group_width = sum(round(sizes[master][0] * dbu) * count for master, count in kinds.values())
+    row_ys = sorted({int(row[4]) for row in placed["ROW"]})
+    row_height = min(b - a for a, b in zip(row_ys, row_ys[1:]))
+    site_width = int(placed["ROW"][0][11])
+    box = [round(value * dbu) for value in core]
+    columns = max(1, math.floor((box[2] - box[0]) / pitch + 0.5))
+    rows = max(1, math.floor((box[3] - box[1]) / pitch + 0.5))
+    grid_x = box[0] + (box[2] - box[0] - (columns - 1) * pitch) // 2
+    grid_y = box[1] + (box[3] - box[1] - (rows - 1) * pitch) // 2
+
+    # Keep-outs: macros grown by their halos, and placement blockages
+    keepouts = []
+    grow_x, grow_y = round(halo_x * dbu), round(halo_y * dbu)
+    for name in macros:
+        x, y = components[name][2]
+        width, height = round(macro_width * dbu), round(macro_height * dbu)
+        keepouts.append((x - grow_x, y - grow_y, x + width + grow_x, y + height + grow_y))
+    for words in placed.get("BLOCKAGES", []):
+        if "PLACEMENT" in words:
+            keepouts.append(tuple(int(word) for word in words if re.match(r"^-?\d+$", word))[-4:])
+
+    def clear(span):
+        return span[0] >= box[0] and span[2] <= box[2] and not any(
+            span[0] < k[2] and span[2] > k[0] and span[1] < k[3] and span[3] > k[1] for k in keepouts)
+
+    expected = {}
+    for row in range(rows):
+        for column in range(columns):
+            x, y = grid_x + column * pitch, grid_y + row * pitch
+            if clear((x - group_width // 2, y - row_height // 2, x + group_width // 2, y + row_height // 2)):
+                expected[(column, row)] = (x, y)
+
+    # Sort the spares into groups by name
+    groups = {}
+    misnamed = []
+    for name in spares:
+        match = re.match(r"^spare_(\d+)_(\d+)_([a-z]+)(\d+)$", name)
+        if not match:
+            misnamed.append(name)
+            continue
+        point = (int(match.group(1)), int(match.group(2)))
+        groups.setdefault(point, {}).setdefault(match.group(3), []).append((int(match.group(4)), name))
+    per_group = sum(count for _, count in kinds.values())
+    print(f"check: spare grid of {columns} x {rows} at {pitch / dbu:g} um, {len(expected)} points clear of the"
+          f" keep-outs, {per_group} cells a group")
+    check(not misnamed, f"every spare is named spare_<column>_<row>_<kind><n>"
+          f" ({len(misnamed)} are not: {misnamed[:3]})")
+    missing = sorted(set(expected) - set(groups))
+    stray = sorted(set(groups) - set(expected))
+    check(not missing, f"every grid point holds a spare group ({len(missing)} do not: {missing[:5]})")
+    check(not stray, f"no spare group lies off the grid ({len(stray)} do: {stray[:5]})")
+
+    # Each group complete, with the set cells
+    incomplete = []
+    for point, found in sorted(groups.items()):
+        wanted = {kind: (master, list(range(count))) for kind, (master, count) in kinds.items()}
+        have = {kind: sorted(entries) for kind, entries in found.items()}
+        if set(have) != set(wanted) or any(
+                [n for n, _ in have[kind]] != wanted[kind][1]
+                or any(components[name][0] != wanted[kind][0] for _, name in have[kind]) for kind in wanted):
+            incomplete.append(point)
+    check(not incomplete, f"every spare group holds its {per_group} cells of {len(kinds)} kinds"
+          f" ({len(incomplete)} do not: {incomplete[:5]})")
+
+    # Fixed at the grid point
+    loose = [name for name in spares if components[name][1] != "FIXED"]
+    check(not loose, f"every spare is FIXED ({len(loose)} are not: {sorted(loose)[:3]})")
+    farthest = 0.0
+    off = []
+    for point, found in groups.items():
+        placed_cells = [components[name] for entries in found.values() for _, name in entries
+                        if components[name][2]]
+        if point not in expected or not placed_cells:
+            continue
+        low = min(cell[2][0] for cell in placed_cells)
+        high = max(cell[2][0] + round(sizes[cell[0]][0] * dbu) for cell in placed_cells)
+        bottom = min(cell[2][1] for cell in placed_cells)
+        top = max(cell[2][1] for cell in placed_cells) + row_height
+        distance = math.hypot((low + high) / 2 - expected[point][0], (bottom + top) / 2 - expected[point][1])
+        distance /= dbu
+        farthest = max(farthest, distance)
+        if distance * dbu > reach * dbu + site_width or high - low > group_width + 2 * reach * dbu:
+            off.append(point)
+    check(not off, f"every spare group lies within {reach} um of its grid point, at most {farthest:.2f} um"
+          f" ({len(off)} do not: {off[:5]})")
+
+    # Report the reach of the grid over the logic cells
+    present = {point: expected[point] for point in groups if point in expected}
+    farthest = 0.0
+    beyond = 0
+    logic = 0
+    for name, (master, _, location, _) in components.items():
+        if name in spares or not location or master == settings["MACRO_MASTER"] or \
+                re.match(r"^(TAPCELL|FILLER|DECAP)", master) or master not in sizes:
+            continue
+        x = location[0] + sizes[master][0] * dbu / 2
+        y = location[1] + sizes[master][1] * dbu / 2
+        column, row = round((x - grid_x) / pitch), round((y - grid_y) / pitch)
+        near = [present[(c, r)] for c in range(column - 2, column + 3) for r in range(row - 2, row + 3)
+                if (c, r) in present] or list(present.values())
+        distance = min(math.hypot(x - px, y - py) for px, py in near) / dbu if near else float("inf")
+        farthest = max(farthest, distance)
+        beyond += distance > pitch / dbu / math.sqrt(2)
+        logic += 1
+    print(f"check: {logic} logic cells lie up to {farthest:.1f} um from a spare grid point, {beyond} of them more"
+          f" than half a grid diagonal ({pitch / dbu / math.sqrt(2):.1f} um)")
+
+    # Inputs tied within the group
+    directions = read_lef_pins()
+    untied = []
+    for name in sorted(spares):
+        master = components[name][0]
+        group = name.rsplit("_", 1)[0]
+        for pin, direction in directions.get(master, {}).items():
+            if direction != "INPUT":
+                continue
+            net = net_of.get((name, pin))
+            sources = [instance for instance, entry in members.get(net, []) if instance == "PIN" or
+                       directions.get(components.get(instance, ("",))[0], {}).get(entry) == "OUTPUT"]
+            if len(sources) != 1 or not re.match(rf"^{group}_tie(hi|lo)\d+$", sources[0]):
+                untied.append(f"{name}/{pin}")
+    check(not untied, f"every spare input is driven by a tie cell of its own group"
+          f" ({len(untied)} are not: {untied[:3]})")
+
+    # Off the chains and the clock nets
+    chained = sorted(spares & walked)
+    check(not chained, f"no spare lies on a scan chain ({len(chained)} do: {chained[:3]})")
+
+    # Clock nets are those marked so, and every net from a clock port through buffers, inverters and clock gates
+    clock_nets = {words[1] for words in placed["NETS"]
+                  if "USE" in words and words[words.index("USE") + 1] == "CLOCK"}
+    if not os.path.isfile(arguments.design):
+        check(False, f"design description {arguments.design} is there, for the clock ports")
+        return 1
+    ports = [port["port"] for port in json.load(open(arguments.design))["clocks"]]
+    pending = [net_of.get(("PIN", port)) for port in ports]
+    if not ports or None in pending:
+        check(False, f"the clock ports of {arguments.design} ({ports}) are in the placed DEF")
+        return 1
+    traced = set()
+    while pending:
+        net = pending.pop()
+        if net in traced:
+            continue
+        traced.add(net)
+        for instance, _ in members.get(net, []):
+            master = components.get(instance, ("",))[0]
+            if instance in spares or not master.startswith(("BUF", "INV", "CKINV", "HB", "ICG")):
+                continue
+            pending += [net_of[(instance, pin)] for pin, direction in directions.get(master, {}).items()
+                        if direction == "OUTPUT" and (instance, pin) in net_of]
+    clock_nets |= traced
+    clocked = sorted({instance for net in clock_nets for instance, _ in members.get(net, [])
+                      if instance in spares})
+    check(not clocked, f"no spare is on any of {len(clock_nets)} clock nets ({len(clocked)} are: {clocked[:3]})")
+    slvt = sorted(name for name in spares if components[name][0].endswith("_ASAP7_75t_SL"))
+    check(not slvt, f"no spare is SLVT ({len(slvt)} are: {slvt[:3]})")
 
     print(f"check: {len(failures)} failures")
     return 1 if failures else 0

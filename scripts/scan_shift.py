@@ -124,7 +124,8 @@ def main():
     print(f"scan_shift: tracing {CHAINS} chains in {args.netlist}", flush=True)
     cells = read_netlist(args.netlist)
     masters = [master for master, _ in cells.values()]
-    flops = sum(1 for master in masters if master.startswith("SDFH"))
+    spares = sum(1 for name, (master, _) in cells.items() if master.startswith("SDFH") and name.startswith("spare_"))
+    flops = sum(1 for master in masters if master.startswith("SDFH")) - spares
     unscanned = sum(1 for master in masters if master.startswith(("DFF", "DHL", "ASYNC")))
     traced = trace_chains(cells)
     reported = read_chain_report(args.chains)
@@ -154,7 +155,8 @@ def main():
             errors.append(f"chain {chain} comes out {'inverted' if result[1] else 'true'}, the netlist's "
                           f"inversions say {'inverted' if trace['inverted'] else 'true'}")
     chained = sum(chain["flops"] for chain in traced)
-    print(f"scan_shift: {chained} of {flops} scan flops are on a chain, {unscanned} flops or latches have no scan")
+    print(f"scan_shift: {chained} of {flops} scan flops are on a chain, {unscanned} flops or latches have no scan, "
+          f"{spares} spare flops left out")
     if chained != flops:
         errors.append(f"{flops - chained} scan flops are on no chain")
     if unscanned:

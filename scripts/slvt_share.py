@@ -24,6 +24,7 @@ def main():
     # Count the components by flavour
     print(f"slvt_share: reading {args.def_file}")
     counts = {"R": 0, "L": 0, "SL": 0}
+    spares = {"R": 0, "L": 0, "SL": 0}
     physical = macros = 0
     unknown = set()
     section = False
@@ -55,6 +56,8 @@ def main():
                 macros += 1
             elif match:
                 counts[match.group(1)] += 1
+                if words[1].startswith("spare_"):
+                    spares[match.group(1)] += 1
             else:
                 unknown.add(master)
     if declared is None or listed != declared:
@@ -72,6 +75,11 @@ def main():
         print(f"slvt_share: {name:4} {counts[flavour]:7d}  {100.0 * counts[flavour] / cells:5.2f}%")
     print(f"FIGURE slvt_share {share:.2f}")
     print(f"slvt_share: {share:.2f}% of {cells} cells (limit {LIMIT_PCT:.0f}%)")
+    logic = cells - sum(spares.values())
+    if logic == 0:
+        fail("no standard cells outside the spares")
+    print(f"slvt_share: {100.0 * (counts['SL'] - spares['SL']) / logic:.2f}% of {logic} cells without the "
+          f"{sum(spares.values())} spares ({spares['SL']} of them SLVT)")
     if share > LIMIT_PCT:
         fail(f"{share:.2f}% is over the limit")
     print("slvt_share: PASS")
