@@ -427,6 +427,109 @@ entered it.
 The 16 chains hold 12,278 flops and are balanced within 0.13%. Every chain
 was shifted through on the routed netlist.
 
+Spare cells
+===========
+
+The block holds 155 groups of spare cells for metal-only ECOs, one at each
+point of a 12 um grid over the standard-cell rows. Each group contains the
+13 cells below, 4.266 um of one row (1.152 um2). The cells are fixed, every
+input is tied to the group's own tie cell, and every output is open. No
+spare is on a scan chain or a clock net.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 10 40
+
+   * - Kind
+     - Cell
+     - Count
+     - Connection
+   * - ``nand``
+     - NAND2xp5_ASAP7_75t_L
+     - 2
+     - tied high
+   * - ``nor``
+     - NOR2xp33_ASAP7_75t_L
+     - 2
+     - tied low
+   * - ``inv``
+     - INVx1_ASAP7_75t_L
+     - 2
+     - tied low
+   * - ``aoi``
+     - AOI22xp5_ASAP7_75t_L
+     - 1
+     - tied high
+   * - ``oai``
+     - OAI22xp5_ASAP7_75t_L
+     - 1
+     - tied low
+   * - ``xor``
+     - XOR2xp5_ASAP7_75t_L
+     - 1
+     - tied low
+   * - ``buf``
+     - BUFx2_ASAP7_75t_L
+     - 1
+     - tied low
+   * - ``flop``
+     - SDFHx1_ASAP7_75t_L
+     - 1
+     - CLK, D, SE and SI tied low
+   * - ``tiehi``
+     - TIEHIx1_ASAP7_75t_R
+     - 1
+     - drives the net ``spare_C_R_high``
+   * - ``tielo``
+     - TIELOx1_ASAP7_75t_R
+     - 1
+     - drives the net ``spare_C_R_low``
+
+The gates and the flop are LVT and the tie cells RVT, and no spare is SLVT.
+When you take one input of a NAND or AOI, the others stay high, and those of
+a NOR or OAI stay low, so each is at its non-controlling value.
+
+The group in column C (from 0 at the west) and row R (from 0 at the south)
+is centred within 1 um of x = 6.411 + 12 C and y = 8.985 + 12 R um, counted
+from the block's lower left corner. Columns run from 0 to 16 and rows from 0
+to 10. Columns 0, 1, 15 and 16 have no group in rows 0 to 7, where they lie
+over the macro columns and their pin-face keep-outs, which leaves 155 groups
+and 2,015 cells. Each cell is named ``spare_C_R_`` followed by its kind and
+its number in the group, counted from 0 (``spare_3_7_nand0``,
+``spare_3_7_nand1``, ``spare_3_7_flop0``). You find the group nearest a
+place by its column and row, and its cells by name, for example with
+``get_cells spare_3_7_*``.
+
+To take a gate, you clear dont_touch on the gate and on its tie net, because
+the database refuses to connect or disconnect a pin of a held cell or net
+(ODB-0370, ODB-0372 and ODB-0373). Move the inputs that you use from the tie
+net to their logic nets, leave the others tied, and connect the output to
+the net it drives. Then hold the tie net and the gate again, so that no
+later repair resizes the gate, since a new size would change the base
+layers. Route the changed nets incrementally, as the flow's ECO stage does
+(Physical flow, section ECO).
+
+The flop needs its clock, reset path, scan pins and data:
+
+- Connect CLK to a leaf net of the clock tree that clocks the registers it
+  works with, of the same clock and behind the same clock gate, and check
+  hold at FF, since the leaf's arrival differs from the tree's mean.
+- The flop has no reset pin, and the block's registers reset synchronously.
+  Fold the synchronized reset of its domain into D with a gate of the
+  group, for example a NOR2 of the reset and the inverted next state for a
+  flop that resets to 0. The reset is active high on the QN pin of
+  ``u_reset_core.second_q`` for ``clk`` and of ``u_reset_rp.second_q`` for
+  ``rp_clk``.
+- To keep the flop testable, connect SE to the nearest net of the
+  ``scan_en`` tree and splice it into the nearest chain, SI from one chain
+  flop's QN and its QN to the next flop's SI. The chain then holds one flop
+  more and inverts once more, so the test patterns and the chain report
+  must follow. Otherwise leave SE and SI tied low, and the flop is not
+  covered by scan.
+- Connect D to its next-state logic. The flop has only QN, so the value
+  that you read there is inverted: take the group's inverter, or fold the
+  inversion into the logic that reads it.
+
 Power
 =====
 
@@ -497,39 +600,78 @@ Hand-off files
 ``make views`` builds every view from the routed database into
 ``build/hylia_drn/results/views``, and ``make check-views`` checks them. None
 of these files is committed. ``make signoff`` builds them too and runs the
-check among its own checks.
+check among its own checks. If you need only the abstract, the pin list, the
+netlist and the parasitics, ``make layout-views`` writes them in one session
+and does not wait for the constraints and Liberty sessions.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 52 20
+   :widths: 32 68
 
    * - File
      - Contents
-     - Make target
    * - ``hylia_drn.gds``
      - the routed block, the macros as empty cells named
        ``fakeram7_64x28``, into which you merge the memory's own layout
-     - ``make views`` (``make final`` writes it)
+       (``make final`` writes it, and ``make views`` copies it)
    * - ``hylia_drn.lef``
      - abstract: outline, every signal pin's shape and layer in pin order,
        VDD and VSS on M9, obstructions
-     - ``make views``
    * - ``hylia_drn_pins.csv``
      - every pin by edge, order along the edge, direction, layer and centre
-     - ``make views``
    * - ``hylia_drn.v``
      - routed netlist with scan, clock tree and macro instances, without
        fill and tap cells
-     - ``make views``
    * - ``hylia_drn_ss.spef``, ``hylia_drn_ff.spef``
      - parasitics of the routed block at each corner. The kit has one set of
        extraction rules, so both hold the same parasitics
-     - ``make views``
-   * - ``hylia_drn_func_ss.sdc``, ``hylia_drn_shift_ss.sdc``,
-       ``hylia_drn_bist_ss.sdc`` and the same at ``ff``
-     - constraints of each mode at each corner, with plain numbers and
+   * - ``hylia_drn_MODE_CORNER.sdc``, six files
+     - constraints of func, shift or bist at ``ss`` or ``ff``
+       (``hylia_drn_shift_ff.sdc``, for example), with plain numbers and
        nothing sourced
-     - ``make views``
-   * - ``hylia_drn_ss.lib``, ``hylia_drn_ff.lib``
-     - timing views of func mode at SS and FF
-     - ``make views``
+   * - ``hylia_drn_MODE_CORNER.lib``, six files
+     - timing model of one mode at one corner, as the cell ``hylia_drn`` in
+       the library ``hylia_drn_MODE_CORNER``
+
+Each Liberty view is written in a session of its own, with only its mode's
+constraints and its corner's cell libraries loaded, so that it holds that
+mode's case analysis and exceptions and that corner's delays alone. The
+shift views carry hold arcs on ``rst_n`` and ``rp_rst_n``, which shift times
+against the clocks, and the others do not. The func and bist views differ
+in the BIST select only, and in the run of run record
+``2026-12-25-mode-views`` they came out the same but for their library
+names. No view has an arc on ``scan_en``, because every mode holds it
+constant. The views therefore do not time its change from one mode to
+another. Load the view of the mode and corner that you time, because a view
+of another mode can leave out arcs or hold other constraints.
+
+.. list-table:: Views for each step of core integration
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Step
+     - Views
+   * - floorplan and placement of the block
+     - ``hylia_drn.lef`` for the outline, pins and obstructions, and
+       ``hylia_drn_pins.csv`` for the order in which you place the core's
+       logic along each edge
+   * - top-level timing, each mode at each corner
+     - the Liberty view and the SDC view of that mode and corner, such as
+       ``hylia_drn_func_ss.lib`` with ``hylia_drn_func_ss.sdc``, read as
+       Timing views describes
+   * - top-level extraction
+     - ``hylia_drn.lef`` for the top's own wires over and beside the block,
+       and ``hylia_drn_ss.spef`` or ``hylia_drn_ff.spef`` for the wires
+       inside it, read onto the block's instance when you time the top flat
+       with ``hylia_drn.v``
+   * - scan and BIST modes
+     - the shift and bist views of each corner, Liberty and SDC. The shift
+       SDC views run both clocks at 10 ns, and the bist views time the
+       memory test at the core clock
+   * - equivalence or simulation at the top
+     - ``hylia_drn.v``, with the kit's cell models and your model of the
+       macro. Against the RTL, hold ``scan_en`` low and leave ``scan_out``
+       unchecked, because the chains are stitched in the layout
+   * - GDS merge
+     - ``hylia_drn.gds``, with the memory's layout put into each
+       ``fakeram7_64x28`` cell

@@ -40,9 +40,9 @@ each step.
      - ``scan.tcl``
      - every flop replaced by its SDFH twin
    * - placement
-     - ``place.tcl``
-     - global placement, 16 stitched chains, port buffers, repair, legal
-       placement
+     - ``place.tcl``, ``spares.tcl``
+     - global placement, spare cells, 16 stitched chains, port buffers,
+       repair, legal placement
    * - clock trees
      - ``cts.tcl``
      - trees for ``clk`` and ``rp_clk``, setup and hold repair
@@ -352,6 +352,68 @@ present netlist (W = 5) the 11,922 flops form 16 chains of 745 or 746 flops
 (0.13% apart) with one lockup latch, and repair builds a tree of 636 buffers
 and inverters on ``scan_en``.
 
+Spare cells
+-----------
+
+Right after global placement, ``flow/spares.tcl`` places a group of spare
+cells at each point of a regular grid, so that a metal-only ECO finds a gate
+or a flop near any logic. ``SPARE_CELLS`` lists the cells of a group, which
+Integrating Hylia-DRN describes (section Spare cells). A group takes 4.266 um
+of one row (1.152 um2).
+
+The pitch of 12 um (``SPARE_PITCH``) puts a grid point within 6 um in x and
+in y of any place in open rows, so no more than 8.5 um from it. The grid has
+as many columns and rows as the pitch fits best into the core, and is centred
+on it. A point is dropped where a group centred on it would overlap a macro
+grown by its halo or a placement blockage, which covers the macro columns
+and their pin-face keep-outs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - Quantity
+     - Value
+     - Source
+   * - columns
+     - 17, the first 4.251 um inside the west core edge
+     - 200.502 / 12 = 16.7
+   * - rows
+     - 11, the first 6.825 um above the south core edge
+     - 133.650 / 12 = 11.1
+   * - grid points
+     - 187
+     - 17 x 11
+   * - points in keep-outs
+     - 32
+     - columns 0, 1, 15 and 16 in rows 0 to 7
+   * - groups
+     - 155
+     - 187 - 32
+   * - cells
+     - 2,015
+     - 13 a group
+   * - area
+     - 178.5 um2
+     - 0.75% of the 23,764 um2 of rows
+
+Columns 0 and 16 lie over the macros and columns 1 and 15 in the keep-outs.
+Rows 0 to 7 end at 90.8 um above the south core edge, below the tops of the
+keep-outs (98.9 um), and rows 8 to 10 lie above both macro columns. The
+edge rows leave cells at the north and south core edges up to 9.1 um from a
+point, and cells in the keep-outs and beside the macros up to about 14 um.
+
+Each group is placed on the sites nearest its point. Where a tap or end cap
+is in the way, it moves to the nearest clear stretch of a row within 1 um
+(``SPARE_SHIFT``). Its cells are fixed, and every input is tied to the
+group's own TIEHI or TIELO cell. The gates, the tie cells and the tie nets
+are held by dont_touch, so that repair never resizes, removes or buffers
+them. The flop is held by its fixed place alone, because the tree builder
+stops on a dont_touch flop (ODB-0370). Every step that collects scan flops
+or SE pins leaves out the cells named ``spare_*``: the chain stitching, the
+tree stage's count of SE pins, and the floorplan and scan shift checks. The
+stage writes each group's grid point to ``reports/spares.txt``.
+
 Routing
 -------
 
@@ -514,6 +576,15 @@ Checks
 - 16 chains, traced from ``scan_out`` back to ``scan_in``, hold every scan
   flop and are balanced within 5%, and ``scan_en`` reaches every SE pin
   through buffers and pairs of inverters (clock inverters among them) alone
+- every grid point that the settings and the DEF's core, macros, halos and
+  blockages give holds a spare group, with every kind and count of
+  ``SPARE_CELLS``, fixed within ``SPARE_SHIFT`` of its point, and no group
+  lies elsewhere
+- every spare input is driven by a tie cell of its own group, and no spare
+  is on a scan chain, on a clock net or SLVT
+
+The spare checks hold the base layout, in which every spare is unused. A
+layout after a metal-only ECO fails them on each cell that the ECO took.
 
 It does not trace clock domains along the chains or find synchronizers. The
 placement stage stops with an error when it cannot place a lockup latch or
