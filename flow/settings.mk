@@ -55,10 +55,10 @@ PDN_SETTINGS = PDN_M5 PDN_M6 PDN_M7 PDN_M8 PDN_M9 PDN_MACRO_M5 PDN_MACRO_M6 PDN_
 SCAN_CHAINS ?= 16
 SCAN_BALANCE_PCT ?= 5
 SCAN_LOCKUP ?= DLLx1_ASAP7_75t_R
-# Flops that the scan swap makes SLVT: both ends of the path from the predicate free vectors through the bank
-# choice to the predicate rank, which has the fewest picoseconds to spare of any register path. Brackets in the
-# patterns are literal.
-FAST_FLOPS ?= u_rename_core.g_pred_bank[*].u_bank.free_q* u_rename_core.u_prep.pred_rank_q*
+# Flops that the scan swap makes SLVT: the free vectors of every bank, which end the longest paths of the rename
+# loop (a tag's take) and start the predicate bank choice, and the predicate rank at that choice's end. Brackets
+# in the patterns are literal.
+FAST_FLOPS ?= u_rename_core.g_*_bank[*].u_bank.free_q* u_rename_core.u_prep.pred_rank_q*
 SCAN_SETTINGS = SCAN_CHAINS SCAN_BALANCE_PCT SCAN_LOCKUP FAST_FLOPS
 
 # Placement
