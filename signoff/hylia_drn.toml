@@ -67,11 +67,37 @@ scheme = "qualified"
 from = ["u_cdc_control.hold_q", "u_bist.refused_q", "g_ckpt_ram*.u_ram.fail_q", "g_log_ram*.u_ram.fail_q"]
 reason = "held data, sampled only after the synchronized toggle that follows it"
 
-# Release 1.1: power at TT over the workload window with the macros' clocks gated, at most 135 mW (176.3 mW at
-# release 1.0, whose macro clocks ran free)
+# Power at TT over the workload window with the macros' clocks gated, at most 135 mW as since release 1.1 (176.3
+# mW at release 1.0, whose macro clocks ran free)
 [[goal]]
 figure = "power_mw"
 max = 135.0
+
+# Predicate bank stress loop at least 3.2 micro-ops per cycle (2.235 at release 1.1, 3.330 at release 1.2), and
+# the loops of 1 to 5 predicate writers per group at least their release 1.1 rates
+[[goal]]
+figure = "bench_flag_loop_uops_per_cycle"
+min = 3.2
+
+[[goal]]
+figure = "bench_pred_loop_1_uops_per_cycle"
+min = 5.0
+
+[[goal]]
+figure = "bench_pred_loop_2_uops_per_cycle"
+min = 5.0
+
+[[goal]]
+figure = "bench_pred_loop_3_uops_per_cycle"
+min = 5.0
+
+[[goal]]
+figure = "bench_pred_loop_4_uops_per_cycle"
+min = 2.912
+
+[[goal]]
+figure = "bench_pred_loop_5_uops_per_cycle"
+min = 3.597
 
 # Power window
 [power]
