@@ -260,9 +260,10 @@ budget (worst +50.2 ps setup at SS, in the dispatch outputs).
 Timing views
 ============
 
-The Liberty views describe func mode at SS and FF, each written in a session
-of its own with only that corner's cell libraries loaded, from the routed
-block and its parasitics, with no driver on any input. Read them as follows.
+The Liberty views describe each mode at SS and FF, each written in a session
+of its own with only that mode's constraints and that corner's cell libraries
+loaded, from the routed block and its parasitics, with no driver on any input.
+Read them as follows.
 
 - Keep the block's 5% early and late cell derates on the ``hylia_drn`` cell at
   your top, as on your own cells. Its clock-to-output arcs are written without

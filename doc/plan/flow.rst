@@ -57,7 +57,7 @@ each step.
      - fill, supply connections, final DEF and GDS, IR feed points
    * - views
      - ``views.tcl``
-     - LEF, pin order, netlist, SPEF, SDC, Liberty at SS and FF
+     - LEF, pin order, netlist, SPEF, SDC and Liberty of each mode at SS and FF
 
 Constraints
 -----------
@@ -503,8 +503,8 @@ were the same.
        each corner, because the kit has one set of extraction rules
    * - ``hylia_drn_MODE_CORNER.sdc``
      - constraints of func, shift and bist at SS and FF, with plain numbers
-   * - ``hylia_drn_ss.lib``, ``hylia_drn_ff.lib``
-     - timing model at SS and FF in func mode
+   * - ``hylia_drn_MODE_CORNER.lib``
+     - timing model of func, shift and bist at SS and FF
 
 The constraints give each port budget against the reference register that
 the sign-off command's helper picks near the mean clock arrival. The view
@@ -515,7 +515,7 @@ delay, and the early arrival for the other two. The file then holds numbers
 against the ideal clock edge and sources nothing. Each view begins with a
 comment that gives the arrivals it holds.
 
-The Liberty models are written from ``hylia_drn_func.sdc`` read without its
+Each Liberty model is written from its mode's constraints read without their
 ``set_driving_cell`` lines, so that a model cannot count the driver of the
 clock port into its arcs. On the present layout a model written with the
 drivers came out the same, byte for byte.
@@ -533,9 +533,9 @@ routed block:
 - The routed block is timed in the layout tool with the committed
   constraints and with each SDC view, one corner a session, and the slack of
   every port must agree within 5 ps (``VIEW_BOUND_PS``).
-- A top level that holds the Liberty view is timed in OpenSTA with the func
-  SDC view, less the case analysis on the block's inside, and must agree
-  with the block within the same bound.
+- A top level that holds each Liberty view is timed in OpenSTA with the SDC
+  view of the same mode and corner, less the case analysis on the block's
+  inside, and must agree with the block within the same bound.
 - The netlist view with its SDC and SPEF is timed in OpenSTA in func mode,
   and its difference from the block is reported but not judged, since the
   two timers differ.
