@@ -46,8 +46,8 @@ define ci_steps
 endef
 
 # What CI runs on every landing. The function checks and the layout share no file, so they run side by side with
-# THREADS each. The march on the routed netlist and the placed timing report are left to make signoff, which
-# runs them on the same layout.
+# THREADS each, and their lines mix in the log. The march on the routed netlist and the placed timing report are
+# left to make signoff, which runs them on the same layout.
 CI_FUNCTION = model-test lint bench unit-benches signoff-function
 CI_LAYOUT = place check-floorplan early final check-power-sources check-slack equiv-routed
 .PHONY: ci-function ci-layout
@@ -56,5 +56,5 @@ ci-function:
 ci-layout:
 	$(call ci_steps,$(CI_LAYOUT))
 ci:
-	@start=$$(date +%s); $(MAKE) --no-print-directory -j 2 --output-sync=line ci-function ci-layout; status=$$?; \
+	@start=$$(date +%s); $(MAKE) --no-print-directory -j 2 ci-function ci-layout; status=$$?; \
 	  echo "ci: $$([ $$status -eq 0 ] && echo PASS || echo FAIL) in $$(( $$(date +%s) - start )) s"; exit $$status
