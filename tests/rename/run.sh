@@ -22,7 +22,8 @@ for width in $widths; do
   if ! verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module rename_tb \
       -Mdir "$dir/obj" "$dir/hy_pkg.sv" rtl/hy_clock_gate.sv tb/ICGx1_ASAP7_75t_R.sv rtl/hy_rename_tag_decode.sv \
       rtl/hy_rename_map_read.sv rtl/hy_free_list.sv rtl/hy_ref_count.sv rtl/hy_map_table.sv rtl/hy_rename_release.sv \
-      rtl/hy_rename_prep.sv rtl/hy_rename.sv rtl/hy_dispatch_out.sv rtl/hy_rename_core.sv tests/rename/rename_tb.sv \
+      rtl/hy_pred_rank.sv rtl/hy_rename_prep.sv rtl/hy_rename.sv rtl/hy_dispatch_out.sv rtl/hy_rename_core.sv \
+      tests/rename/rename_tb.sv \
       > "$dir/build.log" 2>&1; then
     echo "rename: W=$width: build failed, see $dir/build.log"
     status=1
