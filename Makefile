@@ -187,14 +187,17 @@ $(REPORTS)/$(DESIGN)_route.png: $(STAMPS)/route_picture
 	  $(OPENROAD) flow/picture.tcl > $(LOGS)/route_picture.log 2>&1 || { tail -20 $(LOGS)/route_picture.log; exit 1; }
 	@echo "picture: $@"
 
-# Routed layout picture with the cells coloured by unit, and its copy for the README
+# Routed layout picture with the cells coloured by unit and the spare cells marked, and its copy for the README
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 UNIT_PICTURE_DEF ?= $(RESULTS)/10_final.def
+PICTURE_MARK ?= spare_
+PICTURE_MARK_LABEL ?= spare cells
 unit-picture: $(REPORTS)/$(DESIGN)_units.png
 $(STAMPS)/unit_picture: $(UNIT_PICTURE_DEF) FORCE
-	$(call stamp,$(UNIT_PICTURE_DEF) scripts/unit_picture.py,PICTURE_MARK)
+	$(call stamp,$(UNIT_PICTURE_DEF) scripts/unit_picture.py,PICTURE_MARK PICTURE_MARK_LABEL)
 $(REPORTS)/$(DESIGN)_units.png: $(STAMPS)/unit_picture
-	$(KLAYOUT_PYTHON) scripts/unit_picture.py $(UNIT_PICTURE_DEF) $@ $(if $(PICTURE_MARK),--mark $(PICTURE_MARK)) \
+	$(KLAYOUT_PYTHON) scripts/unit_picture.py $(UNIT_PICTURE_DEF) $@ $(if $(PICTURE_MARK),--mark $(PICTURE_MARK) \
+	  --mark-label "$(PICTURE_MARK_LABEL)") \
 	  || { rm -f $@; exit 1; }
 doc-picture: $(REPORTS)/$(DESIGN)_units.png
 	cp $< doc/images/$(DESIGN)_layout.png

@@ -242,7 +242,8 @@ def main():
     parser.add_argument("png_file", metavar="PNG")
     parser.add_argument("--width", type=int, default=900, help="picture width in pixels")
     parser.add_argument("--lef", nargs="+", help="LEF files of the cells and macros (default: the kit's)")
-    parser.add_argument("--mark", help="name prefix of cells to draw on top in their own colour, such as an ECO's")
+    parser.add_argument("--mark", help="name prefix of cells to draw on top in their own colour, such as the spares'")
+    parser.add_argument("--mark-label", default="marked cells", help="legend entry of the marked cells after their count")
     args = parser.parse_args()
 
     # Read the cell and macro sizes
@@ -404,7 +405,7 @@ def main():
     legend_height = die_height * 0.025
     entries = [(f"{name}, {counts[index]:,} cells", unit_layers[index]) for index, (name, _, _) in enumerate(UNITS)]
     if marked:
-        entries.append((f"{len(marked)} cells of the ECO", mark_layer))
+        entries.append((f"{len(marked)} {args.mark_label}", mark_layer))
     entries.append((f"{len(macros)} macros", macro_layer))
     entries.append((f"{len(pins)} pins", pin_layer))
     entries.append((f"die {die_width:.1f} x {die_height:.1f} um", die_layer))
