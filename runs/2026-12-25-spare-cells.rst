@@ -113,10 +113,22 @@ The chain and clock copies also failed the tie line for the moved pin, and
 the SLVT copy the group line. With ``SPARE_PITCH`` taken out of the settings
 the check failed at once.
 
+Free vectors in SLVT
+--------------------
+
+The worst paths with spares end at the free vectors of the integer and vector
+banks, whose flops were RVT (a tag's take through move elimination, 27 cells,
+with the capturing flop clocked 53 ps before the launching one). The scan swap
+now makes every bank's free vector SLVT, 900 flops with the predicate rank
+(commit 7a230ed). The flow of that commit, with the spares in, routed at
++25.5 ps at SS (the rank path now the worst, also +25.5 ps) and +7.5 ps hold
+at FF, and the SLVT share came to 29.27% (29.72% without the spares). The
+release 1.3 run record has the figures of the same layout at sign-off.
+
 Not run
 -------
 
-Sign-off was not run on the layout with spares, nor the march and idle power
+Sign-off was not run on these two layouts with spares, nor the march and idle power
 checks on its netlist. No metal-only ECO was tried on it, so the procedure in
 Integrating Hylia-DRN (section Spare cells) is untested. Only one seed was run with spares and
 without, on either RTL.

@@ -37,3 +37,9 @@ clocks before. Area is the standard-cell area at the stage reached.
    2026-12-25, 90cde1a, rank path trial A2 (serial counts; SLVT ends): routed, +9.2 (flow; rank path +21.2), 0, +5.6 (FF flow), 691 gcells over adjusted capacity, 0, , 2026-12-25-rank-path-trials
    2026-12-25, 90cde1a, rank path trial B (balanced counts; SLVT ends), kept: routed, +12.3 (flow; rank path +26.3), 0, +6.3 (FF flow), 61 gcells over adjusted capacity, 0, , 2026-12-25-rank-path-trials
    2026-12-25, 90cde1a, rank path trial C (choice synthesized apart and joined; SLVT ends): routed, +13.3 (flow; rank path +20.0), 0, +6.6 (FF flow), 13 gcells over adjusted capacity, 0, , 2026-12-25-rank-path-trials
+   2026-12-25, 4c5a1a2, spare cells on trial B's RTL: routed, +0.7 (flow; rank path +13.9), 0, +4.8 (FF flow), , 0, , 2026-12-25-spare-cells
+   2026-12-25, 79d6a6a, Liberty views of every mode on a working layout: check-views passed, , , , , , , 2026-12-25-mode-views
+   2026-12-25, 4c5a1a2, flow against sign-off on trial B: sign-off slack passed, +25.7 (sign-off; rank path +43.1), 0, +6.9 (FF sign-off), , , , 2026-12-25-extraction-gap
+   2026-12-25, 7a230ed, spares with every free vector SLVT: routed, +25.5 (flow; rank path +25.5), 0, +7.5 (FF flow), 43 gcells over adjusted capacity, 0, , 2026-12-25-release-1.3
+   2026-12-25, 44c7517, CI from a clean checkout: FAIL (rename unit bench built without the rank choice); layout half passed in 940 s, +25.5 (flow), 0, +7.5 (FF flow), , 0, , 2026-12-25-release-1.3
+   2026-12-25, 2f735a6, CI from a clean checkout alone on the machine: PASS in 1111 s, +25.5 (flow), 0, +7.5 (FF flow), , 0, , 2026-12-25-release-1.3
