@@ -322,7 +322,7 @@ Limits
   1.1 the bank stress loop (eight predicate and flag destinations per
   iteration, run three times) runs at about 3.8 micro-ops per cycle at W = 5
   with a commit latency of 16 cycles and at about 2.6 with 24, because P0 to
-  P15 come to map tags of one bank. The model of release 1.2, which the
-  ECO's patch holds, leaves a predicate bank that is more than 3 tags short
-  as the RTL does and runs that loop at about 4.0 with 24. It is not
+  P15 come to map tags of one bank. The model since release 1.2 leaves a
+  predicate bank that is more than 3 tags short as the RTL does and runs
+  that loop at about 4.0 with 24. It is not
   cycle-exact on these rates (the RTL gives 3.330).
