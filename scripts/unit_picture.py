@@ -323,7 +323,10 @@ def main():
         return db.Box(int(round(x * 1000)), int(round(y * 1000)), int(round((x + width) * 1000)),
                       int(round((y + height) * 1000)))
 
-    # Draw the cells by unit and keep each unit's centre of mass
+    # Draw the cells by unit and keep each unit's centre of mass. Marked cells count in no unit.
+    def is_marked(cell):
+        return bool(args.mark) and cell["name"].replace("\\", "").startswith(args.mark)
+
     counts = [0] * len(UNITS)
     area = [0.0] * len(UNITS)
     moment_x = [0.0] * len(UNITS)
@@ -331,6 +334,8 @@ def main():
     for cell, unit in zip(cells, label):
         if unit < 0:
             fail(f"cell {cell['name']} has no unit")
+        if is_marked(cell):
+            continue
         top.shapes(unit_layers[unit]).insert(box(cell["x"], cell["y"], cell["width"], cell["height"]))
         size = cell["width"] * cell["height"]
         counts[unit] += 1
@@ -341,7 +346,7 @@ def main():
         say(f"{name}: {counts[index]} cells, {area[index]:.1f} um2")
 
     # Draw the marked cells on top, each grown a little so that a single cell shows
-    marked = [cell for cell in cells if args.mark and cell["name"].replace("\\", "").startswith(args.mark)]
+    marked = [cell for cell in cells if is_marked(cell)]
     mark_layer = layout.layer(25, 0)
     for cell in marked:
         top.shapes(mark_layer).insert(box(cell["x"] - 0.3, cell["y"] - 0.1, cell["width"] + 0.6, cell["height"] + 0.2))
