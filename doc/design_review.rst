@@ -290,3 +290,76 @@ rotation and leaves it only for a bank that is short by more than 3 tags.
        16 / (0.25 x 29) = 2.2 agrees with 2.235.
      - the specification's derivation of the 1.1 figure and of the pool
        bound (sizes and margins, predicate tag turnaround)
+
+Release 1.3
+===========
+
+Release 1.3 takes the rank rule of release 1.2 into the RTL, builds the whole
+layout again with spare cells for metal-only ECOs, and adds a timing view of
+every mode. Its plan was read in the same way as the earlier ones, against
+the records of release 1.2. Rows R17 to R20 give the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R17
+     - At 1.2 the whole-block synthesis built the four popcounts of the rank
+       choice from 79 full adders in long chains, and the ECO's layout of
+       that form read -292.6 ps at SS. Positive slack then took the choice
+       synthesized alone, 132 flops swapped to SLVT by script and four
+       drivers swapped after routing, and the flow still read only +4.7 ps.
+       Leaving the merged path to the ordinary repair risks a routed miss
+       that CI's slack check stops on.
+     - high
+     - The path is built fast on purpose and chosen by trial layouts: the
+       count is a balanced tree in the RTL, kept by one whole-block
+       synthesis, and the 132 flops at its ends are made SLVT by name in the
+       scan swap. The function is that of 1.2, which the locked testbench
+       checks cycle by cycle.
+     - run 2026-12-25-rank-path-trials (+26.3 ps on the path in the flow,
+       against +21.2 and +20.0 for the other forms); sign-off slack and
+       equiv in the release 1.3 run record
+   * - R18
+     - About 150 spare SDFHx1 flops, tied and on no chain, among about 12,280
+       chained flops break every step that collects scan flops or SE pins.
+       Added before stitching, the stitcher finds no clock port for them;
+       added after, the tree builder counts 150 SE pins that scan_en does not
+       reach. The floorplan check and the scan shift check would report
+       scan flops on no chain, and a dont_touch flop stops the tree builder.
+     - medium
+     - Every step and check that collects scan flops or SE pins leaves
+       ``spare_*`` out by name, and the floorplan check holds the spare grid
+       instead. Spare flops are held by FIXED placement only.
+     - run 2026-12-25-spare-cells (the floorplan check failing on a missing
+       group, an incomplete group, a spare input driven by logic, a spare on
+       a chain and a spare on a clock net); the scan shift check through all
+       16 chains in the release 1.3 run
+   * - R19
+     - Every CI time so far is over 1,800 s (1,911 s at 1.0, 2,221 s at
+       1.1). Release 1.3 adds the spare step and four timing views, and the
+       routed proof and the march waited for every view, so CI would run
+       about 2,270 s with no cut named.
+     - medium
+     - CI runs the function checks and the layout side by side, each on its
+       own threads, the routed proof waits for the netlist alone, and the
+       march on the routed netlist and the placed timing report move to
+       ``make signoff``, which runs them on the same layout. Each target
+       prints its time.
+     - the CI run of the release 1.3 run record, from a clean checkout,
+       alone on the machine
+   * - R20
+     - 30.39% of 133,333 cells is about 40,520 SLVT cells. About 1,950 spare
+       cells in SLVT would take the share to about 31.4%, close to the
+       limit of 32% before the new synthesis moves it.
+     - medium
+     - Spare logic and flops are LVT, tie cells RVT and none SLVT, and the
+       spare count follows from the grid alone. The SLVT share is reported
+       with and without the spares.
+     - the SLVT check on the release 1.3 layout, with and without
+       ``spare_*``
