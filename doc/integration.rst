@@ -11,19 +11,16 @@ notes cover what you need around the block, with the figures of the current
 layout.
 
 Unless a row says otherwise, the layout figures below come from the routed
-layout of release 1.1, which ``make signoff`` built from a clean checkout of
-commit 9861516 in the release run (run record ``2026-12-24-release-1.1``).
-The views were written and checked by ``make views check-views`` in that same
-run. Each figure stands in one place only.
-Figures marked *(estimate)* rest on the macro's model, which has a typical
-view only and stands in at SS and FF.
+layout of release 1.3, which ``make signoff`` built from a clean checkout of
+commit e907cbc in the record run (run record ``2026-12-25-release-1.3``),
+and the views were written and checked by ``make views check-views`` in that
+same run. Each figure stands in one place only. Figures marked *(estimate)*
+rest on the macro's model, which has a typical view only and stands in at SS
+and FF.
 
-Release 1.2 changes only the next state of the predicate rank register, by
-an ECO on that layout. Its outline, pins, pin order and clock tree are those
-of release 1.1, which sign-off's frozen group checks, so everything below
-holds for it too. Its hand-off views are written by ``make eco-views`` into
-``build/hylia_drn_eco/results/views``, and the README gives its power, IR and
-timing figures.
+Release 1.3 builds the whole layout again, with the predicate rank rule of
+release 1.2 in the RTL and with spare cells for metal-only ECOs. Its outline,
+pin order, grid and bumps are those of releases 1.1 and 1.2.
 
 Outline and pins
 ================
@@ -137,24 +134,24 @@ view's clock tree arcs at zero input slew, with the derates.
      - Latest
    * - ``clk``
      - SS
-     - 248.8 ps
-     - 223.4 ps
-     - 287.3 ps
+     - 230.9 ps
+     - 207.0 ps
+     - 273.0 ps
    * - ``clk``
      - FF
-     - 146.8 ps
-     - 127.2 ps
-     - 167.1 ps
+     - 135.4 ps
+     - 120.8 ps
+     - 165.5 ps
    * - ``rp_clk``
      - SS
-     - 116.2 ps
-     - 108.3 ps
-     - 123.4 ps
+     - 149.5 ps
+     - 140.7 ps
+     - 157.2 ps
    * - ``rp_clk``
      - FF
-     - 69.1 ps
-     - 64.2 ps
-     - 75.7 ps
+     - 89.1 ps
+     - 82.9 ps
+     - 98.0 ps
 
 Balance your clock tree so that the core's registers at the block's ports see
 the core clock at the block's mean register arrival, because the port budgets
@@ -163,11 +160,11 @@ count from it.
 Each macro is clocked through a clock gate of its own, enabled by the
 macro's chip enable, with a BUFx4 between the gate and the macro's clock
 pin. Both sit beside the pin, inside the block, and ``scan_en`` holds every
-gate open. The gates hang on the ``clk`` tree behind 4 to 6 of its buffers,
-the root buffer included, so that each macro pin sees the clock within 20.2
-ps of the registers' mean at SS and within 14.2 ps at FF (``make check-macro-clocks``). You need do
-nothing for them: the macros' clocks stay inside the block, and the views
-hold them.
+gate open. The gates hang on the ``clk`` tree behind 4 or 5 of its buffers,
+the root buffer included, so that each macro pin sees the clock within 24.2
+ps of the registers' mean at SS and within 12.9 ps at FF
+(``make check-macro-clocks``). You need do nothing for them: the macros'
+clocks stay inside the block, and the views hold them.
 
 Port budgets
 ============
@@ -234,28 +231,29 @@ the BUFx4_ASAP7_75t_R driver at the clock pin.
      - Late
    * - ``clk``
      - SS
-     - 256.56 ps
-     - 301.17 ps
+     - 234.54 ps
+     - 276.80 ps
    * - ``clk``
      - FF
-     - 145.81 ps
-     - 170.08 ps
+     - 132.61 ps
+     - 157.85 ps
    * - ``rp_clk``
      - SS
-     - 135.15 ps
-     - 157.32 ps
+     - 144.34 ps
+     - 174.01 ps
    * - ``rp_clk``
      - FF
-     - 73.94 ps
-     - 86.97 ps
+     - 85.78 ps
+     - 101.36 ps
 
 Sign-off times each output against the reference register and takes the
 credit for the clock path that the launching register shares with it, up to
-22.1 ps at SS (at ``bist_done``) and 13.0 ps at FF (at ``bist_fail``).
-Your core's capturing registers share none of the block's tree, so the views
-carry no such credit and show that much less slack at the outputs than the
-block's own report. Without the credit the block still meets every output
-budget (worst +50.2 ps setup at SS, in the dispatch outputs).
+35.2 ps at SS (hold at ``scan_out[7]``) and 11.9 ps at FF (setup at
+``scan_out[0]``). Your core's capturing registers share none of the block's
+tree, so the views carry no such credit and show that much less slack at the
+outputs than the block's own report. Without the credit the block still
+meets every output budget (worst +43.7 ps setup at SS, in the dispatch
+outputs).
 
 Timing views
 ============
@@ -269,8 +267,8 @@ Read them as follows.
   your top, as on your own cells. Its clock-to-output arcs are written without
   derates, and its setup and hold arcs already hold them. A derate of 1.0 on
   the cell made the outputs look up to 34 ps better at SS than they are, on
-  an earlier layout of release 1.0 (run record ``2026-12-23-views``); this was
-  not measured again on the layout of release 1.1.
+  an earlier layout of release 1.0 (run record ``2026-12-23-views``). It was
+  not measured again on the layouts of releases 1.1 and 1.3.
 - Put no check derate on the cell, because that would count the derates of
   its setup and hold arcs twice.
 - Put your own driver on ``clk``, because the views count none.
@@ -281,7 +279,8 @@ Read them as follows.
 
 With the views read that way, ``make check-views`` times a top level that holds
 the Liberty view with the SDC view's budgets, and compares it port by port
-with the routed block's own timing.
+with the routed block's own timing. The table gives the worst of the three
+modes' views at each corner.
 
 .. list-table:: Liberty view against the routed block, worst difference of one port
    :header-rows: 1
@@ -292,13 +291,13 @@ with the routed block's own timing.
      - Outputs
      - Worst slack at the top
    * - SS
-     - -1.7 to +1.3 ps
-     - -2.4 to +1.4 ps
-     - +12.3 ps setup, redirect inputs
+     - -3.5 to +3.3 ps
+     - -2.0 to +0.6 ps
+     - +19.5 ps hold, north inputs (``fe_group[22]``)
    * - FF
-     - -1.9 to +1.5 ps
-     - -2.6 to +1.5 ps
-     - +10.7 ps hold, register port inputs
+     - -3.5 to +2.9 ps
+     - -1.5 to +0.6 ps
+     - +3.1 ps hold, north inputs (``fe_group[22]``)
 
 Resets
 ======
@@ -377,7 +376,7 @@ flight. Then proceed as follows:
 
 A passing or failing test reports within 1,000 core cycles of ``rp_ack`` of
 the starting write. The sign-off bench and ``make check-march-netlist`` on
-the routed netlist measured 671 cycles in the release run. The test drives
+the routed netlist measured 671 cycles in the record run. The test drives
 each macro's chip enable through the BIST select, so it opens each macro's
 clock gate in the cycles that it reads or writes that macro, as func mode
 does; each fail flag is clocked by the free-running ``clk``, so it holds its
@@ -403,7 +402,7 @@ To shift, you hold ``rst_n`` and ``rp_rst_n`` high, set ``scan_en`` high, run
 inverting output, so a chain of odd length delivers the complement of what
 entered it.
 
-.. list-table:: Chains of the routed layout (``make check-scan``, release run)
+.. list-table:: Chains of the routed layout (``make check-scan``, record run)
    :header-rows: 1
    :widths: 20 20 20 40
 
@@ -550,16 +549,20 @@ rail that lies under it, at points 2 um apart (``flow/bumps.tcl``). If your
 bumps lie farther apart, or off these places, the block's drop will be
 larger.
 
-The router's grid analysis (``make ir-estimate IR_BUMP_PITCH=N``, with the
-release layout's instance power from sign-off, 129.0 mW) placed the same
-centred array at other pitches. Every pitch from 35 to 39 um kept both rails
-within 3% (at most 2.46%), and 40 um did not (VSS 3.11%, with 15 bumps a
-rail). At 42 and 45 um the array happened to fall better and kept 3% again
-(VSS 2.61% and 2.11%), but at 48 and 50 um (12 bumps a rail) it missed on
-both rails (up to 3.39%). This estimate read 22% below sign-off's ir on VDD and 13% below on VSS at 35 um (1.32% against 1.69%, 0.78% against 0.90%). So 35 um is the pitch that
-sign-off has judged, and 37 um is the coarsest at which the block keeps its
-3% per rail with that difference allowed for; above it, analyse your own
-bump placement with the block's grid.
+The router's grid analysis (``make ir-estimate IR_BUMP_PITCH=N``) placed the
+same centred array at other pitches on the layout of release 1.1, with that
+layout's instance power from sign-off (129.0 mW, run record
+``2026-12-24-release-1.1``). It was not repeated on the layout of release
+1.3, so the figures in this paragraph are those of release 1.1. Every pitch
+from 35 to 39 um kept both rails within 3% (at most 2.46%), and 40 um did
+not (VSS 3.11%, with 15 bumps a rail). At 42 and 45 um the array happened to
+fall better and kept 3% again (VSS 2.61% and 2.11%), but at 48 and 50 um (12
+bumps a rail) it missed on both rails (up to 3.39%). This estimate read 22%
+below sign-off's ir on VDD and 13% below on VSS at 35 um (1.32% against
+1.69%, 0.78% against 0.90%). So 35 um is the pitch that sign-off has judged,
+and 37 um was the coarsest at which the layout of release 1.1 kept its 3%
+per rail with that difference allowed for. Above it, analyse your own bump
+placement with the block's grid.
 
 Sign-off counts each macro at the power of its Liberty view under the
 workload's activity, plus the specified 1.0 mW at full access rate. The
@@ -568,7 +571,7 @@ pin. In release 1.0 every macro's clock ran free, so each macro counted
 4.3 mW *(estimate)*. From release 1.1 each macro is clocked through a gate of
 its own, enabled by its chip enable, so it draws its clock energy only in the
 cycles that access it, and an idle macro draws almost nothing. Over the
-idle window the whole block draws 7.67% of its workload power *(estimate)*
+idle window the whole block draws 7.17% of its workload power *(estimate)*
 (``make check-idle-power``, with the macros from their Liberty view and
 without the specified 1.0 mW).
 
@@ -590,10 +593,10 @@ block its 3%.
      - 35 um pitch for each rail, VSS shifted by 17.5 um in x and y, 16 um
        pads, 24 bumps a rail
    * - power for IR at TT *(estimate)*
-     - 129.0 mW (standard cells 43.3 mW, macros 85.7 mW); 176.3 mW at
+     - 127.9 mW (standard cells 42.2 mW, macros 85.7 mW); 176.3 mW at
        release 1.0
    * - static IR drop *(estimate)*
-     - VDD 1.69% (11.8 mV), VSS 0.90% (6.3 mV), sign-off ir in the release run
+     - VDD 1.69% (11.8 mV), VSS 0.90% (6.3 mV), sign-off ir in the record run
 
 Hand-off files
 ==============
@@ -640,11 +643,12 @@ mode's case analysis and exceptions and that corner's delays alone. The
 shift views carry hold arcs on ``rst_n`` and ``rp_rst_n``, which shift times
 against the clocks, and the others do not. The func and bist views differ
 in the BIST select only, and in the run of run record
-``2026-12-25-mode-views`` they came out the same but for their library
-names. No view has an arc on ``scan_en``, because every mode holds it
-constant. The views therefore do not time its change from one mode to
-another. Load the view of the mode and corner that you time, because a view
-of another mode can leave out arcs or hold other constraints.
+``2026-12-25-mode-views`` and again in the views of release 1.3 they came
+out the same but for their library names. No view has an arc on
+``scan_en``, because every mode holds it constant. The views therefore do
+not time its change from one mode to another. Load the view of the mode and
+corner that you time, because a view of another mode can leave out arcs or
+hold other constraints.
 
 .. list-table:: Views for each step of core integration
    :header-rows: 1
