@@ -237,8 +237,11 @@ count (+40.1 ps, from the commit register). In shift mode the worst setup is
 +4.72 ns.
 
 The worst hold path at FF (+4.8 ps, in every mode) runs from the input port
-``fe_group[22]`` through its port buffer to ``u_fetch_in.group[22]``, with
-the port's hold budget of 0 ps. At SS the same path holds +19.7 ps.
+``fe_group[22]`` through one cell, its port buffer (BUFx3, RVT, with 17 fF of
+wire behind it), to ``u_fetch_in.group[22]`` (SDFHx1, RVT), which is clocked
+through the group register's clock gate. The port's hold budget is 0 ps
+against the reference register's early clock arrival. At SS the same path
+holds +19.7 ps.
 
 Not run
 -------
