@@ -44,7 +44,7 @@ Runs
      - 0991daf
      - ``make signoff THREADS=4 SIGNOFF_ARGS=--release`` from a clean
        checkout, build folder empty
-     - running at the commit of this record
+     - ``SIGNOFF PASS hylia_drn: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``; the own checks after it had not finished when this record was committed
 
 Run 2 took these times, from its log (the two halves ran side by side on 4
 threads each):
@@ -246,8 +246,9 @@ holds +19.7 ps.
 Not run
 -------
 
-- Run 5, with the release bars, had not finished when this record was
-  written.
+- The own checks of run 5 had not finished when this record was committed.
+  Run 4's own checks passed on the same layout (final DEF md5 ``421a2041...``
+  in both runs).
 - One seed and 4 threads only. The layout of run 4 equals the working
   build's byte for byte (final DEF md5 ``421a2041...``).
 - No metal-only ECO was tried on the spares.

@@ -45,3 +45,4 @@ clocks before. Area is the standard-cell area at the stage reached.
    2026-12-25, 2f735a6, CI from a clean checkout alone on the machine: PASS in 1111 s, +25.5 (flow), 0, +7.5 (FF flow), , 0, , 2026-12-25-release-1.3
    2026-12-25, 2f735a6, make signoff --release from a clean checkout: stopped at placement (the record check would compare with release 1.1's figures), , , , , , , 2026-12-25-release-1.3
    2026-12-25, e907cbc, make signoff --record from a clean checkout: SIGNOFF PASS (release 1.3 figures recorded), own checks passed, +34.6 (sign-off; rank path), 0, +4.8 (FF sign-off), 43 gcells over adjusted capacity, 0, 16928, 2026-12-25-release-1.3
+   2026-12-25, 0991daf, make signoff --release from a clean checkout: SIGNOFF PASS (release 1.3), +34.6 (sign-off; rank path), 0, +4.8 (FF sign-off), 43 gcells over adjusted capacity, 0, 16928, 2026-12-25-release-1.3
