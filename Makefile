@@ -18,13 +18,17 @@ RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('des
   echo rtl/hy_pkg.sv $(filter-out rtl/hy_pkg.sv,$(sort $(wildcard rtl/*_pkg.sv))) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 SDC_FILES = $(sort $(wildcard constraints/*.sdc))
 STAGES = floorplan macros pins pdn scan place
+# Layout that the hand-off views, pictures and own checks read: the hold ECO on the spare cells of the final
+# layout, or 10_final for the layout before it
+LAYOUT ?= 11_eco
 
-export FLOW_HOME THREADS RESULTS REPORTS NETLIST
+export FLOW_HOME THREADS RESULTS REPORTS NETLIST LAYOUT
 export $(SYNTH_SETTINGS) $(FLOORPLAN_SETTINGS) $(MACRO_SETTINGS) $(PIN_SETTINGS) $(PDN_SETTINGS) $(SCAN_SETTINGS) $(PLACE_SETTINGS)
 export $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(ECO_SETTINGS) $(FINAL_SETTINGS) $(VIEW_SETTINGS)
 
 .PHONY: all synth cells floorplan place timing picture early check-floorplan check-slack cts route eco final views check-views \
-  layout-views route-picture unit-picture doc-picture signoff power-sources check-power-sources ir-estimate clean FORCE
+  layout-views route-picture unit-picture doc-picture signoff signoff-command own-checks signoff-base power-sources \
+  check-power-sources ir-estimate clean FORCE
 all: place timing picture check-floorplan
 
 # Hash the files and settings that a stage reads, and rewrite its stamp only when the hash changes, so that a
@@ -151,8 +155,8 @@ define view
 endef
 
 # Stamp the layout session apart from the constraints, so that a change of constraints leaves the netlist alone
-$(STAMPS)/views: $(RESULTS)/10_final.odb FORCE
-	$(call stamp,$(RESULTS)/10_final.odb flow/corners.tcl flow/views.tcl,$(VIEW_SETTINGS))
+$(STAMPS)/views: $(RESULTS)/$(LAYOUT).odb FORCE
+	$(call stamp,$(RESULTS)/$(LAYOUT).odb flow/corners.tcl flow/views.tcl,$(VIEW_SETTINGS) LAYOUT)
 $(STAMPS)/view_modes: FORCE
 	$(call stamp,flow/corners.tcl flow/views.tcl $(SDC_FILES),)
 $(VIEW_LAYOUT) &: $(STAMPS)/views
@@ -165,7 +169,7 @@ $(VIEWS)/$(DESIGN)_%_ss.lib: $(VIEWS)/$(DESIGN)_ss.spef $(STAMPS)/view_modes
 	$(call view,VIEW=lib MODE=$* CORNER=ss,lib_$*_ss)
 $(VIEWS)/$(DESIGN)_%_ff.lib: $(VIEWS)/$(DESIGN)_ff.spef $(STAMPS)/view_modes
 	$(call view,VIEW=lib MODE=$* CORNER=ff,lib_$*_ff)
-$(VIEWS)/$(DESIGN).gds: $(RESULTS)/10_final.gds
+$(VIEWS)/$(DESIGN).gds: $(RESULTS)/$(LAYOUT).gds
 	@mkdir -p $(@D)
 	@cp $< $@
 	@echo "views: GDS in $@"
@@ -174,57 +178,69 @@ $(VIEWS)/$(DESIGN).gds: $(RESULTS)/10_final.gds
 VIEW_BOUND_PS ?= 5
 check-views: views
 	python3 scripts/check_views.py --views $(VIEWS) --results $(RESULTS) --platform $(FLOW_HOME)/platforms/asap7 \
-	  --work $(BUILD)/checks/views --pnr "$(PNR)" --sta "$(STA)" --jobs $(THREADS) --bound-ps $(VIEW_BOUND_PS)
+	  --layout $(LAYOUT) --work $(BUILD)/checks/views --pnr "$(PNR)" --sta "$(STA)" --jobs $(THREADS) \
+	  --bound-ps $(VIEW_BOUND_PS)
 
 # Routed layout picture
 ROUTE_PICTURE_RESOLUTION ?= 0.4
 route-picture: $(REPORTS)/$(DESIGN)_route.png
-$(STAMPS)/route_picture: $(RESULTS)/10_final.def FORCE
-	$(call stamp,$(RESULTS)/10_final.def flow/picture.tcl,ROUTE_PICTURE_RESOLUTION)
+$(STAMPS)/route_picture: $(RESULTS)/$(LAYOUT).def FORCE
+	$(call stamp,$(RESULTS)/$(LAYOUT).def flow/picture.tcl,ROUTE_PICTURE_RESOLUTION)
 $(REPORTS)/$(DESIGN)_route.png: $(STAMPS)/route_picture
 	@mkdir -p $(LOGS)
-	@PICTURE_DEF=$(RESULTS)/10_final.def PICTURE=$@ PICTURE_RESOLUTION=$(ROUTE_PICTURE_RESOLUTION) QT_QPA_PLATFORM=offscreen \
+	@PICTURE_DEF=$(RESULTS)/$(LAYOUT).def PICTURE=$@ PICTURE_RESOLUTION=$(ROUTE_PICTURE_RESOLUTION) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) flow/picture.tcl > $(LOGS)/route_picture.log 2>&1 || { tail -20 $(LOGS)/route_picture.log; exit 1; }
 	@echo "picture: $@"
 
 # Routed layout picture with the cells coloured by unit and the spare cells marked, and its copy for the README
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
-UNIT_PICTURE_DEF ?= $(RESULTS)/10_final.def
+UNIT_PICTURE_DEF ?= $(RESULTS)/$(LAYOUT).def
 PICTURE_MARK ?= spare_
 PICTURE_MARK_LABEL ?= spare cells
+PICTURE_TAKEN ?= $(if $(filter 11_eco,$(LAYOUT)),eco/taken.txt)
 unit-picture: $(REPORTS)/$(DESIGN)_units.png
 $(STAMPS)/unit_picture: $(UNIT_PICTURE_DEF) FORCE
-	$(call stamp,$(UNIT_PICTURE_DEF) scripts/unit_picture.py,PICTURE_MARK PICTURE_MARK_LABEL)
+	$(call stamp,$(UNIT_PICTURE_DEF) scripts/unit_picture.py $(PICTURE_TAKEN),PICTURE_MARK PICTURE_MARK_LABEL)
 $(REPORTS)/$(DESIGN)_units.png: $(STAMPS)/unit_picture
 	$(KLAYOUT_PYTHON) scripts/unit_picture.py $(UNIT_PICTURE_DEF) $@ $(if $(PICTURE_MARK),--mark $(PICTURE_MARK) \
-	  --mark-label "$(PICTURE_MARK_LABEL)") \
+	  --mark-label "$(PICTURE_MARK_LABEL)") $(if $(PICTURE_TAKEN),--taken $(PICTURE_TAKEN)) \
 	  || { rm -f $@; exit 1; }
 doc-picture: $(REPORTS)/$(DESIGN)_units.png
 	cp $< doc/images/$(DESIGN)_layout.png
 
-# Sign-off of the routed layout, then the project's own checks on it. OWN_CHECKS names their make targets, and
-# SIGNOFF_ARGS can add options such as --out.
+# Sign-off of the ECO layout and the project's own checks on it, side by side. OWN_CHECKS names their make
+# targets, SIGNOFF_ARGS can add options such as --out, and SIGNOFF_JOBS sets the sign-off command's jobs apart
+# from the flow's threads. The sign-off command gets no prerequisite of its own, so that only one make walks the
+# stage stamps. signoff-base signs off the release 1.3 layout alone, under its own configuration and in its own
+# folder.
 SIGNOFF_ARGS ?=
-OWN_CHECKS ?= checks check-views
-signoff: timing final views route-picture check-power-sources
-	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_ARGS)
+SIGNOFF_JOBS ?= $(THREADS)
+OWN_CHECKS ?= checks check-views check-hold-eco
+signoff: timing hold-eco views route-picture check-power-sources
+	@$(MAKE) --no-print-directory -j 2 signoff-command own-checks
+signoff-command:
+	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+own-checks:
 ifneq ($(strip $(OWN_CHECKS)),)
-	$(MAKE) $(OWN_CHECKS) CHECK_DEF=$(RESULTS)/10_final.def CHECK_NETLIST=$(VIEWS)/$(DESIGN).v \
+	$(MAKE) $(OWN_CHECKS) CHECK_DEF=$(RESULTS)/$(LAYOUT).def CHECK_NETLIST=$(VIEWS)/$(DESIGN).v \
 	  CHECK_SPEF=$(VIEWS)/$(DESIGN)_ss.spef
 endif
+signoff-base: final check-power-sources
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # Copy the layout's feed points into the sign-off configuration
 power-sources: $(RESULTS)/10_final.odb
 	python3 scripts/power_sources.py $(REPORTS)/power_sources.toml signoff/$(DESIGN).toml --write
+	python3 scripts/power_sources.py $(REPORTS)/power_sources.toml signoff/$(DESIGN)_eco.toml --write
 
 # Static IR estimate of each rail by the router's grid analysis, from the instance power of a sign-off run.
 # IR_BUMP_PITCH places a bump array of another pitch in um in place of the layout's feed points.
-IR_POWER ?= build/signoff/$(DESIGN)/power/instances.tsv
+IR_POWER ?= build/signoff/$(DESIGN)_eco/power/instances.tsv
 IR_MACRO_MW ?= 1.0
-IR_DB ?= $(RESULTS)/10_final.odb
+IR_DB ?= $(RESULTS)/$(LAYOUT).odb
 IR_BUMP_PITCH ?=
 IR_RUN = $(if $(IR_BUMP_PITCH),pitch_$(IR_BUMP_PITCH),layout)
-ir-estimate: $(RESULTS)/10_final.odb
+ir-estimate: $(IR_DB)
 	@test -f $(IR_POWER) || { echo "ir_grid: FAIL, no instance power in $(IR_POWER)"; exit 1; }
 	@mkdir -p $(BUILD)/ir/$(IR_RUN) $(LOGS)
 	@for net in VDD VSS; do \
@@ -241,6 +257,7 @@ ir-estimate: $(RESULTS)/10_final.odb
 # See that the sign-off configuration holds the layout's feed points
 check-power-sources: $(RESULTS)/10_final.odb
 	python3 scripts/power_sources.py $(REPORTS)/power_sources.toml signoff/$(DESIGN).toml
+	python3 scripts/power_sources.py $(REPORTS)/power_sources.toml signoff/$(DESIGN)_eco.toml
 
 # Routed slack against the pending list
 check-slack: $(RESULTS)/9_eco.odb
@@ -283,6 +300,7 @@ clean:
 .PRECIOUS: $(STAMPS)/timing_%
 FORCE:
 
+include eco/eco.mk
 include sim.mk
 include scripts/checks.mk
 include tools/equiv.mk

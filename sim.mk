@@ -34,7 +34,7 @@ equiv-routed: $(RESULTS)/views/$(DESIGN).v
 
 # March test through the register port on the routed netlist
 march-routed: views
-	$(MAKE) check-march-netlist CHECK_DEF=$(RESULTS)/10_final.def CHECK_NETLIST=$(RESULTS)/views/$(DESIGN).v
+	$(MAKE) check-march-netlist CHECK_DEF=$(RESULTS)/$(LAYOUT).def CHECK_NETLIST=$(RESULTS)/views/$(DESIGN).v
 
 # Run make targets one after another, with the time of each
 define ci_steps
@@ -46,15 +46,29 @@ define ci_steps
 endef
 
 # What CI runs on every landing. The function checks and the layout share no file, so they run side by side with
-# THREADS each, and their lines mix in the log. The march on the routed netlist and the placed timing report are
-# left to make signoff, which runs them on the same layout.
+# THREADS each, and their lines mix in the log. The layout goes on from the release 1.3 flow to the hold ECO, its
+# checks and the proof of its netlist. The march on the routed netlist and the placed timing report are left to
+# make signoff, which runs them on the same layout.
 CI_FUNCTION = model-test lint bench unit-benches signoff-function
-CI_LAYOUT = place check-floorplan early final check-power-sources check-slack equiv-routed
-.PHONY: ci-function ci-layout
+CI_LAYOUT = place check-floorplan ci-routed
+CI_ROUTED = final check-power-sources check-slack hold-eco-database check-wiring check-taken equiv-routed hold-eco-timing
+.PHONY: ci-function ci-layout ci-routed ci-early ci-routed-steps
 ci-function:
 	$(call ci_steps,$(CI_FUNCTION))
 ci-layout:
 	$(call ci_steps,$(CI_LAYOUT))
+
+# Run the early check on the placed layout beside the rest of the layout. It reads the DEF that place wrote
+# and has no prerequisite, so that only one make walks the stage stamps.
+ci-routed:
+	@$(MAKE) --no-print-directory -j 2 ci-early ci-routed-steps
+ci-early:
+	@test -f $(RESULTS)/6_place.def || { echo "ci: FAIL, no placed layout for the early check"; exit 1; }
+	@start=$$(date +%s); $(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --early $(RESULTS)/6_place.def \
+	  || { echo "ci: early failed after $$(( $$(date +%s) - start )) s"; exit 1; }; \
+	  echo "ci: early took $$(( $$(date +%s) - start )) s"
+ci-routed-steps:
+	$(call ci_steps,$(CI_ROUTED))
 ci:
 	@start=$$(date +%s); $(MAKE) --no-print-directory -j 2 ci-function ci-layout; status=$$?; \
 	  echo "ci: $$([ $$status -eq 0 ] && echo PASS || echo FAIL) in $$(( $$(date +%s) - start )) s"; exit $$status

@@ -3,7 +3,7 @@
 set view $::env(VIEW)
 set corners [expr {$view eq "layout" ? "ss" : $::env(CORNER)}]
 source flow/corners.tcl
-read_db $results/10_final.odb
+read_db $results/$::env(LAYOUT).odb
 set views $results/views
 file mkdir $views
 set ::clock_tree_built 1

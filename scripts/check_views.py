@@ -148,7 +148,7 @@ def block_session(args, name, corner, sdc):
     with open(f"{args.work}/{name}.tcl", "w") as file:
         file.write(f"""set corners {corner}
 source flow/corners.tcl
-read_db {args.results}/10_final.odb
+read_db {args.results}/{args.layout}.odb
 read_spef {args.views}/{DESIGN}_{corner}.spef
 set ::clock_tree_built 1
 read_sdc {sdc}
@@ -312,6 +312,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--views", required=True)
     parser.add_argument("--results", required=True)
+    parser.add_argument("--layout", required=True, help="name of the layout's database in the results folder")
     parser.add_argument("--platform", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--pnr", required=True)

@@ -166,6 +166,7 @@ def main():
     parser.add_argument("--plan", help="write the stages to take")
     parser.add_argument("--require", action="store_true", help="fail on a port under the bar")
     parser.add_argument("--arrivals", nargs=6, help="clock arrival tables of the three modes, before then after")
+    parser.add_argument("--taken", help="list of spares taken already, a port and its spares a line")
     options = parser.parse_args()
 
     # Merge the modes
@@ -208,9 +209,15 @@ def main():
         if port["worst"] < options.target and not port["listed"]:
             fail(f"{port['name']} is under {options.target} ps but its endpoints were not listed")
 
-    # Count the usable stages within reach of each port under the target, worst first
+    # Count the usable stages within reach of each port under the target, worst first, without the spares taken
     short = [port for port in ports if port["worst"] < options.target]
     taken = {}
+    if options.taken:
+        for line in open(options.taken):
+            for spare in line.split("#")[0].split()[1:]:
+                group, gate = spare.rsplit("_", 1)
+                taken.setdefault(group, []).append(gate)
+    already = {group: list(gates) for group, gates in taken.items()}
     within = {}
     plan = []
     lines = []
@@ -219,7 +226,7 @@ def main():
         reachable = []
         for group in groups.values():
             if all(abs(end["x"] - group["x"]) + abs(end["y"] - group["y"]) <= options.reach for end in ends):
-                stages, load = usable_stages(group, ends, options, {}, options.cap)
+                stages, load = usable_stages(group, ends, options, already, options.cap)
                 reachable.append((sum(abs(end["x"] - group["x"]) + abs(end["y"] - group["y"]) for end in ends),
                                   group, stages, load))
         reachable.sort(key=lambda item: (item[0], item[1]["name"]))
@@ -255,7 +262,9 @@ def main():
             ends = ",".join(f"{pin}:{end['hold']:.2f}" for pin, end in sorted(port["ends"].items()))
             extra = ""
             if port in short:
-                extra = f"\t{port['usable']}\t{port['needed']}\t{' '.join(port['chosen']) or '-'}"
+                extra = f"\t{port['usable']}"
+                if options.plan:
+                    extra += f"\t{port['needed']}\t{' '.join(port['chosen']) or '-'}"
             out.write(f"{port['name']}\t{holds}\t{ends}{extra}\n")
         if options.arrivals:
             compare_arrivals(options.arrivals[:3], options.arrivals[3:], out)
@@ -265,8 +274,8 @@ def main():
     print(f"port_hold: {len(clocked)} ports reach registers, worst hold {ports[0]['worst']:.2f} ps at {ports[0]['name']}")
     for port in short:
         print(f"port_hold: {port['name']} {port['worst']:.2f} ps, {len(port['ends'])} endpoints, "
-              f"{port['usable']} usable stages within {options.reach} um, needs {port['needed']}, "
-              f"takes {' '.join(port['chosen']) or 'none'}")
+              f"{port['usable']} usable stages within {options.reach} um"
+              + (f", needs {port['needed']}, takes {' '.join(port['chosen']) or 'none'}" if options.plan else ""))
     print(f"port_hold: {len(under_bar)} ports under the bar of {options.bar} ps, {len(short)} under the target of "
           f"{options.target} ps, {sum(within.values())} usable stages in {len(within)} groups within reach, "
           f"report in {options.report}")

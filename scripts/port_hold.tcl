@@ -7,6 +7,7 @@
 #   PORT_LIBS  Liberty files of the corner     PORT_OUT  table to write
 #   PORT_LIST_PS  ports whose worst hold is at most this get a line for each endpoint
 #   PORT_ARRIVALS  optional table of the clock arrival at every register
+#   PORT_SLACK  optional line of the whole block's worst setup and hold, under the name PORT_CORNER
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 suppress_message STA 1212
@@ -73,7 +74,7 @@ puts $out "# end\t$ports ports\t$paths paths\t$held held"
 close $out
 
 # Write the clock arrival at every register, to compare layouts
-if {[info exists ::env(PORT_ARRIVALS)]} {
+if {[info exists ::env(PORT_ARRIVALS)] && $::env(PORT_ARRIVALS) ne ""} {
   set out [open $::env(PORT_ARRIVALS) w]
   puts $out "# pin\tarrival_ps"
   set count 0
@@ -86,5 +87,14 @@ if {[info exists ::env(PORT_ARRIVALS)]} {
   puts $out "# end\t$count pins"
   close $out
   puts "port_hold: $::env(PORT_MODE): clock arrival at $count register pins"
+}
+# Write the whole block's slack
+if {[info exists ::env(PORT_SLACK)] && $::env(PORT_SLACK) ne ""} {
+  set out [open $::env(PORT_SLACK) w]
+  puts $out [format "%s setup_wns_ps %.1f setup_tns_ps %.1f hold_wns_ps %.1f hold_tns_ps %.1f" $::env(PORT_CORNER) \
+    [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] [sta::total_negative_slack -min]]
+  close $out
+  puts [format "port_hold: %s: %s worst setup %.1f ps, worst hold %.1f ps" $::env(PORT_MODE) $::env(PORT_CORNER) \
+    [sta::worst_slack -max] [sta::worst_slack -min]]
 }
 puts "port_hold: $::env(PORT_MODE): $ports ports, $paths endpoint paths listed under $::env(PORT_LIST_PS) ps, $held held by case analysis"

@@ -27,6 +27,7 @@ MAX_NET_PINS = 32
 SCAN_PINS = ("SI", "SE")
 MACRO_FILL = 0xd0d0d0
 MARK = 0x00c8ff
+TAKEN = 0xff00ff
 OUTLINE = 0x202020
 PAIR = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 started = time.time()
@@ -244,6 +245,7 @@ def main():
     parser.add_argument("--lef", nargs="+", help="LEF files of the cells and macros (default: the kit's)")
     parser.add_argument("--mark", help="name prefix of cells to draw on top in their own colour, such as the spares'")
     parser.add_argument("--mark-label", default="marked cells", help="legend entry of the marked cells after their count")
+    parser.add_argument("--taken", help="list of the taken spares, a port and its spares a line, drawn in a colour of their own")
     args = parser.parse_args()
 
     # Read the cell and macro sizes
@@ -345,11 +347,23 @@ def main():
     for index, (name, _, _) in enumerate(UNITS):
         say(f"{name}: {counts[index]} cells, {area[index]:.1f} um2")
 
-    # Draw the marked cells on top, each grown a little so that a single cell shows
-    marked = [cell for cell in cells if is_marked(cell)]
+    # Draw the marked cells on top, each grown a little so that a single cell shows, and the taken spares over them
+    taken_names = set()
+    if args.taken:
+        for line in open(args.taken):
+            taken_names.update(line.split("#")[0].split()[1:])
+        if not taken_names:
+            fail(f"{args.taken} lists no spare")
+    marked = [cell for cell in cells if is_marked(cell) and cell["name"].replace("\\", "") not in taken_names]
+    taken = [cell for cell in cells if cell["name"].replace("\\", "") in taken_names]
+    if len(taken) != len(taken_names):
+        fail(f"{len(taken_names) - len(taken)} listed spares are not in {args.def_file}")
     mark_layer = layout.layer(25, 0)
+    taken_layer = layout.layer(26, 0)
     for cell in marked:
         top.shapes(mark_layer).insert(box(cell["x"] - 0.3, cell["y"] - 0.1, cell["width"] + 0.6, cell["height"] + 0.2))
+    for cell in taken:
+        top.shapes(taken_layer).insert(box(cell["x"] - 0.6, cell["y"] - 0.3, cell["width"] + 1.2, cell["height"] + 0.6))
     if args.mark:
         say(f"{len(marked)} cells marked by the prefix {args.mark}")
         if not marked:
@@ -411,6 +425,8 @@ def main():
     entries = [(f"{name}, {counts[index]:,} cells", unit_layers[index]) for index, (name, _, _) in enumerate(UNITS)]
     if marked:
         entries.append((f"{len(marked)} {args.mark_label}", mark_layer))
+    if taken:
+        entries.append((f"{len(taken)} taken spares", taken_layer))
     entries.append((f"{len(macros)} macros", macro_layer))
     entries.append((f"{len(pins)} pins", pin_layer))
     entries.append((f"die {die_width:.1f} x {die_height:.1f} um", die_layer))
@@ -432,7 +448,8 @@ def main():
     view.clear_layers()
     styles = [(f"{index + 1}/0", colour, colour, 0) for index, (_, _, colour) in enumerate(UNITS)]
     styles += [("20/0", MACRO_FILL, OUTLINE, 0), ("21/0", 0xffffff, OUTLINE, 1), ("22/0", OUTLINE, OUTLINE, 0),
-               ("23/0", 0xffffff, 0xffffff, 0), ("24/0", OUTLINE, OUTLINE, 0), ("25/0", MARK, OUTLINE, 0)]
+               ("23/0", 0xffffff, 0xffffff, 0), ("24/0", OUTLINE, OUTLINE, 0), ("25/0", MARK, OUTLINE, 0),
+               ("26/0", TAKEN, OUTLINE, 0)]
     styles += [(f"{index + 31}/0", colour, colour, 0) for index, (_, _, colour) in enumerate(UNITS)]
     for source, fill, frame_colour, pattern in styles:
         properties = lay.LayerProperties()
