@@ -363,3 +363,90 @@ the records of release 1.2. Rows R17 to R20 give the findings.
        with and without the spares.
      - the SLVT check on the release 1.3 layout, with and without
        ``spare_*``
+
+Release 1.4
+===========
+
+Release 1.4 lifts the hold of the input ports that ``clk`` captures by a
+metal-only ECO on the spare cells of the release 1.3 layout, whose base
+layers stay as they are. Its plan was read in the same way, against the
+records of release 1.3. Rows R21 to R25 give the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R21
+     - A spare gate that drives the 17 fF wire of ``fe_group[22]`` gives
+       about 384 ps of transition at the D pin at SS from an XOR2xp5 or
+       AOI22xp5 and about 567 ps from a NOR2xp33, against the limit of 320
+       ps. Within that limit a NOR2xp33 drives about 9.5 fF, an XOR2xp5 or
+       AOI22xp5 about 14, a NAND2xp5 about 18, an INVx1 about 27 and a
+       BUFx2 over 50. So a group gives about three stages on a long wire,
+       not six, and the 17 groups of the top row hold about 51 stages for
+       367 inputs whose registers all sit behind one clock gate.
+     - high
+     - Each stage stands at the register end of the port's wire and drives
+       only the stub to the registers that are short of hold. The port
+       buffer keeps the long wire, and registers with enough hold stay on
+       it. The plan checks the load of each stage's last gate against its
+       kind's limit, takes at most four gates from a group, and counts the
+       ports under the bar against the usable stages before any change.
+     - run 2026-12-25-first-list (2 ports under the bar, 20 under the
+       ECO's target, 78 usable stages); sign-off's electrical and slack
+       checks on the ECO layout in the release 1.4 run record
+   * - R22
+     - A spare AOI22 has every input tied high, so with A1 taken it gives
+       NOT(A1 + 1) = 0 whatever A1 is, and a spare OAI22 tied low gives 1.
+       The integration notes told the reader that the other inputs stay at
+       their non-controlling values.
+     - medium
+     - When an AOI22 or OAI22 is taken, the other input of its pair stays
+       and one input of the other pair moves to the group's other tie net.
+       The integration notes say so. This ECO takes no AOI22 or OAI22.
+     - the taken-spare check's AOI22 case (fails on an AOI22 left at a
+       constant); equivalence and the frozen logic item on the ECO layout
+   * - R23
+     - CI runs no sign-off extraction, so a stage that reads sign-off's
+       SPEF cannot run there, and a SPEF of the base layout lacks the nets
+       that the ECO splits or adds, exactly where the flow and sign-off
+       already differ by 2.7 ps of hold.
+     - medium
+     - The ECO stage extracts the layout itself with OpenROAD, the same
+       rules file and the same via resistances as sign-off, before it
+       chooses the stages and again after routing. The 2.7 ps were traced.
+     - run 2026-12-25-first-list (the stage's SPEF equals sign-off's but
+       for its date); run 2026-12-25-hold-gap; the stage's figures against
+       sign-off's in the release 1.4 run record
+   * - R24
+     - The spare grid check reads the placed DEF in CI and in ``make
+       signoff``. With a list of taken spares there, every listed spare is
+       listed but not taken, and applied only on request the ECO layout is
+       never checked.
+     - medium
+     - The grid stays checked on the placed layout. A second check holds
+       the list of taken spares on the ECO layout, in CI after the ECO
+       stage and in ``make signoff``.
+     - the taken-spare check on the ECO layout, and its cases of a spare
+       taken but not listed and one listed but not taken (release 1.4 run
+       record)
+   * - R25
+     - ``clk`` enters at x = 102.4 um, and group (8, 10) at x = 102.4, y =
+       129.0 is the nearest to ``fe_group[182]``, ``fe_valid`` and
+       ``fe_group[183]``, with the gated group register's leaf clock nets
+       in the band that new wires cross. The router moves neighbouring
+       nets and clock wires even when they are FIXED or dont_touch, and the
+       frozen clock_tree item compares cells and drivers, not wires.
+     - medium
+     - The route holds every untouched net as special wiring in a scratch
+       session, routes the touched nets alone, and splices their wiring
+       into the base DEF. The wiring check fails on any untouched net whose
+       wiring differs, clock nets first, and the clock arrival at every
+       register is reported before and after.
+     - the wiring check on the ECO layout and its case of one moved clock
+       wire; the clock arrival table in the release 1.4 run record

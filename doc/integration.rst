@@ -10,17 +10,21 @@ The interface document gives every port's width, budget and protocol. These
 notes cover what you need around the block, with the figures of the current
 layout.
 
+Release 1.4 is a metal-only ECO on the layout of release 1.3. It takes 28
+spare gates as hold stages before 20 input registers (Hold ECO, below) and
+changes no cell, placement, clock wire or base layer, so the outline, pin
+order, grid, bumps and clock trees are those of release 1.3. The hand-off
+views are written from the ECO layout.
+
 Unless a row says otherwise, the layout figures below come from the routed
 layout of release 1.3, which ``make signoff`` built from a clean checkout of
-commit e907cbc in the record run (run record ``2026-12-25-release-1.3``),
-and the views were written and checked by ``make views check-views`` in that
-same run. Each figure stands in one place only. Figures marked *(estimate)*
-rest on the macro's model, which has a typical view only and stands in at SS
-and FF.
-
-Release 1.3 builds the whole layout again, with the predicate rank rule of
-release 1.2 in the RTL and with spare cells for metal-only ECOs. Its outline,
-pin order, grid and bumps are those of releases 1.1 and 1.2.
+commit e907cbc in the record run (run record Release 1.3), and the views
+were written and checked by ``make views check-views`` in that same run. The
+ECO leaves these figures as they were, within the clock arrival change given
+under Hold ECO. The port hold figures and the taken spares under Hold ECO
+are those of release 1.4. Each figure stands in one place only. Figures
+marked *(estimate)* rest on the macro's model, which has a typical view only
+and stands in at SS and FF.
 
 Outline and pins
 ================
@@ -486,8 +490,16 @@ spare is on a scan chain or a clock net.
      - drives the net ``spare_C_R_low``
 
 The gates and the flop are LVT and the tie cells RVT, and no spare is SLVT.
-When you take one input of a NAND or AOI, the others stay high, and those of
-a NOR or OAI stay low, so each is at its non-controlling value.
+When you take one input of a NAND, the other stays high, and when you take
+one input of a NOR, XOR or buffer, the others stay low, so the gate passes
+that input (inverted by the NAND and NOR, unchanged by the XOR). An AOI22
+or OAI22 is different, because its tied inputs hold it at a constant. With
+every input high, an AOI22 whose A1 you take gives 0 whatever A1 is, and
+with every input low, an OAI22 gives 1. When you take one input of either,
+leave the other input of the same pair where it is, and move one input of
+the other pair to the group's other tie net (B1 of an AOI22 to
+``spare_C_R_low``, B1 of an OAI22 to ``spare_C_R_high``). The gate then
+inverts the input that you took.
 
 The group in column C (from 0 at the west) and row R (from 0 at the south)
 is centred within 1 um of x = 6.411 + 12 C and y = 8.985 + 12 R um, counted
@@ -506,8 +518,11 @@ the database refuses to connect or disconnect a pin of a held cell or net
 net to their logic nets, leave the others tied, and connect the output to
 the net it drives. Then hold the tie net and the gate again, so that no
 later repair resizes the gate, since a new size would change the base
-layers. Route the changed nets incrementally, as the flow's ECO stage does
-(Physical flow, section ECO).
+layers. Route only the nets that you changed, with every other net held as
+special wiring, and splice their wiring into the layout, as the hold ECO of
+release 1.4 does (``eco/route.tcl`` and ``eco/splice.py``). The router moves
+neighbouring wires and clock wires that stay regular, even FIXED or
+dont_touch ones.
 
 The flop needs its clock, reset path, scan pins and data:
 
@@ -529,6 +544,129 @@ The flop needs its clock, reset path, scan pins and data:
 - Connect D to its next-state logic. The flop has only QN, so the value
   that you read there is inverted: take the group's inverter, or fold the
   inversion into the logic that reads it.
+
+Hold ECO
+========
+
+Release 1.4 lifts the hold of the input ports that ``clk`` captures, by
+stages of spare gates between each port's buffer and its register. A stage
+stands at the register end of the port's wire and drives only the short
+stub to the register, while the port buffer keeps the long wire. The stage
+takes a buffer, an XOR2 with its other input tied low, or a pair of
+inverters, so the logic is that of release 1.3, and no group gives more than
+four gates. The ECO layout was routed with every other net held, and its
+untouched nets are wired exactly as in release 1.3.
+
+.. list-table:: Taken spares (``eco/taken.txt``), from the port's side
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Port
+     - Spare gates
+   * - ``fe_group[22]``
+     - ``spare_8_10_buf0``, ``spare_8_10_inv0``, ``spare_8_10_inv1``
+   * - ``fe_group[29]``
+     - ``spare_10_10_buf0``
+   * - ``fe_group[307]``
+     - ``spare_9_10_buf0``
+   * - ``fe_group[28]``
+     - ``spare_9_10_inv0``, ``spare_9_10_inv1``
+   * - ``fe_group[14]``
+     - ``spare_8_10_xor0``
+   * - ``fe_group[148]``
+     - ``spare_9_10_xor0``
+   * - ``fe_group[316]``
+     - ``spare_10_10_inv0``, ``spare_10_10_inv1``
+   * - ``fe_group[26]``
+     - ``spare_7_10_buf0``
+   * - ``fe_group[102]``
+     - ``spare_9_9_buf0``
+   * - ``fe_group[226]``
+     - ``spare_9_9_inv0``, ``spare_9_9_inv1``
+   * - ``fe_group[249]``
+     - ``spare_11_10_buf0``
+   * - ``fe_group[365]``
+     - ``spare_16_9_buf0``
+   * - ``fe_group[241]``
+     - ``spare_11_10_inv0``, ``spare_11_10_inv1``
+   * - ``fe_group[250]``
+     - ``spare_11_10_xor0``
+   * - ``fe_group[107]``
+     - ``spare_7_10_inv0``, ``spare_7_10_inv1``
+   * - ``fe_group[251]``
+     - ``spare_12_10_buf0``
+   * - ``fe_group[17]``
+     - ``spare_7_10_xor0``
+   * - ``fe_group[126]``
+     - ``spare_7_9_buf0``
+   * - ``rdr_target[8]``
+     - ``spare_14_6_buf0``
+   * - ``rdr_target[7]``
+     - ``spare_14_6_inv0``, ``spare_14_6_inv1``
+
+Each listed port feeds one register (``u_frontend.u_fetch_in.group[N]`` for
+``fe_group[N]``, ``u_recovery_core.u_recovery.east_target_q[N]`` for
+``rdr_target[N]``). 145 spare groups are untouched, and the 10 groups that
+gave gates keep their NAND2, NOR2, AOI22, OAI22 and flop, with their buffer,
+XOR2 or inverters where not taken.
+
+The table gives the worst hold at FF of each input interface on ``clk``, in
+the block's own timing (OpenSTA on the layout extracted with sign-off's
+rules) and at a top level through the FF Liberty view of the mode. The three
+modes give the same figures, and ``scan_in`` is shown in shift, where it is
+timed as a data input. The release 1.3 view figures come from the view check
+of its record run.
+
+.. list-table:: Worst input hold at FF, every mode (ps)
+   :header-rows: 1
+   :widths: 22 16 16 16 16
+
+   * - Interface
+     - 1.3 block
+     - 1.4 block
+     - 1.3 FF view
+     - 1.4 FF view
+   * - ``fe_group``
+     - +4.80
+     - +12.86
+     - +3.10
+     - +13.17
+   * - ``fe_valid``
+     - +63.37
+     - +62.63
+     - +65.30
+     - +66.75
+   * - ``disp_credit``
+     - +22.21
+     - +21.45
+     - +20.06
+     - +21.51
+   * - ``cmt_free``
+     - +14.20
+     - +13.45
+     - +12.12
+     - +13.57
+   * - ``rdr_valid``
+     - +15.77
+     - +15.01
+     - +14.82
+     - +16.28
+   * - ``rdr_target``
+     - +13.33
+     - +13.95
+     - +12.13
+     - +15.45
+   * - ``scan_in`` (shift)
+     - +23.28
+     - +22.52
+     - +22.82
+     - +24.26
+
+The ports that the ECO does not touch read about 0.75 ps lower in the block
+than at release 1.3. Their input delay counts from the register that the
+constraints choose as nearest the mean clock arrival, and with the ECO's
+wires that choice moved to another register. Every register's clock arrival
+at FF moved by +0.011 ps on average and by at most +0.225 ps.
 
 Power
 =====
