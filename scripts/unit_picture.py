@@ -27,7 +27,7 @@ MAX_NET_PINS = 32
 SCAN_PINS = ("SI", "SE")
 MACRO_FILL = 0xd0d0d0
 MARK = 0x00c8ff
-TAKEN = 0xff00ff
+TAKEN = 0x39ff14
 OUTLINE = 0x202020
 PAIR = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 started = time.time()
@@ -363,7 +363,7 @@ def main():
     for cell in marked:
         top.shapes(mark_layer).insert(box(cell["x"] - 0.3, cell["y"] - 0.1, cell["width"] + 0.6, cell["height"] + 0.2))
     for cell in taken:
-        top.shapes(taken_layer).insert(box(cell["x"] - 0.6, cell["y"] - 0.3, cell["width"] + 1.2, cell["height"] + 0.6))
+        top.shapes(taken_layer).insert(box(cell["x"] - 0.8, cell["y"] - 0.6, cell["width"] + 1.6, cell["height"] + 1.2))
     if args.mark:
         say(f"{len(marked)} cells marked by the prefix {args.mark}")
         if not marked:
