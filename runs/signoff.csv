@@ -64,18 +64,18 @@ hylia_drn_eco,bench_slow_credit_uops_per_cycle,5
 hylia_drn_eco,bench_uops_per_cycle,5
 hylia_drn_eco,bench_workload_end_ns,1840.71
 hylia_drn_eco,bench_workload_start_ns,138.713
-hylia_drn_eco,cell_area_um2,17108.4
+hylia_drn_eco,cell_area_um2,16928.4
 hylia_drn_eco,core_area_um2,26797.1
 hylia_drn_eco,core_aspect,1.5002
 hylia_drn_eco,die_area_um2,28259.3
 hylia_drn_eco,excepted_endpoints,180
 hylia_drn_eco,exceptions,8
-hylia_drn_eco,hold_slack_ns,0.007518
+hylia_drn_eco,hold_slack_ns,0.009127
 hylia_drn_eco,max_delays_ns,0.851
 hylia_drn_eco,period_ns,0.851
-hylia_drn_eco,power_mw,129.141
-hylia_drn_eco,setup_slack_ns,0.021431
-hylia_drn_eco,synth_cells,109874
+hylia_drn_eco,power_mw,127.867
+hylia_drn_eco,setup_slack_ns,0.034615
+hylia_drn_eco,synth_cells,109746
 hylia_drn_eco,throughput_per_lane,1
 hylia_drn_eco,timed_endpoints,79188
-hylia_drn_eco,wire_length_um,1.09807e+06
+hylia_drn_eco,wire_length_um,1.07159e+06
