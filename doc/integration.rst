@@ -20,8 +20,9 @@ Unless a row says otherwise, the layout figures below come from the routed
 layout of release 1.3, which ``make signoff`` built from a clean checkout of
 commit e907cbc in the record run (run record Release 1.3), and the views
 were written and checked by ``make views check-views`` in that same run. The
-ECO leaves these figures as they were, within the clock arrival change given
-under Hold ECO. The port hold figures and the taken spares under Hold ECO
+ECO moves these figures little. Its record run gives 127.87 mW at TT against
+127.85 mW, idle ratios of 7.05% and 7.19% against 7.00% and 7.17%, the same
+IR drop, and the clock arrival change given under Hold ECO. The port hold figures and the taken spares under Hold ECO
 are those of release 1.4. Each figure stands in one place only. Figures
 marked *(estimate)* rest on the macro's model, which has a typical view only
 and stands in at SS and FF.

@@ -12,8 +12,9 @@ change.
 Run
 ===
 
-The first steps of the hold ECO stage (``make hold-eco``) in a copy of the release 1.3 build (final DEF md5
-421a20417fcd65fc6ce03206534f408c), up to its plan:
+The first steps of the hold ECO stage (``make hold-eco``) in a copy of the
+release 1.3 build (final DEF md5 421a20417fcd65fc6ce03206534f408c), up to
+its plan:
 
 - ``scripts/extract.tcl`` extracts ``10_final.def`` with OpenROAD, the kit's
   pattern rules and the via resistances that sign-off sets (17.2 ohm a cut on
