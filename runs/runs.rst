@@ -51,3 +51,4 @@ clocks before. Area is the standard-cell area at the stage reached.
    2026-12-25, 27f32b0, hold ECO on the spare cells: 28 gates before 20 registers, 58 nets routed with every other net held; sign-off slack and frozen passed, +34.6 (sign-off), 0, +9.1 (FF sign-off; ports +12.86), , 0, 16928, 2026-12-25-release-1.4
    2026-12-25, 25ab151, CI from a clean checkout alone on the machine: PASS in 1083 s with the hold ECO stage, its checks and the routed proof, +34.6 (stage's own timing), 0, +9.1 (FF stage's own; ports +12.86), , 0, , 2026-12-25-release-1.4
    2026-12-25, ecdcf9b, make signoff --record from a clean checkout: SIGNOFF PASS hylia_drn_eco (release 1.4 figures recorded), own checks passed, +34.6 (sign-off; rank path), 0, +9.1 (FF sign-off; ports +12.86), , 0, 16928, 2026-12-25-release-1.4
+   2026-12-25, 986f30f, make signoff --release from a clean checkout: SIGNOFF PASS hylia_drn_eco (release 1.4), own checks passed, +34.6 (sign-off; rank path), 0, +9.1 (FF sign-off; ports +12.86), , 0, 16928, 2026-12-25-release-1.4
