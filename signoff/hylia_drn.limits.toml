@@ -1,7 +1,7 @@
 # Hylia-DRN sign-off limits, from the specification
 kind = "block"
 kit = "asap7"
-cells = 160000
+cells = 80000
 
 [limits]
 ir_drop_pct = 3.0
