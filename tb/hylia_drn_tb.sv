@@ -670,8 +670,8 @@ module hylia_drn_tb;
     end
   endtask
 
-  // Resets at their minimum length: rst_n 18 clk cycles, rp_rst_n 4 rp_clk cycles
-  localparam int CORE_RESET_CYCLES = 18;
+  // Resets at their minimum length: rst_n 30 clk cycles, rp_rst_n 4 rp_clk cycles
+  localparam int CORE_RESET_CYCLES = 30;
   localparam int RP_RESET_CYCLES = 4;
 
   task automatic core_reset(int length);
