@@ -10,10 +10,11 @@ bench:
 bench-two-state:
 	python3 scripts/run_bench.py --build $(BUILD)/bench_two_state --threads $(THREADS)
 
-# Unit benches of the front end and rename at W = 5
+# Unit benches of the front end, rename and the register port
 unit-benches:
 	WIDTHS=5 FRONTEND_BUILD=$(BUILD)/unit/frontend tests/frontend/run.sh
 	tests/rename/run.sh
+	REGPORT_BUILD=$(BUILD)/unit/regport tests/regport/run.sh
 
 # Reference model tests
 model-test:

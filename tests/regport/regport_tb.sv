@@ -343,11 +343,97 @@ module regport_tb;
     end
   endtask
 
+  // Follow the core copy of CONTROL at every clk edge
+  bit watch_on = 1'b0;
+  logic [1:0] watch_old;
+  logic [1:0] watch_new;
+  logic [1:0] watch_last;
+  int watch_changes;
+  int watch_strays;
+  realtime watch_taken;
+  realtime last_rise = 0;
+  string watch_trace;
+
+  always @(posedge clk) begin
+    if (watch_on && core_control !== watch_last) begin
+      watch_changes++;
+      watch_taken = last_rise;
+      watch_trace = $sformatf("%s -> %0d", watch_trace, core_control);
+      if (core_control !== watch_old && core_control !== watch_new) begin
+        watch_strays++;
+      end
+      watch_last = core_control;
+    end
+    last_rise = $realtime;
+  end
+
+  // Start following from the present value
+  task automatic watch_control(input logic [1:0] old_value, input logic [1:0] new_value);
+    watch_old = old_value;
+    watch_new = new_value;
+    watch_last = core_control;
+    watch_changes = 0;
+    watch_strays = core_control !== old_value;
+    watch_trace = $sformatf("%0d", core_control);
+    watch_on = 1'b1;
+  endtask
+
+  // Write a value and wait until the handshake is idle again
+  task automatic settle_control(input logic [1:0] value);
+    int cycles;
+    rp_write(RP_CONTROL, 32'(value));
+    wait_core_control(value, cycles);
+    repeat (8) @(posedge rp_clk);
+  endtask
+
+  // Write new_value over old_value, with rst_n low from fall to fall + length ps after the write is sampled
+  task automatic write_around_core_reset(input logic [1:0] old_value, input logic [1:0] new_value, input int fall,
+                                    input int length, output bit failed);
+    int errors_before;
+    realtime written;
+    bit on_time;
+    string when;
+    errors_before = errors;
+    settle_control(old_value);
+
+    // Sample the write at the sixth rp_clk edge and move rst_n around it
+    @(posedge rp_clk);
+    written = $realtime + 6 * RP_CLK_PS;
+    watch_control(old_value, new_value);
+    fork
+      begin
+        repeat (5) @(posedge rp_clk);
+        rp_write(RP_CONTROL, 32'(new_value));
+        on_time = control === new_value && $realtime == written + RP_CLK_PS / 2;
+      end
+      begin
+        #(6 * RP_CLK_PS + fall);
+        rst_n = 1'b0;
+        #(length);
+        rst_n = 1'b1;
+      end
+    join
+    repeat (8) @(posedge rp_clk);
+    watch_on = 1'b0;
+
+    // Check the values held and the edge of the change
+    when = $sformatf("rst_n low from %0.1f to %0.1f ns after the write", fall / 1000.0, (fall + length) / 1000.0);
+    check(on_time, $sformatf("CONTROL not written at the rp_clk edge at %0t", written));
+    check(watch_changes == 1 && watch_strays == 0 && watch_last === new_value,
+          $sformatf("core copy of CONTROL went %s, expected %0d -> %0d, %s", watch_trace, old_value, new_value, when));
+    check(watch_changes == 0 || watch_taken - written <= 6 * RP_CLK_PS,
+          $sformatf("core copy of CONTROL took %0d %0.1f ns after rp_ack, %s", watch_last, (watch_taken - written) / 1000.0,
+                    when));
+    failed = errors != errors_before;
+  endtask
+
   logic [31:0] data;
   logic [31:0] status;
   int cycles;
   int waited;
   longint mark;
+  logic [1:0] pair_old [4] = '{2'd0, 2'd2, 2'd1, 2'd3};
+  logic [1:0] pair_new [4] = '{2'd2, 2'd0, 2'd2, 2'd1};
 
   initial begin
     $display("regport_tb: reset");
@@ -599,6 +685,78 @@ module regport_tb;
     expect_read(RP_BIST_STATUS, 32'h0, "status after both resets");
     run_test(status, cycles);
     check(status[4:0] == 5'b00010, "test after both resets");
+
+    $display("regport_tb: CONTROL copy through a core reset during a hand-off");
+    for (int pair = 0; pair < 4; pair++) begin
+      logic [1:0] old_value;
+      logic [1:0] new_value;
+      int length;
+      int failures;
+      bit failed;
+      old_value = pair_old[pair];
+      new_value = pair_new[pair];
+      failures = 0;
+
+      // Pull rst_n low from 2.4 ns before to 12.6 ns after the write
+      for (int step = 0; step <= 30; step++) begin
+        write_around_core_reset(old_value, new_value, -2400 + step * 500, 16000 + (step % 5) * 1000, failed);
+        failures += failed;
+      end
+
+      // End the reset while the new value is on its way
+      for (int step = 0; step <= 30; step++) begin
+        length = 25000 + (step % 5) * 1000;
+        write_around_core_reset(old_value, new_value, step * 800 - length, length, failed);
+        failures += failed;
+      end
+      $display("regport_tb: CONTROL %0d -> %0d, %0d of 62 core resets failed", old_value, new_value, failures);
+    end
+
+    $display("regport_tb: CONTROL copy through resets without a write");
+
+    // Reset the core domain alone
+    for (int value = 0; value < 4; value++) begin
+      settle_control(2'(value));
+      watch_control(2'(value), 2'(value));
+      rst_n = 1'b0;
+      repeat (30 + value) @(posedge clk);
+      rst_n = 1'b1;
+      repeat (8) @(posedge rp_clk);
+      watch_on = 1'b0;
+      check(watch_changes == 0 && watch_strays == 0, $sformatf("core copy of CONTROL went %s through a core reset", watch_trace));
+    end
+
+    // Reset the register port alone
+    // The port runs from the third rp_clk edge after rp_rst_n rises, and a write there reaches the core domain within
+    // 6 more cycles, so the bound is 9 cycles from the edge before the rise.
+    for (int value = 0; value < 3; value++) begin
+      realtime released;
+      settle_control(2'(value));
+      watch_control(2'(value), 2'b11);
+      rp_rst_n = 1'b0;
+      repeat (4) @(posedge rp_clk);
+      released = $realtime;
+      #1;
+      rp_rst_n = 1'b1;
+      repeat (16) @(posedge rp_clk);
+      watch_on = 1'b0;
+      check(watch_changes == 1 && watch_strays == 0 && watch_last === 2'b11,
+            $sformatf("core copy of CONTROL went %s through a register port reset", watch_trace));
+      check(watch_changes == 0 || watch_taken - released <= 9 * RP_CLK_PS,
+            $sformatf("core copy of CONTROL took 3 %0.1f ns after rp_rst_n rose", (watch_taken - released) / 1000.0));
+      expect_read(RP_CONTROL, 32'h3, "CONTROL after a register port reset");
+    end
+
+    // Reset both domains
+    settle_control(2'b10);
+    reset_both();
+    repeat (12) @(posedge rp_clk);
+    expect_read(RP_CONTROL, 32'h3, "CONTROL after both resets");
+    check(core_control === 2'b11, $sformatf("core copy of CONTROL is %0d after both resets", core_control));
+    watch_control(2'b11, 2'b11);
+    repeat (20) @(posedge rp_clk);
+    watch_on = 1'b0;
+    check(watch_changes == 0, $sformatf("core copy of CONTROL went %s after both resets", watch_trace));
 
     $display("FIGURE march_cycles %0d", max_march_cycles > march_cycles ? max_march_cycles : march_cycles);
     $display("regport_tb: %0d checks, %0d errors", checks, errors);
