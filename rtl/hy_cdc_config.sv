@@ -13,9 +13,11 @@ module hy_cdc_config #(
 
   logic             valid_q;
   logic             acknowledged_q;
+  logic             fresh_q;
   logic [WIDTH-1:0] hold_q;
   logic             acknowledge;
   logic             valid_sync;
+  logic             fresh_sync;
   logic [WIDTH-1:0] value_q;
 
   // Offer held data to the core domain
@@ -42,10 +44,25 @@ module hy_cdc_config #(
     end
   end
 
+  // Mark the time from a register port reset to the first acknowledged value
+  always_ff @(posedge rp_clk) begin
+    if (rp_reset) begin
+      fresh_q <= 1'b1;
+    end else if (acknowledged_q) begin
+      fresh_q <= 1'b0;
+    end
+  end
+
   hy_sync u_sync_valid (
     .clk(clk),
     .async_in(valid_q),
     .sync_out(valid_sync)
+  );
+
+  hy_sync u_sync_fresh (
+    .clk(clk),
+    .async_in(fresh_q),
+    .sync_out(fresh_sync)
   );
 
   hy_sync u_sync_acknowledge (
@@ -55,10 +72,12 @@ module hy_cdc_config #(
   );
 
   // Sample the held data while it is valid
+  // A core reset loads the reset value only until the first value after a register port reset is taken. Later the
+  // valid is low only while a change is on its way, and the copy must keep the old value until the new one arrives.
   always_ff @(posedge clk) begin
     if (valid_sync) begin
       value_q <= hold_q;
-    end else if (reset) begin
+    end else if (reset && fresh_sync) begin
       value_q <= RESET_VALUE;
     end
   end

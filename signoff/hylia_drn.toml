@@ -59,8 +59,8 @@ reason = "the reset synchronizers are scan flops, so in test modes the reset pin
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regport.request_q", "u_bist.response_q", "u_cdc_control.valid_q", "u_cdc_control.u_sync_valid.second_q", "u_reset_core.second_q"]
-reason = "BIST start and result toggles, the CONTROL handshake and its acknowledge, and the core reset seen by the register port"
+from = ["u_regport.request_q", "u_bist.response_q", "u_cdc_control.valid_q", "u_cdc_control.fresh_q", "u_cdc_control.u_sync_valid.second_q", "u_reset_core.second_q"]
+reason = "BIST start and result toggles, the CONTROL handshake, its acknowledge and its flag of a register port reset, and the core reset seen by the register port"
 
 [[crossing]]
 scheme = "qualified"
