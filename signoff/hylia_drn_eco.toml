@@ -61,7 +61,7 @@ reason = "asynchronous reset pins, each synchronized by two flops in its own dom
 scheme = "other"
 from = ["rst_n", "rp_rst_n"]
 modes = ["shift", "bist"]
-reason = "the reset synchronizers are scan flops, so in test modes the reset pins reach them through the same two stages; reset is held inactive while shifting and during BIST"
+reason = "the reset pins feed the same two-flop synchronizers in every mode, and func mode checks those paths with the reset scheme; either reset may be asserted while shifting and during a memory test, as the same asynchronous inputs"
 
 [[crossing]]
 scheme = "synchroniser"
