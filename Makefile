@@ -18,16 +18,15 @@ RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('des
   echo rtl/hy_pkg.sv $(filter-out rtl/hy_pkg.sv,$(sort $(wildcard rtl/*_pkg.sv))) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 SDC_FILES = $(sort $(wildcard constraints/*.sdc))
 STAGES = floorplan macros pins pdn scan place
-# Layout that the hand-off views, pictures and own checks read: the hold ECO on the spare cells of the final
-# layout, or 10_final for the layout before it
-LAYOUT ?= 11_eco
+# Layout that the hand-off views, pictures and own checks read
+LAYOUT ?= 10_final
 
 export FLOW_HOME THREADS RESULTS REPORTS NETLIST LAYOUT
 export $(SYNTH_SETTINGS) $(FLOORPLAN_SETTINGS) $(MACRO_SETTINGS) $(PIN_SETTINGS) $(PDN_SETTINGS) $(SCAN_SETTINGS) $(PLACE_SETTINGS)
 export $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(ECO_SETTINGS) $(FINAL_SETTINGS) $(VIEW_SETTINGS)
 
 .PHONY: all synth cells floorplan place timing picture early check-floorplan check-slack cts route eco final views check-views \
-  layout-views route-picture unit-picture doc-picture signoff signoff-command own-checks signoff-base power-sources \
+  layout-views route-picture unit-picture doc-picture signoff signoff-command own-checks power-sources \
   check-power-sources ir-estimate clean FORCE
 all: place timing picture check-floorplan
 
@@ -197,7 +196,7 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 UNIT_PICTURE_DEF ?= $(RESULTS)/$(LAYOUT).def
 PICTURE_MARK ?= spare_
 PICTURE_MARK_LABEL ?= spare cells
-PICTURE_TAKEN ?= $(if $(filter 11_eco,$(LAYOUT)),eco/taken.txt)
+PICTURE_TAKEN ?=
 unit-picture: $(REPORTS)/$(DESIGN)_units.png
 $(STAMPS)/unit_picture: $(UNIT_PICTURE_DEF) FORCE
 	$(call stamp,$(UNIT_PICTURE_DEF) scripts/unit_picture.py $(PICTURE_TAKEN),PICTURE_MARK PICTURE_MARK_LABEL)
@@ -208,34 +207,29 @@ $(REPORTS)/$(DESIGN)_units.png: $(STAMPS)/unit_picture
 doc-picture: $(REPORTS)/$(DESIGN)_units.png
 	cp $< doc/images/$(DESIGN)_layout.png
 
-# Sign-off of the ECO layout and the project's own checks on it, side by side. OWN_CHECKS names their make
+# Sign-off of the final layout and the project's own checks on it, side by side. OWN_CHECKS names their make
 # targets, SIGNOFF_ARGS can add options such as --out, and SIGNOFF_JOBS sets the sign-off command's jobs apart
 # from the flow's threads. The sign-off command gets no prerequisite of its own, so that only one make walks the
-# stage stamps. signoff-base signs off the release 1.3 layout alone, under its own configuration and in its own
-# folder.
+# stage stamps.
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= $(THREADS)
-OWN_CHECKS ?= checks check-views check-hold-eco
-signoff: timing hold-eco views route-picture check-power-sources
+OWN_CHECKS ?= checks check-views check-port-hold
+signoff: timing final views route-picture check-power-sources
 	@$(MAKE) --no-print-directory -j 2 signoff-command own-checks
 signoff-command:
-	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 own-checks:
 ifneq ($(strip $(OWN_CHECKS)),)
 	$(MAKE) $(OWN_CHECKS) CHECK_DEF=$(RESULTS)/$(LAYOUT).def CHECK_NETLIST=$(VIEWS)/$(DESIGN).v \
 	  CHECK_SPEF=$(VIEWS)/$(DESIGN)_ss.spef
 endif
-signoff-base: final check-power-sources
-	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
-
 # Copy the layout's feed points into the sign-off configuration
 power-sources: $(RESULTS)/10_final.odb
 	python3 scripts/power_sources.py $(REPORTS)/power_sources.toml signoff/$(DESIGN).toml --write
-	python3 scripts/power_sources.py $(REPORTS)/power_sources.toml signoff/$(DESIGN)_eco.toml --write
 
 # Static IR estimate of each rail by the router's grid analysis, from the instance power of a sign-off run.
 # IR_BUMP_PITCH places a bump array of another pitch in um in place of the layout's feed points.
-IR_POWER ?= build/signoff/$(DESIGN)_eco/power/instances.tsv
+IR_POWER ?= build/signoff/$(DESIGN)/power/instances.tsv
 IR_MACRO_MW ?= 1.0
 IR_DB ?= $(RESULTS)/$(LAYOUT).odb
 IR_BUMP_PITCH ?=
@@ -257,7 +251,6 @@ ir-estimate: $(IR_DB)
 # See that the sign-off configuration holds the layout's feed points
 check-power-sources: $(RESULTS)/10_final.odb
 	python3 scripts/power_sources.py $(REPORTS)/power_sources.toml signoff/$(DESIGN).toml
-	python3 scripts/power_sources.py $(REPORTS)/power_sources.toml signoff/$(DESIGN)_eco.toml
 
 # Routed slack against the pending list
 check-slack: $(RESULTS)/9_eco.odb
@@ -300,7 +293,7 @@ clean:
 .PRECIOUS: $(STAMPS)/timing_%
 FORCE:
 
-include eco/eco.mk
+include scripts/port_hold.mk
 include sim.mk
 include scripts/checks.mk
 include tools/equiv.mk

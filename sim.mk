@@ -47,12 +47,12 @@ define ci_steps
 endef
 
 # What CI runs on every landing. The function checks and the layout share no file, so they run side by side with
-# THREADS each, and their lines mix in the log. The layout goes on from the release 1.3 flow to the hold ECO, its
-# checks and the proof of its netlist. The march on the routed netlist and the placed timing report are left to
-# make signoff, which runs them on the same layout.
+# THREADS each, and their lines mix in the log. The layout goes on to its checks, the input hold at FF and the
+# proof of its netlist. The march on the routed netlist and the placed timing report are left to make signoff,
+# which runs them on the same layout.
 CI_FUNCTION = model-test lint bench unit-benches signoff-function
 CI_LAYOUT = place check-floorplan ci-routed
-CI_ROUTED = final check-power-sources check-slack hold-eco-database check-wiring check-taken equiv-routed hold-eco-timing
+CI_ROUTED = final check-power-sources check-slack equiv-routed check-port-hold
 .PHONY: ci-function ci-layout ci-routed ci-early ci-routed-steps
 ci-function:
 	$(call ci_steps,$(CI_FUNCTION))
