@@ -122,6 +122,10 @@ macros). In shift mode both clocks must come from one source with the same
 edges, because the scan chains cross between the domains through lockup
 latches.
 
+``clk`` may stop only while no memory test is requested. Register accesses
+still complete, and a ``CONTROL`` change is taken up within its bound counted
+from the first ``clk`` edge after ``clk`` runs again.
+
 The insertion delay is the clock's arrival at the block's registers, counted
 from the clock pin with an ideal edge there. The mean is over the registers
 that the clock tree reaches (macros and clock gates left out), midway between
@@ -323,9 +327,9 @@ first edge that samples the pin high.
      - In ``clk`` cycles
      - In ``rp_clk`` cycles
    * - ``rst_n``
-     - 15 ns
-     - 18
-     - 3
+     - 25 ns
+     - 30
+     - 5
    * - ``rp_rst_n``
      - 20 ns
      - 24
@@ -334,13 +338,15 @@ first edge that samples the pin high.
 At power-up, run both clocks, pull both resets low in any order, hold each for
 at least its minimum and release them in any order. After both have ended
 ``CONTROL`` reads 0x3, the core domain uses it, and ``fe_ready`` rises on its
-own. Either reset can also be used alone, and the test section of the
-specification gives what it does to the other domain.
+own. Groups renamed before the register port's first hand-off after both
+resets may use any ``CONTROL`` value. Either reset can also be used alone,
+and the test section of the specification gives what it does to the other
+domain.
 
 A core reset empties the block and returns its 64 credits, so dispatch, commit
-and the branch unit must be reset with it. After a core reset, dispatch must
-not return a credit for a micro-op sent before it, and commit must not report
-such a micro-op.
+and the branch unit must be reset with it. Dispatch must return no credit for
+a micro-op sent before a core reset or in its first cycle, and commit must
+report no such micro-op.
 
 Register port
 =============
@@ -362,9 +368,9 @@ flight. Then proceed as follows:
 #. Write 1 to ``BIST_CTRL`` (address 0x002) bit 0.
 #. Wait for ``bist_done`` to rise, or poll ``BIST_STATUS`` (0x003) until
    ``busy`` (bit 0) is clear.
-#. If ``refused`` (bit 3) is set, the core was not empty or was reset, and
-   nothing was tested.
-#. If ``done`` (bit 1) is set, read ``fail`` (bit 2) and the per-macro flags.
+#. If ``refused`` (bit 3) is set and ``done`` (bit 1) is clear, the core was
+   not empty or was reset, and nothing was tested.
+#. If ``done`` is set, read ``fail`` (bit 2) and the per-macro flags.
 
 .. list-table:: Fail flags at W = 5
    :header-rows: 1

@@ -167,9 +167,11 @@ a BUFx4_ASAP7_75t_R and every output drives 10 fF.
      - output 20% of the period outside shift, one bit per chain
 
 No port accepts a transfer while the logic behind it is in reset. While the
-``clk`` domain is in reset, ``fe_ready`` and ``disp_valid`` are low and
-``disp_credit``, ``cmt_free`` and ``rdr_valid`` are ignored. The register
-port's behaviour in reset is given in the register section.
+``clk`` domain is in reset, ``disp_credit``, ``cmt_free`` and ``rdr_valid``
+are ignored. ``fe_ready`` is low from the first cycle of a core reset and
+``disp_valid`` from the second. Micro-ops presented in the first cycle belong
+to the stream that the reset ends. The register port's behaviour in reset is
+given in the register section.
 
 Fetch groups
 ============

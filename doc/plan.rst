@@ -45,11 +45,11 @@ at W = 5, so W = 5 was taken. Its count lies about 20% above the estimate of
 moved it to about 101,000 cells (100,966 at the placed trial). The counts and
 their split by unit are recorded with the runs.
 
-The sign-off limits set the cell ceiling of the size check at 160,000 cells.
-That ceiling is twice the estimate of about 80,000, because synthesis settings
-alone move the count by about half. The estimate and the planned size at
-W = 5 above are the sizes that the design is judged by, and the ceiling only
-bounds the check.
+The sign-off limits hold the requirements' estimate of 80,000 cells, and the
+size check allows 1.5 times that, so its bar is 120,000 cells. Release 1.4's
+synthesized netlist had 109,746 cells, under the bar. The estimate and the
+planned size at W = 5 above are the sizes that the design is judged by, and
+the bar only bounds the check.
 
 The budget below includes the review's recount of the free lists, reference
 counts and move-elimination ports. It puts W = 8 near 110,000 cells, so you
@@ -349,8 +349,8 @@ cycles later.
 
 A throughput of W micro-ops per cycle therefore needs 5 x W credits, 40 at
 W = 8. The dispatch buffer holds 64 micro-ops, which is the credit count after
-reset. A full-width stream can thus stay up to 3 more cycles in dispatch
-before the credits limit it.
+reset. A full-width stream can thus stay up to 3 more cycles in dispatch at
+W = 8 (7 at W = 5) before the credits limit it.
 
 Predicate tag turnaround
 ------------------------

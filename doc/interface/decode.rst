@@ -30,12 +30,11 @@ Notation         Meaning
 
 A destination ``X(31)`` means no destination: the micro-op gets destination
 class none with ``dst_tag`` zero and allocates no tag. A source ``X(31)`` is a
-register source of class none, which reads as zero, and is sent as
-``{CLS_NONE, 4'b0, 5'd31}`` with its ``src_reg`` bit set.
+register source of class none, which reads as zero and is sent as all zeros.
 
 The function code ``func[10:0]`` is ``{family[4:0], flags, sub[4:0]}``. The
 ``flags`` bit is set in every micro-op whose destination is ``NZCV``. The
-families are numbered as ``F_*`` in ``rtl/hy_pkg.sv``.
+decoded forms table gives the code of each family.
 
 Register sources fill ``src0`` first, then ``src1``, then ``src2``, and are
 flagged in ``src_reg``. The immediate ``I`` of a micro-op fills ``imm[13:0]``
@@ -57,207 +56,241 @@ whatever its instruction bits.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 26 10 16 18 16
+   :widths: 14 6 24 10 15 17 14
 
    * - Family
+     - Code
      - Match
      - ``sub``
      - Destination
      - Sources
      - Immediate ``I``
    * - ``F_FAULT``
+     - 1
      - fault code not zero
      - ``{3'b0, fault}``
      - none
      - none
      - ``{meta, taken, instr}`` (41 bits)
    * - ``F_ADDI``
+     - 2
      - ``instr[28:23] = 100010``
      - ``{2'b0, sf, op, S}``
      - S: ``X(Rd)``, else ``XSP(Rd)``
      - ``XSP(Rn)``
      - ``{sh, imm12}`` (13)
    * - ``F_LOGI``
+     - 3
      - ``instr[28:23] = 100100``
      - ``{2'b0, sf, opc}``
      - ANDS: ``X(Rd)``, else ``XSP(Rd)``
      - ``X(Rn)``
      - ``{N, immr, imms}`` (13)
    * - ``F_MOVW``
+     - 4
      - ``instr[28:23] = 100101``, ``opc`` not ``01``
      - ``{2'b0, sf, opc}``
      - ``X(Rd)``
      - MOVK: ``X(Rd)``, else none
      - ``{hw, imm16}`` (18)
    * - ``F_ADR``
+     - 5
      - ``instr[28:24] = 10000``
      - ``{4'b0, op}``
      - ``X(Rd)``
      - none
      - ``{immhi, immlo}`` (21)
    * - ``F_LOGR``
+     - 6
      - ``instr[28:24] = 01010``
      - ``{1'b0, sf, opc, N}``
      - ``X(Rd)``
      - ``X(Rn)``, ``X(Rm)``; a move: ``X(Rm)``, ``X(31)``
      - ``{shift, imm6}`` (8)
    * - ``F_ADDR``
+     - 7
      - ``instr[28:24] = 01011``, ``instr[21] = 0``
      - ``{2'b0, sf, op, S}``
      - ``X(Rd)``
      - ``X(Rn)``, ``X(Rm)``
      - ``{shift, imm6}`` (8)
    * - ``F_ADDX``
+     - 8
      - ``instr[28:24] = 01011``, ``instr[21] = 1``
      - ``{2'b0, sf, op, S}``
      - S: ``X(Rd)``, else ``XSP(Rd)``
      - ``XSP(Rn)``, ``X(Rm)``
      - ``{option, imm3}`` (6)
    * - ``F_ADC``
+     - 9
      - ``instr[28:21] = 11010000``
      - ``{2'b0, sf, op, S}``
      - ``X(Rd)``
      - ``X(Rn)``, ``X(Rm)``, ``NZCV``
      - none
    * - ``F_CSEL``
+     - 10
      - ``instr[28:21] = 11010100``
      - ``{1'b0, sf, op, instr[11:10]}``
      - ``X(Rd)``
      - ``X(Rn)``, ``X(Rm)``, ``NZCV``
      - ``cond`` (4)
    * - ``F_CCMP``
+     - 11
      - ``instr[28:21] = 11010010``
      - ``{2'b0, sf, op, instr[11]}``
      - ``NZCV``
      - register form: ``X(Rn)``, ``X(Rm)``, ``NZCV``; immediate form (``instr[11] = 1``): ``X(Rn)``, ``NZCV``
      - register form ``{cond, nzcv}`` (8); immediate form ``{imm5, cond, nzcv}`` (13)
    * - ``F_DP3``
+     - 12
      - ``instr[28:24] = 11011``
      - ``{sf, instr[23:21], instr[15]}``
      - ``X(Rd)``
      - ``X(Rn)``, ``X(Rm)``, ``X(Ra)``
      - none
    * - ``F_DP12``
+     - 13
      - ``instr[28:21] = 11010110``
      - ``{3'b0, sf, instr[30]}``
      - ``X(Rd)``
      - two-source (``instr[30] = 0``): ``X(Rn)``, ``X(Rm)``; one-source: ``X(Rn)``
      - ``{instr[20:16], instr[15:10]}`` (11)
    * - ``F_BCOND``
+     - 14
      - ``instr[31:24] = 01010100``, ``instr[4] = 0``
      - ``5'b0``
      - none
      - ``NZCV``
      - ``{imm19, cond, taken, meta}`` (32)
    * - ``F_CB``
+     - 15
      - ``instr[30:25] = 011010``
      - ``{3'b0, sf, op}``
      - none
      - ``X(Rt)``
      - ``{imm19, taken, meta}`` (28)
    * - ``F_TB``
+     - 16
      - ``instr[30:25] = 011011``
      - ``{4'b0, op}``
      - none
      - ``X(Rt)``
      - ``{b5, b40, imm14, taken, meta}`` (29)
    * - ``F_B``
+     - 17
      - ``instr[30:26] = 00101``
      - ``{4'b0, op}``
      - BL: ``X(30)``, else none
      - none
      - ``{imm26, taken, meta}`` (35)
    * - ``F_BR``
+     - 18
      - ``instr[31:23] = 110101100``, ``instr[22:21]`` not ``11``, ``instr[20:10] = 11111000000``, ``instr[4:0] = 0``
      - ``{3'b0, instr[22:21]}``
      - BLR: ``X(30)``, else none
      - ``X(Rn)``
      - ``{taken, meta}`` (9)
    * - ``F_LDST``
+     - 19
      - ``instr[29:27] = 111``, ``instr[25:24] = 01``
      - ``{V, size, opc}``
      - load: ``R(Rt)``; prefetch: none
      - load: ``XSP(Rn)``; store: ``XSP(Rn)``, ``R(Rt)``
      - ``imm12`` (12)
    * - ``F_LDSTI``
+     - 20
      - ``instr[29:27] = 111``, ``instr[25:24] = 00``, ``instr[21] = 0``
      - ``{V, size, opc}``
      - see cracking
      - see cracking
      - ``{instr[11:10], imm9}`` (11)
    * - ``F_LDP``
+     - 21
      - ``instr[29:27] = 101``, ``instr[25] = 0``
      - ``{V, opc, L, second}``
      - see cracking
      - see cracking
      - ``{instr[24:23], imm7}`` (9)
    * - ``F_LDM``
+     - 22
      - ``instr[31] = 0``, ``instr[29:24] = 001100``, ``instr[21] = 0``, ``opcode`` one of the seven below
      - ``{L, index[1:0], 2'b0}``
      - see cracking
      - see cracking
      - ``{Q, opcode, size}`` (7)
    * - ``F_FP`` three-same
+     - 23
      - ``instr[31] = 0``, ``instr[28:24] = 01110``, ``instr[21] = 1``, ``instr[10] = 1``
      - ``5'd0``
      - ``V(Rd)``
      - ``V(Rn)``, ``V(Rm)``
      - ``{Q, U, size, instr[15:11]}`` (9)
    * - ``F_FP`` two-source
+     - 23
      - ``instr[31:24] = 00011110``, ``instr[21] = 1``, ``instr[11:10] = 10``
      - ``5'd1``
      - ``V(Rd)``
      - ``V(Rn)``, ``V(Rm)``
      - ``{ptype, instr[15:12]}`` (6)
    * - ``F_FP`` compare
+     - 23
      - ``instr[31:24] = 00011110``, ``instr[21] = 1``, ``instr[13:10] = 1000``, ``instr[2:0] = 0``
      - ``5'd2``
      - ``NZCV``
      - ``V(Rn)``, and ``V(Rm)`` unless ``instr[3] = 1``
      - ``{ptype, instr[4:3]}`` (4)
    * - ``F_FP`` three-source
+     - 23
      - ``instr[31:24] = 00011111``
      - ``5'd3``
      - ``V(Rd)``
      - ``V(Rn)``, ``V(Rm)``, ``V(Ra)``
      - ``{ptype, instr[21], instr[15]}`` (4)
    * - ``F_SVE_BIN``
+     - 24
      - ``instr[31:24] = 00000100``, ``instr[21] = 0``, ``instr[15:13] = 000``
      - ``5'd0``
      - ``V(Rd)``
      - ``V(Rd)``, ``V(Rn)``, ``P(instr[12:10])``
      - ``{size, instr[20:16]}`` (7)
    * - ``F_SVE_PRFX``
+     - 25
      - ``instr[31:10] = 0000010000100000101111``
      - ``5'd0``
      - ``V(Rd)``
      - ``V(Rn)``
      - none
    * - ``F_SVE_LOG``
+     - 26
      - ``instr[31:24] = 00000100``, ``instr[21] = 1``, ``instr[15:10] = 001100``
      - ``5'd0``
      - ``V(Rd)``
      - ``V(Rn)``, ``V(Rm)``
      - ``instr[23:22]`` (2)
    * - ``F_SVE_PTRUE``
+     - 27
      - ``instr[31:24] = 00100101``, ``instr[21:17] = 01100``, ``instr[15:10] = 111000``, ``instr[4] = 0``
      - ``5'd0``
      - ``P(instr[3:0])``
      - none
      - ``{size, instr[9:5]}`` (7)
    * - ``F_SVE_WHILE``
+     - 28
      - ``instr[31:24] = 00100101``, ``instr[21] = 1``, ``instr[15:13] = 000``
      - ``5'd0``
      - ``P(instr[3:0])``
      - ``X(Rn)``, ``X(Rm)``
      - ``{size, instr[12:10], instr[4]}`` (6)
    * - ``F_SVE_CMP``
+     - 29
      - ``instr[31:24] = 00100100``, ``instr[21] = 0``
      - ``5'd0``
      - ``P(instr[3:0])``
      - ``V(Rn)``, ``V(Rm)``, ``P(instr[12:10])``
      - ``{size, instr[15:13], instr[4]}`` (6)
    * - ``F_OTHER``
+     - 0
      - anything else
      - ``5'd0``
      - none
@@ -309,7 +342,7 @@ last.
      - flags micro-op, then the predicate micro-op
    * - ``F_LDSTI`` load with ``instr[11:10] = 01`` or ``11``
      - 2
-     - load (destination ``R(Rt)``, source ``XSP(Rn)``), then the writeback micro-op ``F_WB`` with ``sub = 0`` (destination and source ``XSP(Rn)``, the same immediate)
+     - load (destination ``R(Rt)``, source ``XSP(Rn)``), then the writeback micro-op ``F_WB`` (family 30) with ``sub = 0`` (destination and source ``XSP(Rn)``, the same immediate)
    * - ``F_LDSTI`` store with writeback
      - 1
      - destination ``XSP(Rn)``, sources ``XSP(Rn)``, ``R(Rt)``
@@ -343,7 +376,8 @@ bits that the source does not hold, so they are never eliminated. For the X
 move the micro-op names ``X(Rm)`` in ``src0`` and the zero register in
 ``src1``, which is the same operation because ORR is commutative. Rename
 decides whether a flagged move is eliminated; an eliminated move is sent with
-``func = {F_MOVE, 5'b0, vector}`` and the source's tag as its destination tag.
+``func = {F_MOVE, 5'b0, vector}``, where ``F_MOVE`` is family 31, and the
+source's tag as its destination tag.
 
 Fusion
 ------

@@ -100,8 +100,8 @@ registers and to unused bits are ignored, and unused bits read as zero.
    * - 0x000
      - ``ID``
      - R
-     - 0x4859_0108
-     - 0x4859_0100 plus the rename width W (8)
+     - 0x4859_0100 plus W (0x4859_0105 at W = 5)
+     - identifies the block and its rename width W
    * - 0x001
      - ``CONTROL``
      - R/W
@@ -126,7 +126,7 @@ registers and to unused bits are ignored, and unused bits read as zero.
      - ``BIST_FAIL1``
      - R
      - 0
-     - bit j is the fail flag of macro 32 + j, for macros 32 to 26 + W - 1 (bits 0 and 1 at W = 8)
+     - bit j is the fail flag of macro 32 + j, for macros 32 to 26 + W - 1 (none below W = 7)
    * - 0x006
      - ``SCRATCH``
      - R/W
@@ -234,12 +234,12 @@ ignores ``cmt_free`` and ``rdr_valid``.
    * - test ran, every macro passed
      - 0
      - 1
-     - 0
+     - 0, or 1 after a start refused while it ran
      - all zero
    * - test ran, some macros failed
      - 0
      - 1
-     - 0
+     - 0, or 1 after a start refused while it ran
      - one flag per failing macro, ``fail`` set
    * - refused by the core domain (not empty)
      - 0
@@ -281,7 +281,7 @@ Requests that meet
    * - Case
      - Outcome
    * - start request while ``busy`` is set
-     - refused at once: ``refused`` is set, and the running test goes on and reports its own result as usual
+     - refused at once: ``refused`` is set and stays set, and the running test goes on and reports its own result, so ``done`` and ``refused`` are both set
    * - start request while ``core_reset`` is set
      - refused at once: ``refused`` is set and nothing reaches the core domain
    * - start request while the core domain holds micro-ops, checkpoints or groups
@@ -289,7 +289,7 @@ Requests that meet
    * - start request in the first cycles of a core reset, before ``core_reset`` is seen
      - accepted by the port, then ended as refused once ``core_reset`` is seen
    * - core reset while a test runs
-     - the test stops, ``busy`` clears and ``refused`` is set once ``core_reset`` is seen. The macros' contents are undefined
+     - the test stops, ``busy`` clears and ``refused`` is set once ``core_reset`` is seen. The macros' contents are undefined. A result that reaches the register port before ``core_reset`` is seen is reported as usual
    * - register port reset while a test runs
      - the core domain stops the test and releases ``fe_ready`` within 4 ``clk`` cycles of seeing the request drop. The status reads as after reset
    * - any access while the core domain is in reset

@@ -342,8 +342,9 @@ global placement the flops are ordered and stitched into 16 chains:
 3. The order is cut into 16 chains whose lengths differ by one flop at most.
 4. Where a chain passes from one domain to the other, a low-transparent latch
    (DLLx1) on the launching flop's clock holds the data for half a cycle.
-5. A chain that would end on a synchronizer's first stage (a flop fed by a
-   reset port or by the other domain) swaps that flop with an earlier one.
+5. A synchronizer's first stage (a flop fed by a reset port or by the other
+   domain) that would end a chain, or its domain's run in a chain, is swapped
+   with the nearest earlier flop of its domain that is no first stage.
 6. ``scan_in[i]`` drives the first SI, and the last QN drives ``scan_out[i]``
    through the port's buffer, in place of the tie cell.
 
@@ -588,4 +589,4 @@ layout after a metal-only ECO fails them on each cell that the ECO took.
 
 It does not trace clock domains along the chains or find synchronizers. The
 placement stage stops with an error when it cannot place a lockup latch or
-keep a first stage off a chain's end.
+keep a first stage off the end of a chain or of its domain's run.

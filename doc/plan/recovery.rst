@@ -62,9 +62,9 @@ the number of free entries (0 to 64 x W). Both are registers and already count
 a group that advanced into RN in the previous cycle. The head advances by
 ``rn_count`` at the edge at which ``rn_enter`` is high. ``cmt_count`` is
 registered first, so the tail and the free count take a commit one cycle
-after it is reported, or later when a redirect is applied in that cycle
-(see the special cases). This keeps the commit count's adder out of the free
-count's sums.
+after ``cmt_count`` shows it, or later when a redirect is applied in that
+cycle (see the special cases). This keeps the commit count's adder out of
+the free count's sums.
 
 Positions repeat every 64 x W entries, and a full log has its head equal to
 its tail. Every age comparison therefore uses sequence numbers instead, which

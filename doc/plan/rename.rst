@@ -304,10 +304,12 @@ these holds. Every term comes from registers.
 - ``log_free`` is below the group's micro-op count,
 - the credit counter is below the group's micro-op count.
 
-A group that waits in RD makes its decisions again in every cycle from the
-registers of that cycle, so it never enters RN with a stale map or count.
-``rd_ready`` is high when RD is empty or its group advances, and low while
-``rn_hold`` or ``rn_squash`` is high.
+A report on ``cmt_free`` in cycle c counts in ``log_free`` from cycle c + 3,
+or later when a redirect is applied in cycle c + 2. A group that waits in RD
+makes its decisions again in every cycle from the registers of that cycle, so
+it never enters RN with a stale map or count. ``rd_ready`` is high when RD is
+empty or its group advances, and low while ``rn_hold`` or ``rn_squash`` is
+high.
 
 Squash
 ------

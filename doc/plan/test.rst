@@ -15,9 +15,9 @@ wrapper holds a two-input multiplexer on the macro's ``ce_in``, ``we_in``,
 sticky fail flop is set when a checked read differs from the expected word.
 The functional path therefore gains one multiplexer level and nothing else.
 
-The controller (``hy_bist``) drives all 34 macros in parallel with one
-address, one operation and one data bit, which is replicated to the 28 bits.
-It runs a March C-, one operation per cycle:
+The controller (``hy_bist``) drives all 26 + W macros (31 at W = 5) in
+parallel with one address, one operation and one data bit, which is
+replicated to the 28 bits. It runs a March C-, one operation per cycle:
 
 .. list-table::
    :header-rows: 1
@@ -109,18 +109,18 @@ Scan
 
 Every flop except those inside the macros is replaced by a scan flop after
 the floorplan and stitched into one of 16 chains, ordered by placement after
-the first global placement. The chains are balanced within 5%, about 750 flops
-each at W = 8. ``scan_en`` holds every clock gate open (``test_enable``), and
+the first global placement. The chains are balanced within 5%, about 770 flops
+each at W = 5. ``scan_en`` holds every clock gate open (``test_enable``), and
 in shift mode both clocks run at 10 ns with the same edges.
 
 The rules for stitching are:
 
 - A chain changes clock domain only through a lockup latch, which is open in
   the low phase of the clock of the flop before it.
-- The two stages of every synchronizer are stitched next to each other, first
-  stage before second, so the first stage still drives nothing but the second.
-- No chain ends on a synchronizer's first stage, because it would then drive
-  ``scan_out`` as well.
+- A synchronizer's first stage never ends a chain, nor its domain's run in a
+  chain, where ``scan_out`` or a lockup latch would read it. It may drive the
+  scan input of the next flop of its domain, which is deselected while
+  ``scan_en`` is low.
 - ``scan_out`` is tied low in the RTL and is connected by stitching.
 
 Clock domains and crossings
@@ -159,6 +159,10 @@ no hold check.
      - ``rp_clk``
      - synchronizer
      -
+   * - ``u_cdc_control.fresh_q``
+     - ``rp_clk``
+     - synchronizer
+     -
    * - ``u_cdc_control.hold_q`` (2 bits)
      - ``rp_clk``
      - held data
@@ -179,7 +183,7 @@ no hold check.
      - ``clk``
      - held data
      - synchronized ``response_q``
-   * - fail flops of the 34 wrappers
+   * - fail flops of the 26 + W wrappers (31 at W = 5)
      - ``clk``
      - held data
      - synchronized ``response_q``
@@ -194,6 +198,13 @@ Configuration uses a four-phase handshake. The ``rp_clk`` side drops
 it may change again. The ``clk`` side loads its copy from ``hold_q`` in every
 cycle in which the synchronized ``valid_q`` is high, so ``hold_q`` is stable
 for at least two core cycles around every sample.
+
+A register port reset sets ``fresh_q``, which is cleared once the first value
+after the reset has been acknowledged and reaches the core domain through a
+synchronizer of its own (``u_cdc_control.u_sync_fresh``). A core reset loads
+0x3 into the copy only while the synchronized ``fresh_q`` is high. At any
+other time a core reset leaves the copy as it is, so a change on its way still
+reaches it at one ``clk`` edge.
 
 The memory test also uses a four-phase handshake. ``request_q`` stays high
 until the register port has copied the result, and ``response_q`` stays high
@@ -215,8 +226,9 @@ held data of every crossing and the macros' fail flops, are not.
 While a domain is in reset no port behind it accepts a transfer: ``fe_ready``
 is low, ``cmt_free``, ``rdr_valid`` and ``disp_credit`` are ignored, and
 ``rp_ack`` stays low. The ``fe_ready`` register is masked by the synchronized
-core reset, so that it is low from the first cycle of reset. Nothing but the
-second stage reads a synchronizer's first stage, which can be metastable.
+core reset, so that it is low from the first cycle of reset. While
+``scan_en`` is low, nothing but the second stage reads a synchronizer's first
+stage, which can be metastable.
 
 .. list-table::
    :header-rows: 1
@@ -227,17 +239,25 @@ second stage reads a synchronizer's first stage, which can be metastable.
      - What the other domain sees
    * - ``rst_n``
      - empties every stage, the rename log and the checkpoints, restores the map tables, free lists and credits, and stops a running memory test
-     - ``BIST_STATUS.core_reset`` is set while the reset lasts. A pending or running test ends as refused. Registers keep their values, and the core's copy of ``CONTROL`` is reloaded from ``CONTROL``
+     - ``BIST_STATUS.core_reset`` is set while the reset lasts. A pending or running test ends as refused. Registers keep their values. The core's copy of ``CONTROL`` keeps its value, and a change on its way still reaches it
    * - ``rp_rst_n``
      - returns every register to its reset value and drops a start request
      - the core's copy of ``CONTROL`` returns to 0x3 through the handshake, and a running memory test stops. Core traffic goes on
 
 The minimum lengths below cover the two synchronizer stages, at least one
-cycle of reset, and the other domain's view. ``rst_n`` must be seen by the
-``rp_clk`` domain, which takes 2 ``rp_clk`` cycles. ``rp_rst_n`` must hold
-the start request and the configuration valid low until the core domain and
-the returning acknowledge have seen them, which takes 3 ``clk`` cycles and 2
-``rp_clk`` cycles.
+cycle of reset, and the other domain's view. ``rst_n`` must end a pending or
+running memory test, which takes the way to the ``rp_clk`` domain and back.
+The register port drops its start request at the ``rp_clk`` edge after it
+sees the core reset, and the core domain must see the request low before it
+runs again, because the test controller arms on the level of the
+synchronized request. With one late edge in each synchronizer, the core
+domain is in reset 2.55 ns after the pin falls, the register port sees it by
+17.55 ns and drops the request by 22.55 ns, and the core domain sees the
+request low by 25.1 ns. The domain stays in reset for at least a core cycle
+after the pin rises, so the pin must stay low for at least 24.3 ns.
+``rp_rst_n`` must hold the start request and the configuration valid low
+until the core domain and the returning acknowledge have seen them, which
+takes 3 ``clk`` cycles and 2 ``rp_clk`` cycles.
 
 .. list-table::
    :header-rows: 1
@@ -248,9 +268,9 @@ the returning acknowledge have seen them, which takes 3 ``clk`` cycles and 2
      - In ``clk`` cycles
      - In ``rp_clk`` cycles
    * - ``rst_n``
-     - 15 ns
-     - 18
-     - 3
+     - 25 ns
+     - 30
+     - 5
    * - ``rp_rst_n``
      - 20 ns
      - 24

@@ -72,9 +72,9 @@ checks below apply in every cycle of every run.
    * - Output
      - Rule
    * - ``disp_valid``
-     - low while the core domain is in reset. Valid lanes contiguous from
-       lane 0. No micro-op beyond the credits (at most 64 presented and not
-       returned). From cycle 2 after a redirect, only micro-ops of groups
+     - low from the second cycle of a core reset to its end. Valid lanes
+       contiguous from lane 0. No micro-op beyond the credits (at most 64
+       presented and not returned). From cycle 2 after a redirect, only micro-ops of groups
        taken from the edge that ends cycle 2
    * - ``disp_uop``, decode
      - each valid lane names its instruction by fetch tag and slot, in
