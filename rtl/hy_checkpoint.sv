@@ -95,7 +95,7 @@ module hy_checkpoint
   logic [CKPT_COUNT-1:0]                  pointer_write;
   logic [SEQ_BITS-1:0]                    write_pointer;
   logic [LOG_PTR_BITS-1:0]                write_offset;
-  logic [2:0]                             write_step;
+  logic [ENTER_BITS-1:0]                  write_step;
   logic [CKPT_COUNT-1:0]                  committed_q;
   logic [CKPT_COUNT-1:0]                  committed_next;
   logic                                   committed_clk;
@@ -357,9 +357,9 @@ module hy_checkpoint
 
   // Pointer array
   // Each entry holds the sequence number of the log position just after its branch.
-  // The offset lies in 1 to W and LOG_DEPTH is a multiple of 8, so the low three bits give it.
+  // The offset lies in 1 to W and LOG_DEPTH is a multiple of 64, so the low bits that hold W give it across the wrap.
   assign write_offset = position_minus(ckpt_wr_ptr, COUNT_BITS'(out_base_pos));
-  assign write_step = ckpt_wr_ptr[2:0] - out_base_pos[2:0];
+  assign write_step = ckpt_wr_ptr[ENTER_BITS-1:0] - out_base_pos[ENTER_BITS-1:0];
   assign write_pointer = out_base_seq + SEQ_BITS'(write_step);
 
   for (genvar entry = 0; entry < CKPT_COUNT; entry++) begin : g_pointer
