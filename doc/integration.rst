@@ -362,8 +362,11 @@ Memory test
 
 The March C- covers all 26 + W macros (31 at W = 5) in parallel at the core
 clock. To run it, you drain the core first, because the test starts only with
-no micro-op between rename and commit, no live checkpoint and no group in
-flight. Then proceed as follows:
+no micro-op between rename and commit, no held checkpoint and no group in
+flight. Stop fetch, let commit report every micro-op, and wait at least 12
+``rp_clk`` cycles (60 ns) after the last report, because the core releases
+checkpoints one per cycle after their branches are reported. Then proceed as
+follows:
 
 #. Write 1 to ``BIST_CTRL`` (address 0x002) bit 0.
 #. Wait for ``bist_done`` to rise, or poll ``BIST_STATUS`` (0x003) until

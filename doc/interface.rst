@@ -331,11 +331,17 @@ order rather than expect particular numbers.
 - The first conditional branch of a group (``F_BCOND``, ``F_CB``, ``F_TB`` or
   a fused compare and branch) takes a checkpoint if one is free. Other
   branches of the group, and a branch while no checkpoint is free, get
-  ``ckpt_valid`` clear. An index is never held by two live checkpoints.
+  ``ckpt_valid`` clear. An index is never held by two checkpoints at once.
 
 A micro-op is live from the cycle in which it is presented until it is
 reported in ``cmt_free`` or squashed by a redirect. A checkpoint is live while
-the branch that took it is live.
+the branch that took it is live. A checkpoint is held from its branch's
+rename until it is released. Checkpoints are released oldest first, one per
+cycle, once the log tail reaches their pointer, which is when their branch is
+reported, so a checkpoint can stay held up to 60 cycles after that report,
+and a held checkpoint can't be taken. The count runs from the ``clk`` edge
+that samples the report to the edge that releases the checkpoint, and each
+cycle in that time in which a redirect is applied adds one.
 
 Credits
 -------
@@ -391,7 +397,8 @@ The core must keep these rules.
 
 The block frees each reported old tag (integer and vector tags through their
 reference counts), advances the log tail by the number of valid slots and
-releases every checkpoint whose log pointer the tail has passed.
+releases the checkpoints that the tail has reached, as Rename results
+describes.
 
 Redirects
 =========

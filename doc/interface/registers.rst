@@ -217,9 +217,14 @@ A request is accepted when ``busy`` is clear and ``core_reset`` is clear.
 Accepting it sets ``busy`` and clears ``done``, ``fail``, ``refused``,
 ``BIST_FAIL0`` and ``BIST_FAIL1``, all at the edge that samples the write.
 The core domain then starts the test only when it is empty: no micro-op
-between rename and commit (the rename log is empty), no live checkpoint, no
+between rename and commit (the rename log is empty), no held checkpoint, no
 group in any stage, no walk or restore, and no group taken at the north port
-while it decides. While the test runs, ``fe_ready`` is low and the core
+while it decides. It decides 5 ns plus two ``clk`` cycles after the ``rp_clk``
+edge that samples the start, at the earliest. Because a checkpoint stays held
+for a while after its branch is reported, a start must be sampled at least
+45 ns after the ``clk`` edge that samples the last commit report, and 52 ns if
+redirects were applied while the last reports were given, or it can be
+refused. While the test runs, ``fe_ready`` is low and the core
 ignores ``cmt_free`` and ``rdr_valid``.
 
 .. list-table::
@@ -260,8 +265,8 @@ practice). A refusal by the core domain clears ``busy`` within 12 ``rp_clk``
 cycles.
 
 After a test every macro holds zeros. This is never read as core state,
-because the start condition guarantees that no checkpoint or log entry is
-live.
+because the start condition guarantees that no checkpoint is held and no
+log entry is live.
 
 Each macro is clocked through a clock gate of its own, enabled by the chip
 enable that reaches the macro after the test multiplexer. A macro therefore

@@ -115,7 +115,7 @@ are pending, the youngest ones, and a pending checkpoint is never released
 by the tail.
 
 Each entry has a sticky flag that is set once the log tail reaches its
-pointer and cleared when the entry is written. The oldest live checkpoint is
+pointer and cleared when the entry is written. The oldest held checkpoint is
 released when its flag is set, one per cycle. Checkpoints can commit faster
 than that for a few cycles, and the flag keeps the release exact while they
 wait.
@@ -197,7 +197,7 @@ adds.
 A checkpoint redirect releases every checkpoint younger than the named one by
 setting the ring head to ``ckpt_idx`` + 1. A log redirect releases the pending
 checkpoints in cycle 2. From cycle 3 it then reads the pointer of the youngest
-live checkpoint once per cycle and releases it while the pointer lies after
+held checkpoint once per cycle and releases it while the pointer lies after
 the new head, one per cycle. Each pointer is compared with the new head in
 the cycle after its read and acted on in the cycle after that. The compare
 takes the new head from the log's head register, loaded in cycle 3. Rename is
@@ -289,9 +289,9 @@ the trim. A last row without destination ends the hold one cycle earlier.
      - one cycle later
      - three cycles later
    * - second redirect in cycle c
-     - as above from cycle c, with the rows still to walk
-     -
-     -
+     - the later of c + 6 + N and, for a log redirect, c + 7 + K
+     - one cycle later
+     - three cycles later
 
 The front end adds its own bound. A group taken at the edge that ends cycle
 s is taken by rename in cycle s + 7 at the earliest and seen by dispatch in
@@ -327,12 +327,22 @@ follow.
   redirect, the cycle in which the last presented row is accepted or the
   last row without destination is captured, and the last cycle of the trim.
   ``rn_hold`` is low from the second cycle after it.
-- A second redirect in cycle c squashes in c + 1 and is applied in c + 2,
-  where no row is captured. The row that was due is read again and arrives
-  in c + 4, or in c + 3 when it was already being read again. The trim acts
-  in no squash or apply cycle. A log redirect starts it again with its first
-  act in c + 5, and the checkpoints that the first trim had still to release
-  are released by the new one. A checkpoint redirect ends the trim.
+- A second redirect in cycle c, before rename has taken a group of the new
+  path, squashes in c + 1 and is applied in c + 2, where no row is captured.
+  N counts the rows that the walk still reads after cycle c + 1, from the row
+  below its position down to the row of the new head. Rows that the first
+  walk captured up to c + 1 do not count, and a row that it has partly read
+  counts once. The first of these rows arrives in c + 4, or in c + 3 when its
+  read was started in c + 1. That happens for a second redirect in cycle 1,
+  whose first row comes from the read started in the first one's apply
+  cycle, and for a row that is being read again after a refusal. The trim
+  acts in no squash or apply cycle. A log redirect starts it again with its
+  first act in c + 5, and K counts the held checkpoints whose pointer lies
+  after its new head: those that the first trim had not released by cycle c,
+  and those of the entries that the second redirect squashes. A checkpoint
+  redirect ends the trim. A restore still pending from the first redirect
+  ends by cycle 3 and the second one's own restore in c + 3, and the front
+  end's bound of c + 9 covers both.
 
 As an example, a checkpoint redirect that squashes 24 entries from a head at
 lane 1 of row 35 walks six rows (35 to 30). The rows are captured in cycles
@@ -397,7 +407,7 @@ group in RD, RN or OUT and no commit or redirect, no gated clock runs and
 every macro has its enable low.
 
 ``recovery_idle`` is high when no redirect, restore, trim or walk is in
-progress, the log is empty and no checkpoint is live. The memory test start
+progress, the log is empty and no checkpoint is held. The memory test start
 needs it.
 
 Verification
