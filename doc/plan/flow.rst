@@ -120,6 +120,18 @@ the ``clk`` tree is about 90 ps later than the ``rp_clk`` tree. Without them
 four crossings into synchronizers missed hold in shift by up to 93 ps. Port budgets count from the mean clock arrival at the registers
 (``at_mean_arrival``), which is the clock source until the tree is built.
 
+The flow SDC also gives the inputs that ``clk`` captures (``fe_valid``,
+``fe_group``, ``disp_credit``, ``cmt_free``, ``rdr_valid``, ``rdr_target``
+and ``scan_in``) a minimum input delay of -10 ps, so that hold repair pads
+them as if their data came 10 ps early. The block's own bar for these ports
+is +10 ps of hold at FF, at sign-off and through the FF Liberty view. A layout
+repaired to the 10 ps margin alone read +4.80 ps at sign-off and +3.10 ps
+through the view, because the repair runs on global routes and the flow's
+reference register is chosen before parasitics, and the view lost up to 2.2
+ps more. The 10 ps covers both. ``make check-port-hold`` extracts the final
+layout with sign-off's rules and holds every such port to the bar in each
+mode.
+
 Floorplan
 ---------
 
