@@ -47,11 +47,13 @@ $(CHECKS)/cells.v: $(CELL_MODELS)
 check-slvt:
 	python3 scripts/slvt_share.py $(CHECK_DEF)
 
-# Checkpoint restore latency, from the recovery testbench
+# Checkpoint restore latency from the recovery testbench at W = 5. Its tests run at W = 8 too.
 check-restore:
 	@mkdir -p $(CHECKS); tests/restore/run.sh > $(CHECKS)/restore.log 2>&1; status=$$?; \
 	  grep -E "^restore:" $(CHECKS)/restore.log; \
 	  if [ $$status -ne 0 ]; then echo "restore_cycles: FAIL, a recovery test failed, see $(CHECKS)/restore.log"; exit 1; fi; \
+	  grep -q "^FIGURE restore_cycles [0-9]" $(CHECKS)/restore.log \
+	    || { echo "restore_cycles: FAIL, no figure in $(CHECKS)/restore.log"; exit 1; }; \
 	  sed -n 's/^FIGURE restore_cycles \(.*\)/FIGURE restore_cycles \1\nrestore_cycles: \1 cycles at worst (limit 4)/p' $(CHECKS)/restore.log
 
 # Scan shift through every chain of the stitched netlist

@@ -419,10 +419,14 @@ groups, commits, and presents checkpoint and log redirects, second redirects
 at every offset, redirects on a full log and with all 64 checkpoints live. It
 checks every walked entry against the model in order, the undo flags, the map
 tables and the head after each recovery, tag conservation, and that the block
-is idle after draining. It prints ``FIGURE restore_cycles N``, the largest
-number of cycles from ``rdr_valid`` to the first cycle in which the map tables
-hold the restored state, and fails above 4. Run it with
-``tests/restore/run.sh``.
+is idle after draining. A directed test (``last_lane``) takes a checkpoint in
+the last lane of a full group, redirects to it, and fills the log with no
+commit, checking the log's free count after the redirect, that no more than
+512 entries are ever in flight, and the checkpoint's release after its
+branch commits. ``tests/restore/run.sh`` runs every test at W = 5 and W = 8.
+The W = 5 runs print ``FIGURE restore_cycles N``, the largest number of
+cycles from ``rdr_valid`` to the first cycle in which the map tables hold the
+restored state, and the check fails above 4.
 
 Assertions in the RTL check the restore bound (``restore_valid`` three cycles
 after a checkpoint redirect), that the log and checkpoint writes of OUT match

@@ -402,7 +402,8 @@ error on a miss. A check that can't run fails. ``make checks`` runs them all.
    * - ``check-restore``
      - ``restore_cycles``
      - worst cycles from a checkpoint redirect to restored map tables in the
-       recovery testbench (``tests/restore``), three tests at three seeds
+       recovery testbench (``tests/restore``), four tests at three seeds at
+       W = 5 (every test also runs at W = 8)
      - 4
    * - ``check-scan``
      - ``scan_chains``

@@ -158,6 +158,15 @@ module restore_tb;
   int                  restore_count;
   int                  last_redirect;
 
+  // Directed test
+  bit directed = 1'b0;
+  bit check_ring;
+  int plan_count [$];
+  int plan_branch [$];
+  int plan_cls [$];
+  int commit_quota;
+  int redirect_index = -1;
+
   int cycle;
   int errors;
   int redirects;
@@ -251,6 +260,28 @@ module restore_tb;
       rd_branch[lane] = $urandom_range(99) < 20;
     end
     rd_valid = 1'b1;
+  endfunction
+
+  // Form the next planned group in RD
+  // A branch writes no register, and every other lane writes one of the group's class.
+  function automatic void make_planned_group();
+    int branch;
+    int cls;
+    rd_count = plan_count.pop_front();
+    branch = plan_branch.pop_front();
+    cls = plan_cls.pop_front();
+    for (int lane = 0; lane < W; lane++) begin
+      rd_branch[lane] = lane == branch;
+      rd_cls[lane] = lane == branch ? 0 : cls;
+      rd_arch[lane] = lane == branch ? 0 : $urandom_range(31);
+    end
+    rd_valid = 1'b1;
+  endfunction
+
+  function automatic void plan_group(int count, int branch, int cls);
+    plan_count.push_back(count);
+    plan_branch.push_back(branch);
+    plan_cls.push_back(cls);
   endfunction
 
   // Check that the group's tags are there
@@ -423,7 +454,10 @@ module restore_tb;
       ready++;
     end
     count = 0;
-    if (ready > 0 && (draining || $urandom_range(99) < commit_percent)) begin
+    if (directed && !draining) begin
+      count = ready < commit_quota ? ready : commit_quota;
+      commit_quota -= count;
+    end else if (ready > 0 && (draining || $urandom_range(99) < commit_percent)) begin
       count = draining ? ready : $urandom_range(ready, 1);
     end
     cmt_count = 4'(count);
@@ -500,6 +534,11 @@ module restore_tb;
       rdr_target.ckpt_idx = {5'($urandom_range(31)), survive};
       log_redirects++;
     end
+    present_redirect(new_head, restore);
+  endtask
+
+  // Present the redirect in rdr_target and update the model
+  task automatic present_redirect(longint new_head, bit restore);
     rdr_valid = 1'b1;
     redirects++;
     if (trace) begin
@@ -602,7 +641,11 @@ module restore_tb;
     rn_stage.valid = 1'b0;
 
     // RD into RN
-    if (!rd_valid && !draining && $urandom_range(99) < group_percent) begin
+    if (directed) begin
+      if (!rd_valid && plan_count.size() > 0) begin
+        make_planned_group();
+      end
+    end else if (!rd_valid && !draining && $urandom_range(99) < group_percent) begin
       make_group();
     end
     enter = rd_valid && !rn_hold && !rn_squash && !restore_valid
@@ -621,6 +664,9 @@ module restore_tb;
       end
       ckpt_take = branch && ckpt_avail;
       rename_group(ckpt_take);
+      if (directed && head_seq - tail_seq > longint'(LOG_DEPTH)) begin
+        fail($sformatf("rename let %0d entries into a log of %0d with no commit", head_seq - tail_seq, LOG_DEPTH));
+      end
     end
 
     // Commit and redirect
@@ -637,6 +683,129 @@ module restore_tb;
       end
     end
 
+  endtask
+
+  // One cycle of a directed test
+  // With no commit the ring is full exactly when the model holds 64 checkpoints.
+  task automatic directed_cycle();
+    @(negedge clk);
+    if (check_ring && ckpt_avail != (ckpt_live_count < CKPT_COUNT)) begin
+      fail($sformatf("ckpt_avail %0d with %0d of %0d checkpoints live", ckpt_avail, ckpt_live_count, CKPT_COUNT));
+      check_ring = 1'b0;
+    end
+    step(1'b0);
+    if (redirect_index >= 0) begin
+      rdr_target = '0;
+      rdr_target.kind = RDR_CHECKPOINT;
+      rdr_target.ckpt_idx = CKPT_IDX_BITS'(redirect_index);
+      rdr_target.log_pos = LOG_PTR_BITS'(position(ckpt_ptr[redirect_index] - 1));
+      present_redirect(ckpt_ptr[redirect_index], 1'b1);
+      redirect_index = -1;
+    end
+    cycle++;
+  endtask
+
+  // Branch in the last lane of a full group, a checkpoint redirect to it, then a full log
+  task automatic run_last_lane();
+    int     index;
+    int     waited;
+    longint kept;
+
+    cycle = 0;
+    check_ring = 1'b1;
+    commit_quota = 0;
+
+    // Rename the branch group and six younger ones, two of them with a checkpoint
+    plan_group(W, W - 1, 1);
+    for (int group = 1; group < 7; group++) begin
+      plan_group(W, group == 2 ? 2 : group == 4 ? W - 1 : -1, 2 - group % 2);
+    end
+    while ((plan_count.size() > 0 || rd_valid || rn_stage.valid || out_stage.valid) && cycle < run_cycles) begin
+      directed_cycle();
+    end
+    repeat (2) begin
+      directed_cycle();
+    end
+
+    index = -1;
+    for (int entry = 0; entry < CKPT_COUNT; entry++) begin
+      if (ckpt_live[entry] && ckpt_ptr[entry] == longint'(W)) begin
+        index = entry;
+      end
+    end
+    if (index < 0) begin
+      fail("the branch in the last lane took no checkpoint");
+      return;
+    end
+    $display("restore_tb: last_lane: checkpoint %0d taken by lane %0d at log position %0d, pointer %0d, %0d entries and %0d checkpoints live",
+             index, W - 1, W - 1, W, head_seq - tail_seq, ckpt_live_count);
+
+    // Redirect to the checkpoint and wait for the walk
+    redirect_index = index;
+    directed_cycle();
+    while (recovering && cycle < run_cycles) begin
+      directed_cycle();
+    end
+    if (recovering) begin
+      fail($sformatf("recovery from the redirect to checkpoint %0d did not end", index));
+      return;
+    end
+    kept = head_seq - tail_seq;
+    $display("restore_tb: last_lane: recovered at cycle %0d, log head %0d, log free %0d, %0d entries kept",
+             cycle, log_head, log_free, kept);
+    if (int'(log_free) != LOG_DEPTH - int'(kept)) begin
+      fail($sformatf("log free %0d after the redirect to checkpoint %0d, expected %0d for the %0d entries up to its branch",
+                     log_free, index, LOG_DEPTH - int'(kept), kept));
+    end
+
+    // Fill the log with no commit, each group taking a checkpoint in its last lane
+    waited = 0;
+    while (waited < 16 && cycle < run_cycles) begin
+      if (!rd_valid && plan_count.size() == 0) begin
+        plan_group(W, W - 1, 2 - groups % 2);
+      end
+      directed_cycle();
+      waited = rd_valid ? waited + 1 : 0;
+    end
+    rd_valid = 1'b0;
+    $display("restore_tb: last_lane: rename held at cycle %0d with %0d entries in flight, log free %0d, %0d checkpoints live",
+             cycle, head_seq - tail_seq, log_free, ckpt_live_count);
+    if (head_seq - tail_seq != longint'(LOG_DEPTH) || log_free != '0) begin
+      fail($sformatf("rename held with %0d entries in flight and log free %0d, expected %0d and 0",
+                     head_seq - tail_seq, log_free, LOG_DEPTH));
+    end
+
+    // Commit up to the branch, then the branch, and see its checkpoint go only then
+    if (ckpt_live_count != CKPT_COUNT) begin
+      fail($sformatf("%0d checkpoints live at a full log, so the release of checkpoint %0d is not seen",
+                     ckpt_live_count, index));
+      return;
+    end
+    check_ring = 1'b0;
+    commit_quota = W - 1;
+    repeat (8) begin
+      directed_cycle();
+    end
+    if (ckpt_avail) begin
+      fail($sformatf("checkpoint %0d released with the tail at %0d, before its branch at position %0d commits",
+                     index, tail_seq, W - 1));
+    end
+    // Wait past the interface's bound of 60 cycles from the report to the release
+    commit_quota = 1;
+    waited = 0;
+    while (!ckpt_avail && waited < 64) begin
+      directed_cycle();
+      waited++;
+    end
+    if (ckpt_avail) begin
+      $display("restore_tb: last_lane: checkpoint %0d released %0d cycles after its branch commits", index, waited);
+    end else begin
+      fail($sformatf("checkpoint %0d still live %0d cycles after the tail reached %0d, its pointer %0d",
+                     index, waited, tail_seq, W));
+    end
+    if (cycle >= run_cycles) begin
+      fail($sformatf("last_lane ran out of its %0d cycles", run_cycles));
+    end
   endtask
 
   // Clock
@@ -656,6 +825,11 @@ module restore_tb;
       redirect_percent = 2;
       second_percent = 0;
       run_cycles = 3000;
+    end else if (test_name == "last_lane") begin
+      directed = 1'b1;
+      redirect_percent = 0;
+      second_percent = 0;
+      run_cycles = 2000;
     end
     $display("restore_tb: test %s, seed %0d, W = %0d, %0d cycles", test_name, seed, W, run_cycles);
 
@@ -716,13 +890,17 @@ module restore_tb;
       fail("recovery block not idle after reset");
     end
 
-    // Random traffic
-    for (cycle = 0; cycle < run_cycles; cycle++) begin
-      @(negedge clk);
-      step(1'b0);
-      if (cycle % 1000 == 999) begin
-        $display("restore_tb: cycle %0d, %0d groups, %0d commits, %0d redirects (%0d second, %0d log), %0d walked",
-                 cycle + 1, groups, commits, redirects, second_redirects, log_redirects, walked_entries);
+    // Traffic
+    if (directed) begin
+      run_last_lane();
+    end else begin
+      for (cycle = 0; cycle < run_cycles; cycle++) begin
+        @(negedge clk);
+        step(1'b0);
+        if (cycle % 1000 == 999) begin
+          $display("restore_tb: cycle %0d, %0d groups, %0d commits, %0d redirects (%0d second, %0d log), %0d walked",
+                   cycle + 1, groups, commits, redirects, second_redirects, log_redirects, walked_entries);
+        end
       end
     end
 
