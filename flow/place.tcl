@@ -232,6 +232,23 @@ puts "place: scan_en drives [llength [[$block findNet scan_en] getITerms]] pins 
 detailed_placement
 check_placement
 
+# Fix the port buffers beside their pins
+# The later repairs place cells again for wire length, and left alone they pulled 119 port buffers more than
+# 20 um inward, which leaves a long wire on the port that the timing views model up to 6.5 ps off.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {clk rp_clk}} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      $inst setPlacementStatus FIRM
+      incr port_buffers
+    }
+  }
+}
+puts "place: $port_buffers port buffers fixed beside their pins"
+
 # Report timing for the flow constraints
 estimate_parasitics -placement
 report_worst_slack -max > $reports/place_wns.txt
