@@ -243,7 +243,12 @@ west and east pins are on M6 because the macro columns block M1 to M4 along
 those edges, and their wires cross the columns on M6. ``clk`` sits on the M5
 track nearest the centre of the north edge. After global placement every
 port except the clocks gets a buffer of its own, since sign-off wants a
-buffer between each switching port and the logic.
+buffer between each switching port and the logic. Once legalized, these
+buffers are fixed beside their pins, because the repairs after the clock
+tree place cells again for wire length and would pull them inward. A port
+wire of tens of micrometres is modelled a few picoseconds off by the timing
+views, and one buffer moved 103 um put ``scan_in[10]`` 6.5 ps off in the SS
+views.
 
 Power grid
 ----------
