@@ -24,21 +24,21 @@ hylia_drn,bench_slow_credit_uops_per_cycle,5
 hylia_drn,bench_uops_per_cycle,5
 hylia_drn,bench_workload_end_ns,1840.71
 hylia_drn,bench_workload_start_ns,138.713
-hylia_drn,cell_area_um2,16928.4
+hylia_drn,cell_area_um2,17112.3
 hylia_drn,core_area_um2,26797.1
 hylia_drn,core_aspect,1.5002
 hylia_drn,die_area_um2,28259.3
-hylia_drn,excepted_endpoints,180
+hylia_drn,excepted_endpoints,184
 hylia_drn,exceptions,8
-hylia_drn,hold_slack_ns,0.0048
+hylia_drn,hold_slack_ns,0.008986
 hylia_drn,max_delays_ns,0.851
 hylia_drn,period_ns,0.851
-hylia_drn,power_mw,127.854
-hylia_drn,setup_slack_ns,0.034615
-hylia_drn,synth_cells,109746
+hylia_drn,power_mw,128.541
+hylia_drn,setup_slack_ns,0.035
+hylia_drn,synth_cells,110564
 hylia_drn,throughput_per_lane,1
-hylia_drn,timed_endpoints,79188
-hylia_drn,wire_length_um,1.0712e+06
+hylia_drn,timed_endpoints,79206
+hylia_drn,wire_length_um,1.06512e+06
 hylia_drn_eco,bench_crack_uops_per_cycle,4.686
 hylia_drn_eco,bench_credit_stall_in_use,60
 hylia_drn_eco,bench_exhaust_integer_in_flight,320
