@@ -10,22 +10,15 @@ The interface document gives every port's width, budget and protocol. These
 notes cover what you need around the block, with the figures of the current
 layout.
 
-Release 1.4 is a metal-only ECO on the layout of release 1.3. It takes 28
-spare gates as hold stages before 20 input registers (Hold ECO, below) and
-changes no cell, placement, clock wire or base layer, so the outline, pin
-order, grid, bumps and clock trees are those of release 1.3. The hand-off
-views are written from the ECO layout.
-
-Unless a row says otherwise, the layout figures below come from the routed
-layout of release 1.3, which ``make signoff`` built from a clean checkout of
-commit e907cbc in the record run (run record Release 1.3), and the views
-were written and checked by ``make views check-views`` in that same run. The
-ECO moves these figures little. Its record run gives 127.87 mW at TT against
-127.85 mW, idle ratios of 7.05% and 7.19% against 7.00% and 7.17%, the same
-IR drop, and the clock arrival change given under Hold ECO. The port hold figures and the taken spares under Hold ECO
-are those of release 1.4. Each figure stands in one place only. Figures
-marked *(estimate)* rest on the macro's model, which has a typical view only
-and stands in at SS and FF.
+Release 1.5 is a new layout of the block, built through the whole flow from
+its RTL. The outline, pin order, grid and bumps are those of the earlier
+releases, and every spare group is unused. Unless a row says otherwise, the
+layout figures below come from the routed layout of release 1.5, which
+``make signoff`` built from a clean checkout of commit 8e4f3a0 in the record
+run (run record Release 1.5), and the views were written and checked by
+``make views check-views`` in that same run. Each figure stands in one place
+only. Figures marked *(estimate)* rest on the macro's model, which has a
+typical view only and stands in at SS and FF.
 
 Outline and pins
 ================
@@ -143,24 +136,24 @@ view's clock tree arcs at zero input slew, with the derates.
      - Latest
    * - ``clk``
      - SS
-     - 230.9 ps
-     - 207.0 ps
-     - 273.0 ps
+     - 231.2 ps
+     - 207.1 ps
+     - 275.2 ps
    * - ``clk``
      - FF
-     - 135.4 ps
-     - 120.8 ps
-     - 165.5 ps
+     - 135.8 ps
+     - 120.1 ps
+     - 166.0 ps
    * - ``rp_clk``
      - SS
-     - 149.5 ps
-     - 140.7 ps
-     - 157.2 ps
+     - 120.3 ps
+     - 110.8 ps
+     - 130.5 ps
    * - ``rp_clk``
      - FF
-     - 89.1 ps
-     - 82.9 ps
-     - 98.0 ps
+     - 71.9 ps
+     - 67.3 ps
+     - 78.3 ps
 
 Balance your clock tree so that the core's registers at the block's ports see
 the core clock at the block's mean register arrival, because the port budgets
@@ -169,9 +162,9 @@ count from it.
 Each macro is clocked through a clock gate of its own, enabled by the
 macro's chip enable, with a BUFx4 between the gate and the macro's clock
 pin. Both sit beside the pin, inside the block, and ``scan_en`` holds every
-gate open. The gates hang on the ``clk`` tree behind 4 or 5 of its buffers,
-the root buffer included, so that each macro pin sees the clock within 24.2
-ps of the registers' mean at SS and within 12.9 ps at FF
+gate open. The gates hang on the ``clk`` tree behind 3 or 4 of its buffers,
+so that each macro pin sees the clock within 29.3 ps of the registers' mean
+at SS and within 18.0 ps at FF
 (``make check-macro-clocks``). You need do nothing for them: the macros'
 clocks stay inside the block, and the views hold them.
 
@@ -240,29 +233,29 @@ the BUFx4_ASAP7_75t_R driver at the clock pin.
      - Late
    * - ``clk``
      - SS
-     - 234.54 ps
-     - 276.80 ps
+     - 231.17 ps
+     - 273.89 ps
    * - ``clk``
      - FF
-     - 132.61 ps
-     - 157.85 ps
+     - 133.51 ps
+     - 155.79 ps
    * - ``rp_clk``
      - SS
-     - 144.34 ps
-     - 174.01 ps
+     - 140.24 ps
+     - 161.80 ps
    * - ``rp_clk``
      - FF
-     - 85.78 ps
-     - 101.36 ps
+     - 75.73 ps
+     - 89.70 ps
 
 Sign-off times each output against the reference register and takes the
 credit for the clock path that the launching register shares with it, up to
-35.2 ps at SS (hold at ``scan_out[7]``) and 11.9 ps at FF (setup at
-``scan_out[0]``). Your core's capturing registers share none of the block's
+42.7 ps at SS (hold at ``disp_uop[100]``) and 11.4 ps at FF (hold at
+``bist_fail``). Your core's capturing registers share none of the block's
 tree, so the views carry no such credit and show that much less slack at the
 outputs than the block's own report. Without the credit the block still
-meets every output budget (worst +43.7 ps setup at SS, in the dispatch
-outputs).
+meets every output budget (worst +36.5 ps setup at SS through the view, in
+the dispatch outputs).
 
 Timing views
 ============
@@ -277,7 +270,7 @@ Read them as follows.
   derates, and its setup and hold arcs already hold them. A derate of 1.0 on
   the cell made the outputs look up to 34 ps better at SS than they are, on
   an earlier layout of release 1.0 (run record ``2026-12-23-views``). It was
-  not measured again on the layouts of releases 1.1 and 1.3.
+  not measured again on later layouts.
 - Put no check derate on the cell, because that would count the derates of
   its setup and hold arcs twice.
 - Put your own driver on ``clk``, because the views count none.
@@ -300,13 +293,13 @@ modes' views at each corner.
      - Outputs
      - Worst slack at the top
    * - SS
-     - -3.5 to +3.3 ps
-     - -2.0 to +0.6 ps
-     - +19.5 ps hold, north inputs (``fe_group[22]``)
+     - -2.2 to +1.7 ps
+     - -2.6 to +1.7 ps
+     - +34.8 ps hold, north inputs (``fe_group[353]``)
    * - FF
-     - -3.5 to +2.9 ps
-     - -1.5 to +0.6 ps
-     - +3.1 ps hold, north inputs (``fe_group[22]``)
+     - -2.3 to +1.9 ps
+     - -2.6 to +1.9 ps
+     - +10.3 ps hold, register port inputs (``rp_req``, bist)
 
 Resets
 ======
@@ -429,16 +422,16 @@ entered it.
      - true
      - starts in the ``rp_clk`` domain and enters ``clk`` through the one
        lockup latch
-   * - 1 to 5
+   * - 1 to 8
      - 768
      - true
      -
-   * - 6 to 15
+   * - 9 to 15
      - 767
      - inverted
      -
 
-The 16 chains hold 12,278 flops and are balanced within 0.13%. Every chain
+The 16 chains hold 12,281 flops and are balanced within 0.13%. Every chain
 was shifted through on the routed netlist.
 
 Spare cells
@@ -530,7 +523,8 @@ the net it drives. Then hold the tie net and the gate again, so that no
 later repair resizes the gate, since a new size would change the base
 layers. Route only the nets that you changed, with every other net held as
 special wiring, and splice their wiring into the layout, as the hold ECO of
-release 1.4 does (``eco/route.tcl`` and ``eco/splice.py``). The router moves
+release 1.4 did (``eco/route.tcl`` and ``eco/splice.py``, which run at its
+commit 838c1e7). The router moves
 neighbouring wires and clock wires that stay regular, even FIXED or
 dont_touch ones.
 
@@ -555,128 +549,54 @@ The flop needs its clock, reset path, scan pins and data:
   that you read there is inverted: take the group's inverter, or fold the
   inversion into the logic that reads it.
 
-Hold ECO
-========
+Input hold
+==========
 
-Release 1.4 lifts the hold of the input ports that ``clk`` captures, by
-stages of spare gates between each port's buffer and its register. A stage
-stands at the register end of the port's wire and drives only the short
-stub to the register, while the port buffer keeps the long wire. The stage
-takes a buffer, an XOR2 with its other input tied low, or a pair of
-inverters, so the logic is that of release 1.3, and no group gives more than
-four gates. The ECO layout was routed with every other net held, and its
-untouched nets are wired exactly as in release 1.3.
-
-.. list-table:: Taken spares (``eco/taken.txt``), from the port's side
-   :header-rows: 1
-   :widths: 25 75
-
-   * - Port
-     - Spare gates
-   * - ``fe_group[22]``
-     - ``spare_8_10_buf0``, ``spare_8_10_inv0``, ``spare_8_10_inv1``
-   * - ``fe_group[29]``
-     - ``spare_10_10_buf0``
-   * - ``fe_group[307]``
-     - ``spare_9_10_buf0``
-   * - ``fe_group[28]``
-     - ``spare_9_10_inv0``, ``spare_9_10_inv1``
-   * - ``fe_group[14]``
-     - ``spare_8_10_xor0``
-   * - ``fe_group[148]``
-     - ``spare_9_10_xor0``
-   * - ``fe_group[316]``
-     - ``spare_10_10_inv0``, ``spare_10_10_inv1``
-   * - ``fe_group[26]``
-     - ``spare_7_10_buf0``
-   * - ``fe_group[102]``
-     - ``spare_9_9_buf0``
-   * - ``fe_group[226]``
-     - ``spare_9_9_inv0``, ``spare_9_9_inv1``
-   * - ``fe_group[249]``
-     - ``spare_11_10_buf0``
-   * - ``fe_group[365]``
-     - ``spare_16_9_buf0``
-   * - ``fe_group[241]``
-     - ``spare_11_10_inv0``, ``spare_11_10_inv1``
-   * - ``fe_group[250]``
-     - ``spare_11_10_xor0``
-   * - ``fe_group[107]``
-     - ``spare_7_10_inv0``, ``spare_7_10_inv1``
-   * - ``fe_group[251]``
-     - ``spare_12_10_buf0``
-   * - ``fe_group[17]``
-     - ``spare_7_10_xor0``
-   * - ``fe_group[126]``
-     - ``spare_7_9_buf0``
-   * - ``rdr_target[8]``
-     - ``spare_14_6_buf0``
-   * - ``rdr_target[7]``
-     - ``spare_14_6_inv0``, ``spare_14_6_inv1``
-
-Each listed port feeds one register (``u_frontend.u_fetch_in.group[N]`` for
-``fe_group[N]``, ``u_recovery_core.u_recovery.east_target_q[N]`` for
-``rdr_target[N]``). 145 spare groups are untouched, and the 10 groups that
-gave gates keep their NAND2, NOR2, AOI22, OAI22 and flop, with their buffer,
-XOR2 or inverters where not taken.
-
-The table gives the worst hold at FF of each input interface on ``clk``, in
-the block's own timing (OpenSTA on the layout extracted with sign-off's
-rules) and at a top level through the FF Liberty view of the mode. The three
-modes give the same figures, and ``scan_in`` is shown in shift, where it is
-timed as a data input. The release 1.3 view figures come from the view check
-of its record run.
+Every input that ``clk`` captures keeps at least +10 ps of hold at FF in
+every mode, in the block and at a top level through the FF Liberty view. The
+flow repairs hold on these paths as if their data came 10 ps early, and
+``make check-port-hold`` holds the block to the bar after extracting it with
+sign-off's rules. The table gives the worst hold at FF of each interface in
+the block's own timing (OpenSTA on that extraction) and through the FF view
+of the mode. The three modes give the same figures, and ``scan_in`` is shown
+in shift, where it is timed as a data input.
 
 .. list-table:: Worst input hold at FF, every mode (ps)
    :header-rows: 1
-   :widths: 22 16 16 16 16
+   :widths: 28 24 24 24
 
    * - Interface
-     - 1.3 block
-     - 1.4 block
-     - 1.3 FF view
-     - 1.4 FF view
+     - Block
+     - FF view
+     - Port
    * - ``fe_group``
-     - +4.80
-     - +12.86
-     - +3.10
-     - +13.17
+     - +17.24
+     - +14.75
+     - ``fe_group[349]``
    * - ``fe_valid``
-     - +63.37
-     - +62.63
-     - +65.30
-     - +66.75
+     - +50.57
+     - +49.74
+     - ``fe_valid``
    * - ``disp_credit``
-     - +22.21
-     - +21.45
-     - +20.06
-     - +21.51
+     - +48.60
+     - +47.56
+     - ``disp_credit[3]``
    * - ``cmt_free``
-     - +14.20
-     - +13.45
-     - +12.12
-     - +13.57
+     - +28.30
+     - +27.69
+     - ``cmt_free[89]`` (``cmt_free[28]`` in the view)
    * - ``rdr_valid``
-     - +15.77
-     - +15.01
-     - +14.82
-     - +16.28
+     - +28.77
+     - +29.41
+     - ``rdr_valid``
    * - ``rdr_target``
-     - +13.33
-     - +13.95
-     - +12.13
-     - +15.45
+     - +23.45
+     - +23.83
+     - ``rdr_target[7]``
    * - ``scan_in`` (shift)
-     - +23.28
-     - +22.52
-     - +22.82
-     - +24.26
-
-The ports that the ECO does not touch read about 0.75 ps lower in the block
-than at release 1.3. Their input delay counts from the register that the
-constraints choose as nearest the mean clock arrival, and with the ECO's
-wires that choice moved to another register. Every register's clock arrival
-at FF moved by +0.011 ps on average and by at most +0.225 ps.
+     - +36.67
+     - +38.82
+     - ``scan_in[5]``
 
 Power
 =====
@@ -700,8 +620,8 @@ larger.
 The router's grid analysis (``make ir-estimate IR_BUMP_PITCH=N``) placed the
 same centred array at other pitches on the layout of release 1.1, with that
 layout's instance power from sign-off (129.0 mW, run record
-``2026-12-24-release-1.1``). It was not repeated on the layout of release
-1.3, so the figures in this paragraph are those of release 1.1. Every pitch
+``2026-12-24-release-1.1``). It was not repeated on later layouts, so the
+figures in this paragraph are those of release 1.1. Every pitch
 from 35 to 39 um kept both rails within 3% (at most 2.46%), and 40 um did
 not (VSS 3.11%, with 15 bumps a rail). At 42 and 45 um the array happened to
 fall better and kept 3% again (VSS 2.61% and 2.11%), but at 48 and 50 um (12
@@ -719,7 +639,7 @@ pin. In release 1.0 every macro's clock ran free, so each macro counted
 4.3 mW *(estimate)*. From release 1.1 each macro is clocked through a gate of
 its own, enabled by its chip enable, so it draws its clock energy only in the
 cycles that access it, and an idle macro draws almost nothing. Over the
-idle window the whole block draws 7.17% of its workload power *(estimate)*
+idle window the whole block draws 7.48% of its workload power *(estimate)*
 (``make check-idle-power``, with the macros from their Liberty view and
 without the specified 1.0 mW).
 
@@ -741,8 +661,7 @@ block its 3%.
      - 35 um pitch for each rail, VSS shifted by 17.5 um in x and y, 16 um
        pads, 24 bumps a rail
    * - power for IR at TT *(estimate)*
-     - 127.9 mW (standard cells 42.2 mW, macros 85.7 mW); 176.3 mW at
-       release 1.0
+     - 128.5 mW; 176.3 mW at release 1.0
    * - static IR drop *(estimate)*
      - VDD 1.69% (11.8 mV), VSS 0.90% (6.3 mV), sign-off ir in the record run
 
@@ -791,8 +710,8 @@ mode's case analysis and exceptions and that corner's delays alone. The
 shift views carry hold arcs on ``rst_n`` and ``rp_rst_n``, which shift times
 against the clocks, and the others do not. The func and bist views differ
 in the BIST select only, and in the run of run record
-``2026-12-25-mode-views`` and again in the views of release 1.3 they came
-out the same but for their library names. No view has an arc on
+``2026-12-25-mode-views`` and again in the views of releases 1.3 and 1.5
+they came out the same but for their library names. No view has an arc on
 ``scan_en``, because every mode holds it constant. The views therefore do
 not time its change from one mode to another. Load the view of the mode and
 corner that you time, because a view of another mode can leave out arcs or

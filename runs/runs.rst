@@ -52,3 +52,8 @@ clocks before. Area is the standard-cell area at the stage reached.
    2026-12-25, 25ab151, CI from a clean checkout alone on the machine: PASS in 1083 s with the hold ECO stage, its checks and the routed proof, +34.6 (stage's own timing), 0, +9.1 (FF stage's own; ports +12.86), , 0, , 2026-12-25-release-1.4
    2026-12-25, ecdcf9b, make signoff --record from a clean checkout: SIGNOFF PASS hylia_drn_eco (release 1.4 figures recorded), own checks passed, +34.6 (sign-off; rank path), 0, +9.1 (FF sign-off; ports +12.86), , 0, 16928, 2026-12-25-release-1.4
    2026-12-25, 986f30f, make signoff --release from a clean checkout: SIGNOFF PASS hylia_drn_eco (release 1.4), own checks passed, +34.6 (sign-off; rank path), 0, +9.1 (FF sign-off; ports +12.86), , 0, 16928, 2026-12-25-release-1.4
+   2026-12-26, 58222b9, mended RTL with the flow's early input arrival: routed; input hold +17.50 ps at FF; check-views FAIL (scan_in[10] 6.5 ps off in the SS views), +27.6 (flow), 0, +7.8 (FF flow; ports +17.50), 10 gcells over adjusted capacity, 0, , 2026-12-26-release-1.5
+   2026-12-26, 58222b9, make signoff --record from a clean checkout: SIGNOFF PASS (28 passed), own checks failed on check-views alone; not kept, +31.5 (sign-off), 0, +6.8 (FF sign-off), 10 gcells over adjusted capacity, 0, 17178, 2026-12-26-release-1.5
+   2026-12-26, a77e769, trial with scan_in left out of the early arrival: check-views FAIL (scan_in[10] 6.0 ps off); not kept, +23.1 (flow), 0, +9.2 (FF flow), , 0, , 2026-12-26-release-1.5
+   2026-12-26, 8e4f3a0, port buffers fixed beside their pins: routed; check-port-hold and check-views passed, +26.7 (flow; +35.0 own extraction), 0, +8.0 (FF flow; +9.0 own; ports +17.24), 14 gcells over adjusted capacity, 0, , 2026-12-26-release-1.5
+   2026-12-26, 8e4f3a0, CI from a clean checkout beside the record run: PASS in 1435 s, +26.7 (flow), 0, +8.0 (FF flow), 14 gcells over adjusted capacity, 0, , 2026-12-26-release-1.5
