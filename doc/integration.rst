@@ -661,7 +661,8 @@ block its 3%.
      - 35 um pitch for each rail, VSS shifted by 17.5 um in x and y, 16 um
        pads, 24 bumps a rail
    * - power for IR at TT *(estimate)*
-     - 128.5 mW; 176.3 mW at release 1.0
+     - 128.5 mW (standard cells 42.8 mW, macros 85.7 mW); 176.3 mW at
+       release 1.0
    * - static IR drop *(estimate)*
      - VDD 1.69% (11.8 mV), VSS 0.90% (6.3 mV), sign-off ir in the record run
 
