@@ -339,9 +339,11 @@ the branch that took it is live. A checkpoint is held from its branch's
 rename until it is released. Checkpoints are released oldest first, one per
 cycle, once the log tail reaches their pointer, which is when their branch is
 reported, so a checkpoint can stay held up to 60 cycles after that report,
-and a held checkpoint can't be taken. The count runs from the ``clk`` edge
-that samples the report to the edge that releases the checkpoint, and each
-cycle in that time in which a redirect is applied adds one.
+or up to 66 cycles after the last cycle in which a redirect is applied (two
+cycles after its ``rdr_valid``), whichever is later, and a held checkpoint
+can't be taken. The first count runs from the ``clk`` edge that samples the
+report, the second from the edge that ends that apply cycle, and both end at
+the edge that releases the checkpoint.
 
 Credits
 -------

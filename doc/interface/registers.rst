@@ -221,11 +221,15 @@ between rename and commit (the rename log is empty), no held checkpoint, no
 group in any stage, no walk or restore, and no group taken at the north port
 while it decides. It decides 5 ns plus two ``clk`` cycles after the ``rp_clk``
 edge that samples the start, at the earliest. Because a checkpoint stays held
-for a while after its branch is reported, a start must be sampled at least
-45 ns after the ``clk`` edge that samples the last commit report, and 52 ns if
-redirects were applied while the last reports were given, or it can be
-refused. While the test runs, ``fe_ready`` is low and the core
-ignores ``cmt_free`` and ``rdr_valid``.
+for a while after its branch is reported, a start must be sampled at least 45
+ns after the ``clk`` edge that samples the last commit report, or it can be
+refused. If a redirect was applied in the cycle of that report, in one of the
+five cycles before it or after it, the start must be sampled at least 52 ns
+after that edge. Both follow from the release bounds of Rename results. The
+last checkpoint is released at most 60 cycles (51.1 ns) after that edge, or 68
+cycles (57.9 ns) when a redirect is applied two cycles after it, and the
+decision comes 6.7 ns after the sample at the earliest. While the test runs,
+``fe_ready`` is low and the core ignores ``cmt_free`` and ``rdr_valid``.
 
 .. list-table::
    :header-rows: 1

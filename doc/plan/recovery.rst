@@ -120,6 +120,17 @@ released when its flag is set, one per cycle. Checkpoints can commit faster
 than that for a few cycles, and the flag keeps the release exact while they
 wait.
 
+A report sampled at the edge that ends cycle t moves the tail at the end of
+t + 2, sets the flags at the end of t + 3 and allows a release at the end of
+t + 4. Commit reports at most eight micro-ops per cycle, so 64 branches are
+reported over eight cycles at least. With the first eight in cycle t - 7 and
+the last in cycle t, the 64 releases come at the ends of t - 3 to t + 60. A
+report that meets an applied redirect waits in the held count, and the tail
+takes it at the end of the first cycle without an apply. With redirects
+applied up to cycle a, the flags of all held reports are set at the end of
+a + 2, and 64 checkpoints are released at the ends of a + 3 to a + 66. These
+are the 60 and 66 cycles of the interface.
+
 Redirects
 ---------
 
