@@ -300,7 +300,8 @@ the trim. A last row without destination ends the hold one cycle earlier.
      - one cycle later
      - three cycles later
    * - second redirect in cycle c
-     - the later of c + 6 + N and, for a log redirect, c + 7 + K
+     - the later of c + 6 + N (c + 5 + N when the first row arrives in c + 3)
+       and, for a log redirect, c + 7 + K
      - one cycle later
      - three cycles later
 
@@ -339,21 +340,24 @@ follow.
   last row without destination is captured, and the last cycle of the trim.
   ``rn_hold`` is low from the second cycle after it.
 - A second redirect in cycle c, before rename has taken a group of the new
-  path, squashes in c + 1 and is applied in c + 2, where no row is captured.
-  N counts the rows that the walk still reads after cycle c + 1, from the row
-  below its position down to the row of the new head. Rows that the first
-  walk captured up to c + 1 do not count, and a row that it has partly read
-  counts once. The first of these rows arrives in c + 4, or in c + 3 when its
-  read was started in c + 1. That happens for a second redirect in cycle 1,
-  whose first row comes from the read started in the first one's apply
-  cycle, and for a row that is being read again after a refusal. The trim
-  acts in no squash or apply cycle. A log redirect starts it again with its
-  first act in c + 5, and K counts the held checkpoints whose pointer lies
-  after its new head: those that the first trim had not released by cycle c,
-  and those of the entries that the second redirect squashes. A checkpoint
-  redirect ends the trim. A restore still pending from the first redirect
-  ends by cycle 3 and the second one's own restore in c + 3, and the front
-  end's bound of c + 9 covers both.
+  path, squashes in c + 1 and is applied in c + 2, where no row is captured. N
+  counts the rows that the walk still reads after cycle c + 1, from the row
+  below its position down to the row of the new head. Rows that the first walk
+  captured up to c + 1 do not count, and a row that it has partly read counts
+  once. The first of these rows arrives in c + 4, or in c + 3 when its read
+  was started in c + 1, which happens for a second redirect in cycle 1, whose
+  first row comes from the read started in the first one's apply cycle. A row
+  that is being read again after a refusal keeps arriving every other cycle
+  across the squash and apply cycles. One that is due in the apply cycle is
+  lost there too and arrives in c + 4. As at any other time, it is captured at
+  the first arrival at which the walk register has room, also when the
+  register is still full in the apply cycle. The trim acts in no squash or
+  apply cycle. A log redirect starts it again with its first act in c + 5, and
+  K counts the held checkpoints whose pointer lies after its new head: those
+  that the first trim had not released by cycle c, and those of the entries
+  that the second redirect squashes. A checkpoint redirect ends the trim. A
+  restore still pending from the first redirect ends by cycle 3 and the second
+  one's own restore in c + 3, and the front end's bound of c + 9 covers both.
 
 As an example, a checkpoint redirect that squashes 24 entries from a head at
 lane 1 of row 35 walks six rows (35 to 30). The rows are captured in cycles
