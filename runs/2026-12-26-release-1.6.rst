@@ -106,6 +106,24 @@ were still arriving when the first redirect came. A short script applied the
 corrected rules to each, and every first cycle with ``rn_hold`` low matched
 the block's. 1,924 of them had the walk refused after the second redirect.
 
+Sign-off
+========
+
+``make signoff THREADS=4 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--release`` ran in a
+clean checkout of commit 5948ec6 with an empty build folder, which built the
+layout to the final DEF of release 1.5 (md5 ``485be5dc...``), and then, on
+commit 14bdec7 in the same checkout and build folder, signed it off. The
+layout stages were up to date by their stamps, because no input of them
+changed. Every own check passed (``check_views: PASS, 0 failures, bound 5.0
+ps``, ``port_hold: PASS``, the march on the routed netlist, scan shift and
+idle power), and the sign-off command gave::
+
+   PASS  record       42 of 42 items passed, 0 s
+   SIGNOFF PASS hylia_drn: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures are release 1.5's: setup +35.0 ps, hold +9.0 ps, 128.54 mW,
+110,564 synthesized cells and 671 cycles for the march.
+
 Not checked
 ===========
 
