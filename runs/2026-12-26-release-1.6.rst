@@ -124,6 +124,24 @@ idle power), and the sign-off command gave::
 Its figures are release 1.5's: setup +35.0 ps, hold +9.0 ps, 128.54 mW,
 110,564 synthesized cells and 671 cycles for the march.
 
+CI
+==
+
+``.ci/run`` from a clean checkout of commit 206bf91, with HOME unset and
+alone on the machine, passed in 1,313 s. The layout targets ran beside the
+function targets, as the Makefile runs them:
+
+.. code-block:: text
+
+   ci: final took 312 s
+   ci: equiv-routed took 88 s
+   ci: early took 515 s
+   ci: unit-benches took 634 s
+   ci: check-port-hold took 415 s
+   ci: ci-routed took 818 s
+   ci: signoff-function took 654 s
+   ci: PASS in 1313 s
+
 Not checked
 ===========
 

@@ -58,3 +58,4 @@ clocks before. Area is the standard-cell area at the stage reached.
    2026-12-26, 8e4f3a0, port buffers fixed beside their pins: routed; check-port-hold and check-views passed, +26.7 (flow; +35.0 own extraction), 0, +8.0 (FF flow; +9.0 own; ports +17.24), 14 gcells over adjusted capacity, 0, , 2026-12-26-release-1.5
    2026-12-26, 8e4f3a0, CI from a clean checkout beside the record run: PASS in 1435 s, +26.7 (flow), 0, +8.0 (FF flow), 14 gcells over adjusted capacity, 0, , 2026-12-26-release-1.5
    2026-12-26, 14bdec7, make signoff --release (layout built from a clean checkout of 5948ec6; documents only changed): SIGNOFF PASS (release 1.6) and own checks passed, +35.0 (sign-off), 0, +9.0 (FF sign-off; ports +17.24), 14 gcells over adjusted capacity, 0, 17112, 2026-12-26-release-1.6
+   2026-12-26, 206bf91, CI from a clean checkout alone on the machine: PASS in 1313 s, +26.7 (flow), 0, +8.0 (FF flow), 14 gcells over adjusted capacity, 0, , 2026-12-26-release-1.6
